@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by reading only. The
+first review worked concrete cases through ordinary operation, limits, errors
+and mode changes, and budgets. The second added two cases on reset length and
+on coupling from the top's wires. Each row gives the failing case, its
+severity, the fix now in the specification, and the test, assertion or run
+that covers it. Bench runs are named by their plus-arguments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A configuration write leaves the queue while a descriptor waits at the
+       read address register with ``axi_arready`` low. ARQOS changes under a
+       pending request, and the tile is read with a setting written after it.
+     - serious
+     - Every setting that a tile uses leaves the queue with its descriptor.
+       All AR fields load with the address and hold while ``axi_arvalid`` is
+       high.
+     - Bench run ``test=config``. Assertion in ``akagi_zrc`` that the AR
+       payload holds while ``axi_arvalid`` waits, and the bench's own port
+       check.
+   * - R2
+     - The slice answers SLVERR with zero data on every beat. Candidate 0
+       covers all 64 pixels and the tile would leave compressed with invented
+       depth.
+     - serious
+     - A tile with any response other than OKAY, or a misplaced RLAST, leaves
+       as a one-beat read-error record whatever its coverage.
+     - Bench run ``test=errors`` (SLVERR and DECERR on one and on all beats,
+       planar and zero data, RLAST early, late and missing).
+   * - R3
+     - A clock gate enabled only by traffic keeps the fill beat counter from
+       seeing a reset in the middle of a tile. The next tile's beats land in
+       stale rows and the block hangs.
+     - serious
+     - Every clock gate's enable includes the reset copy.
+     - Bench run ``test=reset`` with resets inside each unit's work, then
+       normal traffic checked bit-exact. Four-state netlist simulation in
+       which no control output is unknown after reset.
+   * - R4
+     - ``cmd_ready`` loaded high before ``rst_n`` falls stays high in reset.
+       Gating the ports with the pin instead makes a pin-to-pin path that
+       cannot meet 1 ns.
+     - serious
+     - The four handshake registers reset on the pin itself, the rest on the
+       registered copy. ``cmd_ready`` is high in the first cycle after the
+       edge that samples ``rst_n`` high.
+     - Bench run ``test=reset`` (reset at each port, command in the first
+       cycle after reset). Sign-off timing of ``rst_n`` against its 500 ps
+       budget.
+   * - R5
+     - At 32 lanes a read still holds 16 pixels, so half of the lanes idle,
+       and two candidates a read would book two mask writes in one slot.
+     - serious
+     - ``LANES`` is 8 or 16. The planned size is corrected from the first
+       synthesis rather than padded.
+     - Cell counts of the first synthesis at 8 and 16 lanes in the plan.
+   * - R6
+     - A stage after lane entry, or a row-base stage ahead of it, reads the
+       broadcast registers while the next candidate's first read follows one
+       cycle behind.
+     - serious if built
+     - The row base and every lane take all coefficients in the entry cycle,
+       and the partial results travel with the read.
+     - Bench run ``test=backpressure`` (fill writes and fitter reads between
+       a candidate's reads). Assertion in ``zrc_bcast`` that the broadcast
+       registers change only when a first read enters.
+   * - R7
+     - The fitter's 40 pixels and the write data do not stay on M4 inside
+       the channels, so about 750 wires were missing from the M7 budget.
+     - moderate
+     - The fitter registers its pixels in each channel, and only those cross
+       the macros on M6. Write data runs on M3 and M5. M7 is kept for the
+       broadcast.
+     - Global-route usage and overflow for each layer at every placement run
+       (runs/). The floorplan check finds no block shape on the top's M7
+       tracks.
+   * - R8
+     - The mask port was said to have 72 free cycles a tile, but 16 of them
+       are booked by writes.
+     - minor
+     - Corrected to 56 unbooked slots a tile in the plan.
+     - Assertion in ``zrc_mask_acc`` that the mask port never reads and
+       writes in one cycle.
+   * - N1
+     - A reset of one cycle clears ``axi_arvalid`` and the reset copy, but
+       at the next edge the handshake registers leave reset while the fetch
+       state still holds old requests. A stale read or record leaves the
+       block, and later tiles get their predecessors' data.
+     - serious
+     - While the reset copy is low, ``axi_arvalid`` and ``meta_valid`` load 0
+       and ``cmd_ready`` and ``axi_rready`` load 1.
+     - Bench run ``test=reset`` with a one-cycle reset in mid-traffic.
+   * - N2
+     - Every block wire on M7 runs beside a reserved track that is empty in
+       the block's extraction but carries the top's crossbar wires in the
+       chip. A broadcast path that just meets 1.0 ns in the block misses in
+       the chip.
+     - moderate
+     - Timing is closed on a copy of the routed database with the reserved
+       tracks filled by dummy wires, coupling counted at twice its value for
+       setup. The delivered layout keeps the tracks open.
+     - Open until the first routed database.
