@@ -1,0 +1,67 @@
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# the clock stays ideal until the tree is built; later stages set ::clock_tree_built first
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# functional mode: scan shift disabled, so the scan multiplexers and the clock gates' test enables hold still
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM macros have a typical view only, so they carry the wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# drivers and loads outside the block
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# axi read data channel
+set axi_r_inputs [get_ports {axi_rvalid axi_rdata[*] axi_rresp[*] axi_rlast}]
+set_input_delay {*}$outside -max 550 $axi_r_inputs
+set_input_delay {*}$outside -min 0 $axi_r_inputs
+set_output_delay {*}$outside -max 550 [get_ports axi_rready]
+set_output_delay {*}$outside -min 0 [get_ports axi_rready]
+
+# axi read address channel
+set axi_ar_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arcache[*] axi_arprot[*] axi_arqos[*]}]
+set_input_delay {*}$outside -max 500 [get_ports axi_arready]
+set_input_delay {*}$outside -min 0 [get_ports axi_arready]
+set_output_delay {*}$outside -max 500 $axi_ar_outputs
+set_output_delay {*}$outside -min 0 $axi_ar_outputs
+
+# command port
+set command_inputs [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$outside -max 350 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+set_output_delay {*}$outside -max 350 [get_ports cmd_ready]
+set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+
+# metadata port
+set metadata_outputs [get_ports {meta_valid meta_data[*] meta_last}]
+set_input_delay {*}$outside -max 400 [get_ports meta_ready]
+set_input_delay {*}$outside -min 0 [get_ports meta_ready]
+set_output_delay {*}$outside -max 400 $metadata_outputs
+set_output_delay {*}$outside -min 0 $metadata_outputs
+
+# reset and test ports
+set other_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 500 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

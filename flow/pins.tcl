@@ -1,0 +1,43 @@
+# port lists by group, from the design's own ports
+proc port_names {pattern {first 0} {last 1000000}} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    if {[regexp {\[(\d+)\]$} $name -> bit] && ($bit < $first || $bit > $last)} {
+      continue
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+# read data over the channels whose lanes take it
+set channel_a_left [expr {$depth0_left + $macro_width}]
+set channel_b_left [expr {$depth2_left + $macro_width}]
+set_io_pin_constraint -pin_names [port_names axi_rdata* 0 127] \
+  -region top:[expr {$channel_a_left + $macro_halo_x}]-[expr {$channel_a_left + $channel_width - $macro_halo_x}]
+set_io_pin_constraint -pin_names [port_names axi_rdata* 128 255] \
+  -region top:[expr {$channel_b_left + $macro_halo_x}]-[expr {$channel_b_left + $channel_width - $macro_halo_x}]
+
+# read address and the rest of the read channel over the north-west logic
+set axi_others [concat [port_names axi_ar*] [port_names axi_rvalid] [port_names axi_rready] [port_names axi_rresp*] [port_names axi_rlast]]
+set_io_pin_constraint -pin_names $axi_others -region top:$core_left-$channel_a_left
+
+# command port north of the clock and reset, metadata south of them
+set west_middle [expr {($core_bottom + $core_top) / 2}]
+set_io_pin_constraint -pin_names [port_names cmd_*] -region left:[expr {$west_middle + 5}]-$core_top
+set_io_pin_constraint -pin_names [list clk rst_n] -region left:[expr {$west_middle - 5}]-[expr {$west_middle + 5}]
+set_io_pin_constraint -pin_names [port_names meta_*] -region left:$core_bottom-[expr {$west_middle - 5}]
+
+# scan on the south edge, each chain's input and output side by side in its own stretch,
+# scan_en in the middle
+set chain_stretch [expr {$core_width / $scan_chain_count}]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set begin [expr {$core_left + $chain * $chain_stretch}]
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+    -region bottom:$begin-[expr {$begin + $chain_stretch / 2}]
+}
+set_io_pin_constraint -pin_names scan_en \
+  -region bottom:[expr {$core_left + $core_width / 2 + $chain_stretch / 2}]-[expr {$core_left + $core_width / 2 + $chain_stretch}]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin
