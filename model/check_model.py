@@ -1,0 +1,322 @@
+import os
+import random
+import sys
+
+import gen_vectors
+import zrc_model as model
+from zrc_model import Block, Plane, Settings
+
+passed = 0
+failed = 0
+
+
+def check(name, condition, detail=""):
+    global passed, failed
+    if condition:
+        passed += 1
+    else:
+        failed += 1
+        print(f"FAIL {name} {detail}")
+
+
+def tile_from(function):
+    return [function(x, y) for y in range(8) for x in range(8)]
+
+
+def record_of(tile, tag=0, plane_limit=4, read_error=False):
+    return model.tile_record(tile, tag, plane_limit, read_error)
+
+
+def field(record, low, width):
+    return record >> low & ((1 << width) - 1)
+
+
+def plane_fields(record, place):
+    base = 160 + 84 * place
+    return (model.to_signed(field(record, base, 32), 32),
+            model.to_signed(field(record, base + 32, 26), 26),
+            model.to_signed(field(record, base + 58, 26), 26))
+
+
+# geometry from the specification's examples
+
+geometry = model.candidate_geometry(5)
+check("candidate 5 anchor", geometry[:2] == (7, 0), geometry)
+check("candidate 5 span pixels", (7 + geometry[2], 0, 7, 0 + geometry[3]) == (5, 0, 7, 2), geometry)
+geometry = model.candidate_geometry(3)
+check("candidate 3 anchor", geometry[:2] == (3, 3), geometry)
+check("candidate 3 span pixels", (3 + geometry[2], 3 + geometry[3]) == (2, 2), geometry)
+for candidate in range(16):
+    anchor_x, anchor_y, span_x, span_y = model.candidate_geometry(candidate)
+    inside = 0 <= anchor_x + span_x < 8 and 0 <= anchor_y + span_y < 8
+    check(f"candidate {candidate} spans inside the tile", inside)
+    kind = candidate % 4
+    expected_span = 1 if kind == 3 else 1 << kind
+    check(f"candidate {candidate} span size", abs(span_x) == expected_span and abs(span_y) == expected_span)
+
+# constant tile: sixteen tied candidates, candidate 0 taken
+
+tile = tile_from(lambda x, y: 0x123456)
+record, status = record_of(tile, tag=0xBEEF)
+expected = 0xBEEF | 1 << 18 | (0x123456 * 64) << 160
+check("constant tile record", record == expected, hex(record))
+check("constant tile status", status == model.STATUS_COMPRESSED)
+beats = model.record_beats(record, status)
+check("constant tile beat count", len(beats) == 4)
+check("constant tile beat 0", beats[0] == 0xBEEF | 1 << 18, hex(beats[0]))
+check("constant tile beat 1", beats[1] == 0x48D1580 << 32, hex(beats[1]))
+check("constant tile beats 2 and 3", beats[2] == 0 and beats[3] == 0)
+
+# garbage in bits 31 to 24 is ignored
+
+tile = tile_from(lambda x, y: 0x123456 | random.Random(8 * y + x).randrange(256) << 24)
+check("pixel bits 31 to 24 ignored", record_of(tile, tag=0xBEEF)[0] == expected)
+
+# integer plane
+
+tile = tile_from(lambda x, y: 100 + 3 * x + 5 * y)
+record, status = record_of(tile, tag=7)
+check("integer plane compressed", status == model.STATUS_COMPRESSED)
+check("integer plane count", field(record, 18, 3) == 1)
+check("integer plane fields", plane_fields(record, 0) == (6400, 192, 320), plane_fields(record, 0))
+check("integer plane unused slots zero", field(record, 244, 268) == 0)
+
+# depths 0 and 2^24 - 1
+
+for value in (0, model.DEPTH_MASK):
+    record, status = record_of(tile_from(lambda x, y: value))
+    check(f"constant depth {value:#x}", status == 0 and plane_fields(record, 0) == (value * 64, 0, 0))
+
+# rounding and the signed shift
+
+plane = Plane(-64, 0, 0, True)
+check("value below zero", model.plane_value(plane, 0, 0) == -1)
+plane = Plane(-33, 0, 0, True)
+check("round half up below zero", model.plane_value(plane, 0, 0) == -1)
+plane = Plane(-32, 0, 0, True)
+check("round half up at zero", model.plane_value(plane, 0, 0) == 0)
+plane = Plane(31, 0, 0, True)
+check("round down below half", model.plane_value(plane, 0, 0) == 0)
+plane = Plane(32, 0, 0, True)
+check("round half up at one half", model.plane_value(plane, 0, 0) == 1)
+plane = Plane(95, 0, 0, True)
+check("round down below one and a half", model.plane_value(plane, 0, 0) == 1)
+
+# plane below zero and above 2^24 - 1 never matches a wrapped depth
+
+tile = tile_from(lambda x, y: (3 - x) & model.DEPTH_MASK)
+planes = model.fit(tile)
+mask = model.coverage_mask(planes[0], tile)
+check("decreasing plane anchor fields", (planes[0].offset, planes[0].slope_x, planes[0].slope_y) == (192, -64, 0))
+check("wrapped depths not covered", mask == 0x0F0F0F0F0F0F0F0F, hex(mask))
+tile = tile_from(lambda x, y: (model.DEPTH_MASK - 3 + x) & model.DEPTH_MASK)
+mask = model.coverage_mask(model.fit(tile)[0], tile)
+check("depths past 2^24 - 1 not covered", mask == 0x0F0F0F0F0F0F0F0F, hex(mask))
+
+# slope limit at 26 bits
+
+step = 1 << 19
+for name, function, valid in [
+    ("slope 2^25 rising", lambda x, y: x * step, False),
+    ("slope -2^25 falling", lambda x, y: (7 - x) * step, True),
+    ("slope 2^25 - 64 rising", lambda x, y: x * (step - 1), True),
+    ("slope -2^25 - 64 falling", lambda x, y: (7 - x) * (step + 1), False),
+    ("slope 2^25 rising in y", lambda x, y: y * step, False),
+    ("slope -2^25 falling in y", lambda x, y: (7 - y) * step, True),
+]:
+    planes = model.fit(tile_from(function))
+    check(name, all(plane.valid == valid for plane in planes), [plane.valid for plane in planes])
+record, status = record_of(tile_from(lambda x, y: (7 - x) * step))
+check("slope -2^25 packed", field(record, 192, 26) == 0x2000000 and status == 0, hex(field(record, 192, 26)))
+check("slope -2^25 offset", plane_fields(record, 0)[0] == 7 << 25)
+plane = model.fit_candidate(tile_from(lambda x, y: (1 << 21) if x == 0 else 0), 2)
+check("span 4 slope -2^25 valid", plane.valid and plane.slope_x == -(1 << 25), plane)
+plane = model.fit_candidate(tile_from(lambda x, y: (1 << 21) if x == 4 else 0), 2)
+check("span 4 slope 2^25 invalid", not plane.valid and plane.slope_x == 1 << 25, plane)
+plane = model.fit_candidate(tile_from(lambda x, y: ((1 << 21) - 1) if x == 4 else 0), 2)
+check("span 4 slope 2^25 - 16 valid", plane.valid and plane.slope_x == (1 << 25) - 16, plane)
+plane = model.fit_candidate(tile_from(lambda x, y: (1 << 20) if x == 5 else 0), 5)
+check("negative span 2 slope -2^25 valid", plane.valid and plane.slope_x == -(1 << 25), plane)
+plane = model.fit_candidate(tile_from(lambda x, y: (1 << 20) if y == 2 else 0), 5)
+check("span 2 slope 2^25 invalid", not plane.valid and plane.slope_y == 1 << 25, plane)
+
+# no valid candidate
+
+pattern = [0, 1, 1, 0, 1, 0, 0, 1]
+tile = tile_from(lambda x, y: model.DEPTH_MASK * pattern[x])
+planes = model.fit(tile)
+check("no valid candidate", not any(plane.valid for plane in planes))
+record, status = record_of(tile, tag=0x1234)
+check("no valid candidate record", record == 0x1234 | 1 << 16 and status == model.STATUS_UNCOMPRESSED, hex(record))
+check("uncompressed one beat", len(model.record_beats(record, status)) == 1)
+
+# ties to the lower index and the plane limit
+
+tile = tile_from(lambda x, y: 1000 if x < 4 else 5000)
+planes = model.fit(tile)
+masks = [model.coverage_mask(plane, tile) for plane in planes]
+chosen, covered = model.select(masks, 4)
+check("split tile choices", chosen == [0, 4], chosen)
+record, status = record_of(tile, tag=1)
+pixels = sum(1 << (2 * (8 * y + x)) for y in range(8) for x in range(4, 8))
+check("split tile pixel map", field(record, 32, 128) == pixels)
+check("split tile count", field(record, 18, 3) == 2)
+check("split tile planes", plane_fields(record, 0) == (64000, 0, 0) and plane_fields(record, 1) == (320000, 0, 0))
+record, status = record_of(tile, tag=1, plane_limit=1)
+check("split tile over the limit", status == model.STATUS_UNCOMPRESSED and record == 1 | 1 << 16)
+
+# first chosen plane owns shared pixels
+
+tile = tile_from(lambda x, y: 2000 if y == 7 else 1000)
+planes = model.fit(tile)
+masks = [model.coverage_mask(plane, tile) for plane in planes]
+chosen, covered = model.select(masks, 4)
+check("row tile choices", chosen == [0, 8], chosen)
+record, status = record_of(tile)
+pixels = sum(1 << (2 * (56 + x)) for x in range(8))
+check("row tile pixel map", field(record, 32, 128) == pixels, hex(field(record, 32, 128)))
+check("row tile second plane", plane_fields(record, 1) == (-320000, 0, 64000), plane_fields(record, 1))
+
+# four quadrants
+
+levels = [1000, 2000, 3000, 4000]
+tile = tile_from(lambda x, y: levels[(x >= 4) + 2 * (y >= 4)])
+for limit in range(1, 5):
+    record, status = record_of(tile, plane_limit=limit)
+    check(f"quadrant tile at limit {limit}", status == (0 if limit == 4 else 1))
+record, status = record_of(tile)
+offsets = [plane_fields(record, place)[0] for place in range(4)]
+check("quadrant tile choices", offsets == [level * 64 for level in levels], offsets)
+check("quadrant tile reserved zero", field(record, 496, 16) == 0 and field(record, 21, 11) == 0)
+
+# read error overrides a perfect fit
+
+record, status = record_of(tile_from(lambda x, y: 0), tag=0x55AA, read_error=True)
+check("read error record", record == 0x55AA | 2 << 16 and status == model.STATUS_READ_ERROR)
+
+# commands and settings
+
+settings = Settings()
+check("reset settings", (settings.plane_limit, settings.cache, settings.protection, settings.qos) == (4, 0, 0, 0))
+for value in (0, 5, 6, 7, 0x10, 0xFFFFFFF8):
+    model.apply_command(settings, model.config_command(0, value))
+check("out of range limits ignored", settings.plane_limit == 4)
+model.apply_command(settings, model.config_command(0, 0xFFFFFFF9))
+check("limit bits 31 to 3 ignored", settings.plane_limit == 1)
+model.apply_command(settings, model.config_command(0, 3, ignored=0xFFFFF))
+check("config bits 59 to 40 ignored", settings.plane_limit == 3)
+model.apply_command(settings, model.config_command(1, 0xFFFFFFFF))
+check("attr all ones", (settings.cache, settings.protection, settings.qos) == (0xF, 0x7, 0xF))
+model.apply_command(settings, model.config_command(1, 0x00000A5B | 0xFFFFF000 | 0x80))
+check("attr ignored bits", (settings.cache, settings.protection, settings.qos) == (0xB, 0x5, 0xA))
+model.apply_command(settings, model.config_command(2, 1))
+model.apply_command(settings, model.config_command(0xFF, 1))
+model.apply_command(settings, 0x3 << 60 | 0x0000000100000001)
+model.apply_command(settings, 0x0 << 60 | 0x0000000000000001)
+check("unknown index and opcode dropped", (settings.plane_limit, settings.qos) == (3, 0xA))
+model.apply_command(settings, model.config_command(0, 2))
+model.apply_command(settings, model.config_command(0, 4))
+check("later write wins", settings.plane_limit == 4)
+descriptor = model.apply_command(settings, model.descriptor_command(0xAB_CDEF_0123, 0x9876, ignored=0xF))
+check("descriptor fields", (descriptor.address, descriptor.tag, descriptor.plane_limit) == (0xAB_CDEF_0123, 0x9876, 4))
+request = model.read_request(descriptor)
+check("read address", request["address"] == 0xAB_CDEF_0123_00 and request["length"] == 7)
+check("read attributes", (request["cache"], request["protection"], request["qos"]) == (0xB, 0x5, 0xA))
+
+# port-level stream
+
+
+def tile_beats(tile, responses=(0,) * 8, lasts=None):
+    lasts = lasts or [beat == 7 for beat in range(8)]
+    beats = []
+    for beat in range(8):
+        data = sum(tile[8 * beat + x] << (32 * x) for x in range(8))
+        beats.append(("beat", data, responses[beat], int(lasts[beat])))
+    return beats
+
+
+flat = tile_from(lambda x, y: 77)
+block = Block()
+events = [("command", model.config_command(1, 0x321)), ("command", model.descriptor_command(5, 1)),
+          ("command", model.config_command(0, 1)), ("command", model.descriptor_command(5, 2)),
+          ("read",), ("read",)]
+events += tile_beats(flat) + tile_beats(tile, lasts=[0] * 8)
+block.run(events)
+check("stream requests", [r["qos"] for r in block.requests] == [3, 3] and block.requests[1]["address"] == 0x500)
+check("stream records", [status for _, status in block.records] == [0, 2])
+check("stream first record", block.records[0][0] == record_of(flat, tag=1)[0])
+
+block = Block()
+events = [("command", model.descriptor_command(1, tag)) for tag in range(3)] + [("read",)] * 3
+events += tile_beats(flat, lasts=[0] * 8) + tile_beats(flat, lasts=[1] + [0] * 7) + tile_beats(flat)
+block.run(events)
+check("late rlast marks both tiles", [status for _, status in block.records] == [2, 2, 0])
+
+block = Block()
+events = [("command", model.descriptor_command(1, tag)) for tag in range(3)] + [("read",)] * 3
+events += tile_beats(flat, lasts=[0, 0, 1, 0, 0, 0, 0, 1]) + tile_beats(flat, responses=[0, 0, 0, 0, 0, 3, 0, 0])
+events += tile_beats(flat, responses=[2] * 8)
+block.run(events)
+check("early rlast and responses", [status for _, status in block.records] == [2, 2, 2])
+
+block = Block()
+events = [("beat", 0, 0, 1), ("command", model.descriptor_command(1, 9)), ("read",)] + tile_beats(flat)
+events += [("beat", 0, 2, 0)]
+block.run(events)
+check("beats with no read dropped", [status for _, status in block.records] == [0])
+
+block = Block()
+events = [("command", model.config_command(0, 1)), ("command", model.config_command(1, 0xFFF)),
+          ("command", model.descriptor_command(1, 1)), ("read",)] + tile_beats(flat)[:3]
+events += [("reset",), ("command", model.descriptor_command(2, 2)), ("read",)] + tile_beats(tile)
+block.run(events)
+check("reset drops and restores", len(block.records) == 1 and block.requests[0]["qos"] == 0)
+check("reset restores plane limit", block.descriptors[0].plane_limit == 4)
+
+# properties over random tiles
+
+generator = random.Random(1)
+misses = {"own pixels": 0, "offset width": 0, "limit prefix": 0, "repeated choice": 0}
+for trial in range(3000):
+    kind = trial % 3
+    if kind == 0:
+        offset = generator.randrange(-(1 << 28), 1 << 30)
+        slope_x = generator.randrange(-(1 << 22), 1 << 22)
+        slope_y = generator.randrange(-(1 << 22), 1 << 22)
+        tile = tile_from(lambda x, y: ((offset + slope_x * x + slope_y * y + 32) >> 6) & model.DEPTH_MASK)
+    elif kind == 1:
+        tile = [generator.randrange(1 << 32) for _ in range(64)]
+    else:
+        values = [generator.randrange(1 << 24) for _ in range(3)]
+        tile = [generator.choice(values) for _ in range(64)]
+    planes = model.fit(tile)
+    masks = [model.coverage_mask(plane, tile) for plane in planes]
+    for candidate, plane in enumerate(planes):
+        if not plane.valid:
+            continue
+        anchor_x, anchor_y, span_x, span_y = model.candidate_geometry(candidate)
+        own = [(anchor_x, anchor_y), (anchor_x + span_x, anchor_y), (anchor_x, anchor_y + span_y)]
+        if not all(masks[candidate] >> (8 * y + x) & 1 for x, y in own):
+            misses["own pixels"] += 1
+        if not -(1 << 31) <= plane.offset < 1 << 31:
+            misses["offset width"] += 1
+    full, _ = model.select(masks, 4)
+    for limit in range(1, 5):
+        chosen, covered = model.select(masks, limit)
+        if chosen != full[:limit]:
+            misses["limit prefix"] += 1
+    if len(full) != len(set(full)):
+        misses["repeated choice"] += 1
+for name, count in misses.items():
+    check(f"random tiles {name}", count == 0, count)
+
+# committed vectors are the generator's
+
+files, _ = gen_vectors.vector_files(gen_vectors.TILES, gen_vectors.SEED)
+for name, text in files.items():
+    path = os.path.join(gen_vectors.CASES, name)
+    committed = open(path).read() if os.path.exists(path) else ""
+    check(f"{name} matches the generator", committed == text)
+
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
