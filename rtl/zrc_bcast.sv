@@ -1,0 +1,77 @@
+module zrc_bcast #(
+  parameter int LANES = 16
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      stage_load,
+  input  logic [84:0]               stage_data,
+  input  logic                      e1_valid,
+  input  logic                      e1_first,
+  output logic [31:0]               bc_offset,
+  output logic [25:0]               bc_sy,
+  output logic                      bc_valid,
+  output logic [(LANES/4)*26-1:0]   bc_sx
+);
+
+  localparam int COPIES = LANES / 4;
+
+  logic staging_clk;
+  logic [84:0] staging;
+  logic broadcast_load;
+  logic broadcast_clk;
+
+  // staging register
+  zrc_clock_gate u_staging_gate (
+    .clk(clk),
+    .en(stage_load | ~rst_n),
+    .test_en(scan_en),
+    .gclk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging <= stage_data;
+  end
+
+  // broadcast registers load when a candidate's first read enters
+  assign broadcast_load = e1_valid & e1_first;
+
+  zrc_clock_gate u_broadcast_gate (
+    .clk(clk),
+    .en(broadcast_load | ~rst_n),
+    .test_en(scan_en),
+    .gclk(broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    bc_offset <= staging[31:0];
+    bc_sy <= staging[83:58];
+    bc_valid <= staging[84];
+  end
+
+  // one slope_x copy for each group of four lanes
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+
+    logic copy_clk;
+    logic [25:0] bc_sx_copy;
+
+    zrc_clock_gate u_copy_gate (
+      .clk(clk),
+      .en(broadcast_load | ~rst_n),
+      .test_en(scan_en),
+      .gclk(copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      bc_sx_copy <= staging[57:32];
+    end
+
+    assign bc_sx[26*k+25:26*k] = bc_sx_copy;
+
+  end
+
+  // broadcast changes only behind a first read
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(e1_valid & e1_first) |=> ({bc_offset, bc_sy, bc_valid, bc_sx} === $past({bc_offset, bc_sy, bc_valid, bc_sx})));
+
+endmodule

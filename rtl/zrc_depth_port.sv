@@ -1,0 +1,142 @@
+module zrc_depth_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         fill_req,
+  input  logic [7:0]   fill_addr,
+  input  logic [383:0] fill_wdata,
+
+  input  logic         fit_req,
+  input  logic [7:0]   fit_addr,
+  output logic         fit_grant,
+
+  input  logic         eval_req,
+  input  logic [7:0]   eval_addr,
+  output logic         eval_grant,
+
+  output logic [383:0] rd_q
+);
+
+  // request register at the macro pins
+  logic         port_ce;
+  logic         port_we;
+  logic [7:0]   port_addr;
+  logic [383:0] port_wdata;
+
+  // read register R1
+  logic         r1_load;
+  logic [127:0] macro_rdata [4];
+
+  // fill, then fitter, then evaluation
+  assign fit_grant = fit_req & ~fill_req;
+  assign eval_grant = eval_req & ~fill_req & ~fit_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ce <= 1'b0;
+    end else begin
+      port_ce <= fill_req | fit_req | eval_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_we <= fill_req;
+    if (fill_req) begin
+      port_addr <= fill_addr;
+    end else if (fit_req) begin
+      port_addr <= fit_addr;
+    end else begin
+      port_addr <= eval_addr;
+    end
+  end
+
+  // read data is at the macro pins one cycle after the request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_load <= 1'b0;
+    end else begin
+      r1_load <= port_ce & ~port_we;
+    end
+  end
+
+  // write data and R1, gated by channel: macros 0 and 1 hold x 0 to 3, macros 2 and 3 hold x 4 to 7
+  for (genvar h = 0; h < 2; h++) begin : g_channel
+    logic         wdata_clk;
+    logic         r1_clk;
+    logic [191:0] wdata_q;
+    logic [95:0]  r1_row_even;
+    logic [95:0]  r1_row_odd;
+
+    zrc_clock_gate u_wdata_gate (
+      .clk     (clk),
+      .en      (fill_req | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      wdata_q <= fill_wdata[192 * h +: 192];
+    end
+
+    assign port_wdata[192 * h +: 192] = wdata_q;
+
+    zrc_clock_gate u_r1_gate (
+      .clk     (clk),
+      .en      (r1_load | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (r1_clk)
+    );
+
+    always_ff @(posedge r1_clk) begin
+      r1_row_even <= macro_rdata[2 * h][95:0];
+      r1_row_odd <= macro_rdata[2 * h + 1][95:0];
+    end
+
+    // pixel (x, r) at 24 * (8r + x)
+    assign rd_q[96 * h +: 96] = r1_row_even;
+    assign rd_q[192 + 96 * h +: 96] = r1_row_odd;
+  end
+
+  // depth macros, rows 2p in 0 and 2, rows 2p+1 in 1 and 3
+  zrc_sram_256x128 u_depth_ram0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce),
+    .we      (port_we),
+    .addr    (port_addr),
+    .wdata   ({32'h0, port_wdata[95:0]}),
+    .rdata   (macro_rdata[0])
+  );
+
+  zrc_sram_256x128 u_depth_ram1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce),
+    .we      (port_we),
+    .addr    (port_addr),
+    .wdata   ({32'h0, port_wdata[191:96]}),
+    .rdata   (macro_rdata[1])
+  );
+
+  zrc_sram_256x128 u_depth_ram2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce),
+    .we      (port_we),
+    .addr    (port_addr),
+    .wdata   ({32'h0, port_wdata[287:192]}),
+    .rdata   (macro_rdata[2])
+  );
+
+  zrc_sram_256x128 u_depth_ram3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce),
+    .we      (port_we),
+    .addr    (port_addr),
+    .wdata   ({32'h0, port_wdata[383:288]}),
+    .rdata   (macro_rdata[3])
+  );
+
+endmodule

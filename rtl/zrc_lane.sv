@@ -1,0 +1,129 @@
+module zrc_lane #(
+  parameter int X = 0
+) (
+  input  logic        clk,
+  input  logic [23:0] pixel,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [25:0] slope_x,
+  input  logic [34:0] row_base,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        match
+);
+
+  // slope_x * X = (slope_x * odd) << shift, with odd in 1, 3, 5, 7
+  localparam int SHIFT = (X == 4) ? 2 : ((X == 2) || (X == 6)) ? 1 : 0;
+  localparam int ODD = X >> SHIFT;
+  localparam int ODD_WIDTH = (ODD == 1) ? 26 : (ODD == 3) ? 28 : 29;
+
+  // The value is below 2^32 in magnitude, so 33 bits hold the 35-bit sum
+  // exactly. R5 adds the three 11-bit slices of row base and product apart,
+  // R6 and R7 add the carry into the upper two, and each stage compares one
+  // slice with the depth, so the three stages have about the same depth.
+  logic [23:0] r2_pixel;
+  logic [23:0] r3_pixel;
+  logic [23:0] r4_pixel;
+  logic [23:5] r5_pixel;
+  logic [23:16] r6_pixel;
+  logic r5_equal;
+  logic r6_equal;
+  logic r7_match;
+
+  // pixel transport
+  always_ff @(posedge clk) begin
+    r2_pixel <= pixel;
+    r3_pixel <= r2_pixel;
+    r4_pixel <= r3_pixel;
+    r5_pixel <= r4_pixel[23:5];
+    r6_pixel <= r5_pixel[23:16];
+  end
+
+  if (X == 0) begin : g_origin
+
+    logic [10:0] r5_middle;
+    logic [10:0] r5_high;
+    logic [10:0] r6_high;
+
+    // value = row base
+    always_ff @(posedge clk) begin
+      r5_equal <= row_base[10:6] == r4_pixel[4:0];
+      r5_middle <= row_base[21:11];
+      r5_high <= row_base[32:22];
+    end
+
+    always_ff @(posedge clk) begin
+      r6_equal <= r5_equal & (r5_middle == r5_pixel[15:5]);
+      r6_high <= r5_high;
+    end
+
+    always_ff @(posedge clk) begin
+      r7_match <= r6_equal & (r6_high == {3'b000, r6_pixel});
+    end
+
+  end else begin : g_product
+
+    logic [ODD_WIDTH-1:0] slope_wide;
+    logic [ODD_WIDTH-1:0] odd_product;
+    logic [ODD_WIDTH-1:0] r3_product;
+    logic [ODD_WIDTH-1:0] r4_product;
+    logic [32:0] product;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [11:0] low_sum;
+    // verilator lint_on UNUSEDSIGNAL
+    logic r5_carry;
+    logic [11:0] r5_middle;
+    logic [10:0] r5_high;
+    logic [11:0] middle_sum;
+    logic r6_carry;
+    logic [10:0] r6_high;
+    logic [10:0] high_sum;
+
+    // entry: slope_x * odd
+    assign slope_wide = ODD_WIDTH'($signed(slope_x));
+    assign odd_product = slope_wide * ODD_WIDTH'(ODD);
+
+    always_ff @(posedge clk) begin
+      r3_product <= odd_product;
+    end
+
+    // product waits for the row base
+    always_ff @(posedge clk) begin
+      r4_product <= r3_product;
+    end
+
+    // slice sums, value bits 10:0 complete
+    if (SHIFT == 0) begin : g_odd
+      assign product = 33'($signed(r4_product));
+    end else begin : g_even
+      assign product = 33'($signed({r4_product, SHIFT'(0)}));
+    end
+
+    assign low_sum = {1'b0, row_base[10:0]} + {1'b0, product[10:0]};
+
+    always_ff @(posedge clk) begin
+      r5_carry <= low_sum[11];
+      r5_equal <= low_sum[10:6] == r4_pixel[4:0];
+      r5_middle <= {1'b0, row_base[21:11]} + {1'b0, product[21:11]};
+      r5_high <= row_base[32:22] + product[32:22];
+    end
+
+    // value bits 21:11
+    assign middle_sum = r5_middle + 12'(r5_carry);
+
+    always_ff @(posedge clk) begin
+      r6_carry <= middle_sum[11];
+      r6_equal <= r5_equal & (middle_sum[10:0] == r5_pixel[15:5]);
+      r6_high <= r5_high;
+    end
+
+    // value bits 32:22
+    assign high_sum = r6_high + 11'(r6_carry);
+
+    always_ff @(posedge clk) begin
+      r7_match <= r6_equal & (high_sum == {3'b000, r6_pixel});
+    end
+
+  end
+
+  assign match = r7_match;
+
+endmodule
