@@ -18,21 +18,63 @@
     "rtl/akagi_zrc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "akagi_zrc_tb",
-    "files": ["tb/akagi_zrc_tb.sv"],
+    "files": [
+      "tb/akagi_zrc_tb_pkg.sv",
+      "tb/akagi_zrc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=2",
+      "+test=config +seed=3",
+      "+test=errors +seed=4",
+      "+test=reset +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=vectors",
+      "+test=random +seed=7",
+      "+test=reset +seed=8",
+      "+test=errors +seed=9",
+      "+test=config +seed=10",
+      "+test=backpressure +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/zrc_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_tile", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_tile",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
