@@ -293,7 +293,13 @@ module akagi_zrc #(
     .rb        (rb)
   );
 
-  // lane i tests pixel (i mod 8, 2p + i / 8), or at 8 lanes (i, 2p + half)
+  // lane i tests pixel (i mod 8, 2p + i / 8), or at 8 lanes (i, 2p + half).
+  // Each slope_x copy serves X_PER_COPY neighbouring x, and the row 0 lane of
+  // each x hands its product to the row 1 lane, which leaves its copy unused.
+  localparam int X_PER_COPY = 32 / LANES;
+
+  logic [32:0] product [LANES];
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [23:0] lane_pixel;
 
@@ -304,13 +310,16 @@ module akagi_zrc #(
     end
 
     zrc_lane #(
-      .X (i % 8)
+      .X   (i % 8),
+      .ROW (i / 8)
     ) u_lane (
-      .clk      (clk),
-      .pixel    (lane_pixel),
-      .slope_x  (bc_sx[26 * (i / 4) +: 26]),
-      .row_base (rb[35 * (i / 8) +: 35]),
-      .match    (match[i])
+      .clk         (clk),
+      .pixel       (lane_pixel),
+      .slope_x     (bc_sx[26 * (i % 8 / X_PER_COPY) +: 26]),
+      .product_in  (product[i % 8]),
+      .row_base    (rb[35 * (i / 8) +: 35]),
+      .product_out (product[i]),
+      .match       (match[i])
     );
   end
 
@@ -381,13 +390,13 @@ module akagi_zrc #(
   // end of g + 1 and reaches e1 in g + 3, and its candidate's mask write must be sampled by the
   // mask macro 12 cycles after that read
   property read_behind_tag;
-    @(posedge clk) disable iff (!reset_copy_n)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
     e1_valid |-> $past(eval_grant, 3) && $past(u_depth_port.port_ce, 2) && $past(u_depth_port.port_we, 2) == 1'b0;
   endproperty
 
   // a reset inside the 10 cycles drops the write, so the reset copy must stay high over them
   property last_read_to_mask_write;
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
     $past(e1_valid && e1_last && reset_copy_n, 10) &&
       $past(reset_copy_n, 9) && $past(reset_copy_n, 8) && $past(reset_copy_n, 7) && $past(reset_copy_n, 6) &&
       $past(reset_copy_n, 5) && $past(reset_copy_n, 4) && $past(reset_copy_n, 3) && $past(reset_copy_n, 2) &&
@@ -397,7 +406,7 @@ module akagi_zrc #(
   endproperty
 
   property mask_write_from_last_read;
-    @(posedge clk) disable iff (!reset_copy_n)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
     u_mask_acc.u_mask_ram.ce && u_mask_acc.u_mask_ram.we |-> $past(e1_valid && e1_last, 10);
   endproperty
 

@@ -49,7 +49,7 @@ module zrc_bcast #(
     bc_valid <= staging[84];
   end
 
-  // one slope_x copy for each group of four lanes
+  // one slope_x copy for each group of neighbouring x, two x at 16 lanes and four at 8
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
 
     logic copy_clk;
@@ -70,8 +70,8 @@ module zrc_bcast #(
 
   end
 
-  // broadcast changes only behind a first read
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(e1_valid & e1_first) |=> ({bc_offset, bc_sy, bc_valid, bc_sx} === $past({bc_offset, bc_sy, bc_valid, bc_sx})));
+  // broadcast changes only behind a first read, or at an edge in reset
+  assert property (@(posedge clk)
+    rst_n && !(e1_valid & e1_first) |=> ({bc_offset, bc_sy, bc_valid, bc_sx} === $past({bc_offset, bc_sy, bc_valid, bc_sx})));
 
 endmodule

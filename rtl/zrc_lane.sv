@@ -1,12 +1,15 @@
 module zrc_lane #(
-  parameter int X = 0
+  parameter int X = 0,
+  parameter int ROW = 0
 ) (
   input  logic        clk,
   input  logic [23:0] pixel,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [25:0] slope_x,
+  input  logic [32:0] product_in,
   input  logic [34:0] row_base,
   // verilator lint_on UNUSEDSIGNAL
+  output logic [32:0] product_out,
   output logic        match
 );
 
@@ -59,12 +62,10 @@ module zrc_lane #(
       r7_match <= r6_equal & (r6_high == {3'b000, r6_pixel});
     end
 
+    assign product_out = '0;
+
   end else begin : g_product
 
-    logic [ODD_WIDTH-1:0] slope_wide;
-    logic [ODD_WIDTH-1:0] odd_product;
-    logic [ODD_WIDTH-1:0] r3_product;
-    logic [ODD_WIDTH-1:0] r4_product;
     logic [32:0] product;
     // verilator lint_off UNUSEDSIGNAL
     logic [11:0] low_sum;
@@ -77,26 +78,43 @@ module zrc_lane #(
     logic [10:0] r6_high;
     logic [10:0] high_sum;
 
-    // entry: slope_x * odd
-    assign slope_wide = ODD_WIDTH'($signed(slope_x));
-    assign odd_product = slope_wide * ODD_WIDTH'(ODD);
+    // The row 0 lane of each x computes slope_x * x, and the row 1 lane of
+    // the same x takes its R4 product.
+    if (ROW == 0) begin : g_multiply
 
-    always_ff @(posedge clk) begin
-      r3_product <= odd_product;
+      logic [ODD_WIDTH-1:0] slope_wide;
+      logic [ODD_WIDTH-1:0] odd_product;
+      logic [ODD_WIDTH-1:0] r3_product;
+      logic [ODD_WIDTH-1:0] r4_product;
+
+      // entry: slope_x * odd
+      assign slope_wide = ODD_WIDTH'($signed(slope_x));
+      assign odd_product = slope_wide * ODD_WIDTH'(ODD);
+
+      always_ff @(posedge clk) begin
+        r3_product <= odd_product;
+      end
+
+      // product waits for the row base
+      always_ff @(posedge clk) begin
+        r4_product <= r3_product;
+      end
+
+      if (SHIFT == 0) begin : g_odd
+        assign product = 33'($signed(r4_product));
+      end else begin : g_even
+        assign product = 33'($signed({r4_product, SHIFT'(0)}));
+      end
+
+    end else begin : g_share
+
+      assign product = product_in;
+
     end
 
-    // product waits for the row base
-    always_ff @(posedge clk) begin
-      r4_product <= r3_product;
-    end
+    assign product_out = product;
 
     // slice sums, value bits 10:0 complete
-    if (SHIFT == 0) begin : g_odd
-      assign product = 33'($signed(r4_product));
-    end else begin : g_even
-      assign product = 33'($signed({r4_product, SHIFT'(0)}));
-    end
-
     assign low_sum = {1'b0, row_base[10:0]} + {1'b0, product[10:0]};
 
     always_ff @(posedge clk) begin

@@ -249,9 +249,12 @@ module zrc_select (
     end
   end
 
+  // Each place has its own mux. A part-select written at a variable offset
+  // comes out of Yosys as a read at a negative offset, which Verilator gets wrong.
   always_comb begin
-    choice_next = res_choice;
-    choice_next[4*res_count[1:0]+:4] = pick_index;
+    for (int j = 0; j < 4; j++) begin
+      choice_next[4*j+:4] = (res_count[1:0] == 2'(j)) ? pick_index : res_choice[4*j+:4];
+    end
   end
 
   zrc_clock_gate u_result_gate (
