@@ -13,8 +13,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final pictures check-floorplan check-floorplan-bad model sim signoff signoff-early clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final views pictures pictures-final clock-tree-bad check-floorplan check-floorplan-bad model sim signoff signoff-early clean FORCE
+all: final
+
+# a stage that fails leaves no output behind for the next make to take as fresh
+.DELETE_ON_ERROR:
 
 # each stage reruns only when the content of its inputs changes; a stamp holds their hashes
 # and is rewritten only when they differ
@@ -65,14 +68,115 @@ $(BUILD)/3_place_reports.txt: $(STAMPS)/place_reports.sha
 
 place: $(BUILD)/3_place.odb $(BUILD)/3_place_reports.txt
 
-# later stages
-cts route final:
-	@echo "$@: the stage is not written yet" >&2
-	@exit 1
+# clock tree: one tree from clk, the macros hung on it, setup and hold repair at both corners
+CTS_INPUTS = flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/reports.tcl constraints/func.sdc \
+  tools/tools.mk $(BUILD)/3_place.odb
+
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/4_cts.log)
+
+# skew and insertion delay over every register and macro clock pin, at each corner
+CLOCK_REPORT_INPUTS = flow/settings.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
+
+$(STAMPS)/%_clock_tree.sha: $(CLOCK_REPORT_INPUTS) $(BUILD)/%.odb FORCE
+	$(content_stamp)
+
+$(BUILD)/%_clock_tree.txt: $(STAMPS)/%_clock_tree.sha
+	STAGE=$* $(call layout,$(BUILD),scripts/report_clock_tree.tcl,$(BUILD)/$*_clock_tree.log)
+
+# the stamps of pattern rules stay, or make takes them for intermediate files and reruns the report
+.PRECIOUS: $(STAMPS)/%_clock_tree.sha
+
+cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_clock_tree.txt
+
+# the same report on the placed design, which has no tree, must fail
+clock-tree-bad: $(BUILD)/3_place.odb
+	@if STAGE=3_place $(call layout,$(BUILD),scripts/report_clock_tree.tcl,$(BUILD)/3_place_clock_tree.log); then \
+	  echo "clock-tree-bad: the report read a tree in the placed design" >&2; exit 1; \
+	elif grep -q 'no tree to read' $(BUILD)/3_place_clock_tree.log; then \
+	  grep 'report_clock_tree:' $(BUILD)/3_place_clock_tree.log; echo "clock-tree-bad: the report failed on the placed design, as it must"; \
+	else \
+	  tail -5 $(BUILD)/3_place_clock_tree.log; echo "clock-tree-bad: the report stopped before looking for the tree" >&2; exit 1; \
+	fi
+
+# global route with setup repair; it stops before detailed routing on overflow or timing far off
+GLOBAL_ROUTE_INPUTS = flow/settings.tcl flow/corners.tcl flow/global_route.tcl flow/reports.tcl \
+  constraints/func.sdc tools/tools.mk $(BUILD)/4_cts.odb
+
+$(STAMPS)/global_route.sha: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	$(call pinned_layout,$(BUILD),flow/global_route.tcl,$(BUILD)/5_1_grt.log)
+
+# detailed route on M2 to M7, then setup and hold repair on extracted wires
+DETAIL_ROUTE_INPUTS = flow/settings.tcl flow/corners.tcl flow/detail_route.tcl flow/reports.tcl \
+  constraints/func.sdc tools/tools.mk $(BUILD)/5_1_grt.odb
+
+$(STAMPS)/detail_route.sha: $(DETAIL_ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/5_route.odb: $(STAMPS)/detail_route.sha
+	$(call pinned_layout,$(BUILD),flow/detail_route.tcl,$(BUILD)/5_route.log)
+
+route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
+
+# fill, supplies, the routed DEF for sign-off, the database and the netlist
+FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
+
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/6_final.def: $(STAMPS)/final.sha
+	$(call pinned_layout,$(BUILD),flow/final.tcl,$(BUILD)/6_final.log)
+
+# the merged GDS, streamed from the DEF with the kit's cell layouts; the SRAM macros ship no layout
+# and stay empty cells, which sign-off takes as black boxes
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_INPUTS = flow/stream_gds.py tools/tools.mk $(BUILD)/6_final.def
+
+$(STAMPS)/gds.sha: $(GDS_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
+	$(call stream_gds,$(BUILD)/6_final.def,$@,$(PLATFORM_DIR)/KLayout/asap7.lyt,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(KIT_GDS),fakeram.*,$(BUILD)/6_final_gds.log)
+
+final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+
+# hand-off views: abstract, netlist, parasitics and the constraints of both modes, then a timing model
+# of each corner, one corner a session
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+
+$(STAMPS)/abstract.sha: flow/settings.tcl flow/abstract.tcl constraints/func.sdc constraints/shift.sdc \
+  tools/tools.mk $(BUILD)/6_final.def FORCE
+	$(content_stamp)
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract.sha
+	@mkdir -p $(@D)
+	$(call layout,$(BUILD),flow/abstract.tcl,$(VIEWS)/abstract.log)
+
+$(STAMPS)/timing_model_%.sha: flow/settings.tcl flow/timing_model.tcl constraints/func.sdc tools/tools.mk $(BUILD)/6_final.def FORCE
+	$(content_stamp)
+
+.PRECIOUS: $(STAMPS)/timing_model_%.sha
+
+$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/timing_model_%.sha
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(call layout,$(BUILD),flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
+
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
 # pictures of the floorplan and the placement
 pictures: $(BUILD)/3_place.odb $(BUILD)/3_place_reports.txt
 	$(call picture,$(BUILD),flow/pictures.tcl,$(BUILD)/pictures.log)
+
+# pictures of the routed design: a small one for the README and a large one
+pictures-final: $(BUILD)/6_final.def
+	$(call picture,$(BUILD),flow/final_pictures.tcl,$(BUILD)/final_pictures.log)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_place.odb
@@ -105,9 +209,171 @@ sim:
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-signoff:
-	@echo "signoff: the flow stops at placement, so there is no routed database to sign off yet" >&2
-	@exit 1
+# the whole sign-off on the routed design, then the project's own checks (CHECKS, below); a failure of either fails the target
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	status=0 ; \
+	signoff run signoff/$(DESIGN).toml || status=1 ; \
+	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) || status=1 ;) \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
+
+# verification of the last netlist of the flow: the placed one now; the routed one later takes
+# VERIFY_NETLIST and VERIFY_CHAINS, with the same scripts
+VERIFY = build/verif
+VERIFY_NETLIST ?= $(BUILD)/3_place.v
+VERIFY_CHAINS ?= $(BUILD)/scan_chains.txt
+PROJECT_MODELS := $(wildcard tb/models/*.v)
+
+.PHONY: scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad eqcheck eqcheck-synth eqcheck-bad
+
+# the placed netlist and the chain list are written with the placed database
+$(BUILD)/3_place.v $(BUILD)/scan_chains.txt: $(BUILD)/3_place.odb
+	@test -f $@
+
+# cell models in every threshold flavour, with the project's clock gate and memory models
+$(VERIFY)/models/models.f: scripts/gate_models.py $(PROJECT_MODELS)
+	python3 scripts/gate_models.py $(VERIFY)/models --project-models $(PROJECT_MODELS)
+
+# scan shift through every chain at 100 MHz
+scan-sim: $(VERIFY)/models/models.f $(VERIFY_NETLIST) $(VERIFY_CHAINS)
+	python3 scripts/scan_shift.py $(VERIFY_NETLIST) $(VERIFY_CHAINS) $(VERIFY)/scan \
+	  --models $(VERIFY)/models/models.f --simulator '$(verify_simulator)'
+
+# the same simulation of a copy with chain 5 broken must fail on that chain alone
+scan-sim-bad: $(VERIFY)/models/models.f $(VERIFY_NETLIST) $(VERIFY_CHAINS)
+	@if python3 scripts/scan_shift.py $(VERIFY_NETLIST) $(VERIFY_CHAINS) $(VERIFY)/scan_bad --break-chain 5 \
+	  --models $(VERIFY)/models/models.f --simulator '$(verify_simulator)' > $(VERIFY)/scan_bad.log 2>&1; then \
+	  cat $(VERIFY)/scan_bad.log; echo "scan-sim-bad: the simulation passed a broken chain" >&2; exit 1; \
+	elif grep -q '^scan chain 5: FAIL' $(VERIFY)/scan_bad.log && grep -q '^scan shift: 15 passed, 1 failed$$' $(VERIFY)/scan_bad.log; then \
+	  grep 'broken\|FAIL\|wiring\|^scan shift' $(VERIFY)/scan_bad.log; echo "scan-sim-bad: the simulation failed on the broken chain, as it must"; \
+	else \
+	  tail -20 $(VERIFY)/scan_bad.log; echo "scan-sim-bad: the simulation did not judge the broken chain as expected" >&2; exit 1; \
+	fi
+
+# four-state reset from X: no control output unknown after reset, and a command taken at once
+reset-x-sim: $(VERIFY)/models/models.f $(VERIFY_NETLIST) $(RTL_FILES)
+	python3 scripts/reset_x.py rtl $(VERIFY)/reset_x/rtl \
+	  --models $(VERIFY)/models/project_models.f --simulator '$(verify_simulator)'
+	python3 scripts/reset_x.py $(VERIFY_NETLIST) $(VERIFY)/reset_x/netlist \
+	  --models $(VERIFY)/models/models.f --simulator '$(verify_simulator)'
+
+# the same simulation of a netlist copy in which cmd_ready's register has no reset must fail
+reset-x-sim-bad: $(VERIFY)/models/models.f $(VERIFY_NETLIST)
+	@if python3 scripts/reset_x.py $(VERIFY_NETLIST) $(VERIFY)/reset_x/bad --cut-reset 'u_cmd.cmd_ready$$' \
+	  --models $(VERIFY)/models/models.f --simulator '$(verify_simulator)' > $(VERIFY)/reset_x_bad.log 2>&1; then \
+	  cat $(VERIFY)/reset_x_bad.log; echo "reset-x-sim-bad: the simulation passed a register without reset" >&2; exit 1; \
+	elif grep -q '^reset x: FAIL$$' $(VERIFY)/reset_x_bad.log && grep -q 'cmd_ready is unknown' $(VERIFY)/reset_x_bad.log; then \
+	  cat $(VERIFY)/reset_x_bad.log; echo "reset-x-sim-bad: the simulation failed on the register without reset, as it must"; \
+	else \
+	  tail -20 $(VERIFY)/reset_x_bad.log; echo "reset-x-sim-bad: the simulation did not judge the broken netlist as expected" >&2; exit 1; \
+	fi
+
+# equivalence of a netlist and the RTL, run in the real build folder since the checker refuses
+# symbolic links; only exit 0 passes
+EQUIV_DIR = $(shell mkdir -p $(VERIFY) && cd $(VERIFY) && pwd -P)/eqcheck
+define prove_equal
+	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/reference
+	$(call equivalence_reference,$(EQUIV_DIR)/$(1)/reference,$(LANES))
+	$(call equivalence_job,$(EQUIV_DIR)/$(1),$(EQUIV_DIR)/$(1)/reference/ref.v,$(2),$(BUILD)/1_synth_stages,$(3))
+	@$(call equivalence,$(EQUIV_DIR)/$(1))
+endef
+
+eqcheck: $(BUILD)/3_place.v $(BUILD)/1_synth.v
+	$(call prove_equal,place,$(BUILD)/3_place.v)
+	@test "$$(cat $(EQUIV_DIR)/place/exit.txt)" = 0
+
+eqcheck-synth: $(BUILD)/1_synth.v
+	$(call prove_equal,synth,$(BUILD)/1_synth.v)
+	@test "$$(cat $(EQUIV_DIR)/synth/exit.txt)" = 0
+
+# a copy of the placed netlist with two address outputs exchanged must be found unequal (exit 1)
+eqcheck-bad: $(BUILD)/3_place.v $(BUILD)/1_synth.v
+	$(call prove_equal,place_bad,$(BUILD)/3_place.v,--exchange-outputs 'axi_araddr[10]' 'axi_araddr[11]')
+	@if test "$$(cat $(EQUIV_DIR)/place_bad/exit.txt)" = 1; then \
+	  echo "eqcheck-bad: the broken netlist was found unequal, as it must"; \
+	else \
+	  echo "eqcheck-bad: exit $$(cat $(EQUIV_DIR)/place_bad/exit.txt) on the broken netlist, where 1 (not equivalent) was due" >&2; exit 1; \
+	fi
+
+# placed design held to the CI bars: constraints that match, no unconstrained endpoint in either mode,
+# legal macros, no floating supply pin
+.PHONY: place-checks place-checks-bad check-latency check-latency-bad check-slvt check-slvt-bad \
+  check-fanout check-lane-stages checks ci
+place-checks: $(BUILD)/3_place.odb
+	CHECK_SDC=constraints/func.sdc $(call layout,$(BUILD),flow/place_checks.tcl,$(BUILD)/place_checks_func.log) ; \
+	  status=$$? ; grep '^PASS\|^MISS\|^place_checks' $(BUILD)/place_checks_func.log ; test $$status = 0
+	CHECK_SDC=constraints/shift.sdc $(call layout,$(BUILD),flow/place_checks.tcl,$(BUILD)/place_checks_shift.log) ; \
+	  status=$$? ; grep '^PASS\|^MISS\|^place_checks' $(BUILD)/place_checks_shift.log ; test $$status = 0
+
+# constraints that name missing objects and leave endpoints open must fail the same check
+place-checks-bad: $(BUILD)/3_place.odb
+	@if CHECK_SDC=tests/cases/unmatched_constraints.sdc $(call layout,$(BUILD),flow/place_checks.tcl,$(BUILD)/place_checks_bad.log); then \
+	  echo "place-checks-bad: the check passed unmatched constraints" >&2; exit 1; \
+	elif grep -q 'not found' $(BUILD)/place_checks_bad.log && grep -q 'unconstrained endpoints' $(BUILD)/place_checks_bad.log; then \
+	  grep '^MISS' $(BUILD)/place_checks_bad.log | head -5; echo "place-checks-bad: the check failed on the bad constraints, as it must"; \
+	else \
+	  tail -5 $(BUILD)/place_checks_bad.log; echo "place-checks-bad: the check stopped before judging" >&2; exit 1; \
+	fi
+
+# targets of the specification that sign-off does not measure
+SS_LIBS = --lib '$(PLATFORM_DIR)/lib/NLDM/*_RVT_SS*' --lib '$(PLATFORM_DIR)/lib/NLDM/*_LVT_SS*' \
+  --lib '$(PLATFORM_DIR)/lib/NLDM/*_SLVT_SS*' --lib '$(PLATFORM_DIR)/lib/NLDM/fakeram_256x*.lib'
+CHECK_NETLIST ?= $(BUILD)/6_final.v
+CHECK_DEF ?= $(BUILD)/6_final.def
+CHECK_DB ?= $(BUILD)/6_final.odb
+CHECK_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+
+check-latency:
+	python3 scripts/check_eval_latency.py $(CHECK_NETLIST) $(SS_LIBS)
+
+check-latency-bad:
+	@if python3 scripts/check_eval_latency.py tests/cases/latency_13_stages.v $(SS_LIBS); then \
+	  echo "check-latency-bad: thirteen cycles passed" >&2; exit 1; \
+	else echo "check-latency-bad: the check failed on thirteen cycles, as it must"; fi
+
+check-slvt:
+	python3 scripts/check_slvt.py $(CHECK_DEF)
+
+check-slvt-bad:
+	@mkdir -p build/checks_bad
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_DEF) > build/checks_bad/all_slvt.def
+	@if python3 scripts/check_slvt.py build/checks_bad/all_slvt.def; then \
+	  echo "check-slvt-bad: a design of SLVT cells passed" >&2; exit 1; \
+	else echo "check-slvt-bad: the check failed on SLVT cells alone, as it must"; fi
+
+check-fanout:
+	CHECK_DB=$(CHECK_DB) $(call layout,$(BUILD),scripts/check_broadcast_fanout.tcl,$(BUILD)/check_fanout.log) ; \
+	  status=$$? ; grep 'most loads\|^FIGURE\|^PASS\|^FAIL' $(BUILD)/check_fanout.log ; test $$status = 0
+
+check-lane-stages:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(call layout,$(BUILD),scripts/check_lane_stages.tcl,$(BUILD)/check_lane_stages.log) ; \
+	  status=$$? ; grep '^stage\|^parasitics\|^FIGURE\|^PASS\|^FAIL' $(BUILD)/check_lane_stages.log ; test $$status = 0
+
+checks: check-floorplan check-latency check-slvt check-fanout check-lane-stages scan-sim reset-x-sim
+CHECKS = checks
+
+# continuous integration: function and mutants on the RTL, the flow through placement with its bars,
+# equivalence of the placed netlist, the early sign-off, and the checks of the placed design
+CI_SIGNOFF = build/ci_signoff
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)
+
+signoff-early-ci: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+check-latency-placed: $(BUILD)/3_place.v
+	$(MAKE) --no-print-directory check-latency CHECK_NETLIST=$(BUILD)/3_place.v
+
+check-slvt-placed: $(BUILD)/3_place.def
+	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(BUILD)/3_place.def
+
+check-slvt-placed-bad: $(BUILD)/3_place.def
+	$(MAKE) --no-print-directory check-slvt-bad CHECK_DEF=$(BUILD)/3_place.def
+
+CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad \
+  eqcheck eqcheck-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
+  check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
+ci:
+	scripts/run_steps.sh $(CI_STEPS)

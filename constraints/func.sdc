@@ -8,8 +8,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# functional mode: scan shift disabled, so the scan multiplexers and the clock gates' test enables hold still
-set_case_analysis 0 [get_ports scan_en]
+# the layout flow sets ::scan_enable_free for timing repair, so that the scan shift paths get hold
+# repair in the same session; sign-off leaves it unset
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  # functional mode: scan shift disabled, so the scan multiplexers and the clock gates' test enables hold still
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only between shift and capture, never at the functional clock, so its own paths stay untimed
+  set_false_path -from [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -176,23 +176,25 @@ R1     zrc_depth_port  macro output to the read register at the macro pins
 R2     zrc_lane        transport of the pixel into the lane
 R3     lane, row base  entry: slope_x * x; slope_y * y and offset + 32
 R4     row base        row base = (offset + 32) + slope_y * y
-R5     zrc_lane        low 17 bits of value = row base + slope_x * x, with carry
-R6     zrc_lane        high 18 bits of value; low compare against depth bits 10:0
-R7     zrc_lane        high compare against depth bits 23:11, match bit
+R5     zrc_lane        the three 11-bit slices of row base + slope_x * x, each
+                       without carry in; value bits 10:6 against depth bits 4:0
+R6     zrc_lane        carry into bits 21:11, compared with depth bits 15:5
+R7     zrc_lane        carry into bits 32:22, compared with {3'b000, depth bits
+                       23:16}; match bit
 R8     zrc_mask_acc    match bits placed into the candidate's 64-bit mask
 R9     zrc_mask_acc    mask transport out of the lane channels
 R10    zrc_mask_acc    mask transport toward the mask macro
 R11    zrc_mask_acc    mask port request register (write data, address, enable)
 =====  ==============  ===============================================================
 
-Value and row base are 35-bit signed sums. A pixel matches when value bits
-34:30 are zero and bits 29:6 equal its depth. The mask is ANDed with the
-plane valid bit, which travels in the tag from the entry stage, so an invalid
-candidate writes an all-zero mask.
+The value is below 2^32 in magnitude for every valid plane, so the lanes add
+33 bits. A pixel matches when the value's bits 32:30 are zero and bits 29:6
+equal its depth. The mask is ANDed with the plane valid bit, which travels in
+the tag from the entry stage, so an invalid candidate writes an all-zero mask.
 
-Lane arithmetic is split into five stages (R3 to R7) of about one 17- to
-34-bit addition or comparison each, so that the slowest and fastest lane
-stage stay within 250 ps of each other.
+Lane arithmetic takes five stages (R3 to R7). Each of R5 to R7 adds one
+11-bit slice and compares it, so no stage is much shallower than the others
+and the slowest and fastest lane stage stay within 250 ps of each other.
 
 Mask port wheel
 ---------------
@@ -209,10 +211,12 @@ Selector
 
 The selector starts a tile when all sixteen of its masks are written. It loads
 the masks into a local file of 16 x 64 flip-flops, then runs up to four
-rounds of two stages each. The first stage computes all 16 gains, the number
-of pixels of mask AND NOT covered. The second takes the largest gain, ties to
-the lower index, adds the chosen mask to the covered set, and writes the round
-number into the pixel map for the pixels that it newly covers. It stops when
+rounds of four stages each. The first two stages compute all 16 gains, the
+number of pixels of mask AND NOT covered, by 32-bit halves and then their sum.
+The third takes the largest gain, ties to the lower index. The fourth adds the
+chosen mask to the covered set and writes the round number into the pixel map
+for the pixels that it newly covers. Four rounds and the mask load take about
+36 cycles, well inside a tile's 72. It stops when
 all pixels are covered or the best gain is zero. It always runs up to four
 rounds, whatever the plane limit: greedy selection with a limit of *L* picks
 the first *L* planes of the four-round result, so the packer applies the

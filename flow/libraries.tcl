@@ -9,5 +9,4 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 
-# same cells barred as in synthesis; scan flip-flops come in by swap only
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQNx1_ASAP7_75t_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells

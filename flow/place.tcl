@@ -28,6 +28,9 @@ write_db $results_dir/3_4_repair.odb
 detailed_placement
 check_placement
 report_design_area
+
+# scan flip-flops, scan-enable and port buffers came in after the grid's connections
+global_connect
 write_db $results_dir/3_place.odb
 write_def $results_dir/3_place.def
 write_verilog $results_dir/3_place.v

@@ -114,8 +114,9 @@ while {[llength $loads] > 1} {
   set next_loads {}
   set group_index 0
   foreach group [split_by_place $loads $scan_enable_fanout] {
+    # buffers and their nets get different names: a netlist reader refuses a name used for both
     set name "scan_enable_l${level}_$group_index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group])}]

@@ -17,9 +17,13 @@ set macro_halo_y 1.08
 set channel_width 27.0
 set centre_width 21.6
 
+# cells left out, as in synthesis; scan flip-flops come in by swap only
+set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQNx1_ASAP7_75t_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
 set reserved_m7_period 3
 set reserved_m7_phase 0
 
@@ -36,3 +40,38 @@ set port_sides {
 # scan
 set scan_chain_count 16
 set scan_chain_file $results_dir/scan_chains.txt
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_feed_candidates 12
+
+# timing repair after the tree
+set cts_setup_margin 0
+set cts_hold_margin 5
+set hold_delay_cells */HB*xp67_ASAP7_75t_R
+
+# timing repair on global routes, and the worst slack from which detailed routing may start
+set route_setup_margin 0
+set route_setup_limit -30
+# global routes put the clock's skew 20 to 25 ps above what extraction finds, so hold reads that much worse here
+set route_hold_limit -50
+
+# timing repair on extracted wires after detailed routing; sign-off read hold up to 6 ps worse than the
+# flow on input ports, by its own extraction and its choice of the mean register over three corners
+set routed_setup_margin 0
+set routed_hold_margin 10
+
+# final
+# each threshold voltage has its own fillers, which fill next to cells of that implant;
+# decaps take the wide gaps, so the rows hold a tenth of the instances that plain fillers need
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
+
+# pictures of the routed design, in pixels across
+set small_picture_width 600
+set large_picture_width 1800

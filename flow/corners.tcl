@@ -1,0 +1,16 @@
+# slow and fast corners, all three thresholds; the first library sets the units.
+# the macros have a typical view only, which both corners read
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+}
+
+set_dont_use $dont_use_cells

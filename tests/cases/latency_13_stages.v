@@ -1,0 +1,21 @@
+module akagi_zrc(clk);
+  input clk;
+  fakeram_256x128 \u_depth_port.u_depth_ram0.u_macro  (.clk(clk), .rd_out({d0_out}));
+  fakeram_256x128 \u_depth_port.u_depth_ram1.u_macro  (.clk(clk), .rd_out({d1_out}));
+  fakeram_256x128 \u_depth_port.u_depth_ram2.u_macro  (.clk(clk), .rd_out({d2_out}));
+  fakeram_256x128 \u_depth_port.u_depth_ram3.u_macro  (.clk(clk), .rd_out({d3_out}));
+  wire d0_out, d1_out, d2_out, d3_out;
+  DFFHQNx1_ASAP7_75t_R \stage0_reg  (.CLK(clk), .D(d0_out), .QN(s0));
+  DFFHQNx1_ASAP7_75t_R \stage1_reg  (.CLK(clk), .D(s0), .QN(s1));
+  DFFHQNx1_ASAP7_75t_R \stage2_reg  (.CLK(clk), .D(s1), .QN(s2));
+  DFFHQNx1_ASAP7_75t_R \stage3_reg  (.CLK(clk), .D(s2), .QN(s3));
+  DFFHQNx1_ASAP7_75t_R \stage4_reg  (.CLK(clk), .D(s3), .QN(s4));
+  DFFHQNx1_ASAP7_75t_R \stage5_reg  (.CLK(clk), .D(s4), .QN(s5));
+  DFFHQNx1_ASAP7_75t_R \stage6_reg  (.CLK(clk), .D(s5), .QN(s6));
+  DFFHQNx1_ASAP7_75t_R \stage7_reg  (.CLK(clk), .D(s6), .QN(s7));
+  DFFHQNx1_ASAP7_75t_R \stage8_reg  (.CLK(clk), .D(s7), .QN(s8));
+  DFFHQNx1_ASAP7_75t_R \stage9_reg  (.CLK(clk), .D(s8), .QN(s9));
+  DFFHQNx1_ASAP7_75t_R \stage10_reg  (.CLK(clk), .D(s9), .QN(s10));
+  DFFHQNx1_ASAP7_75t_R \stage11_reg  (.CLK(clk), .D(s10), .QN(s11));
+  fakeram_256x64 \u_mask_acc.u_mask_ram.u_macro  (.clk(clk), .wd_in({s11}));
+endmodule
