@@ -4,16 +4,17 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/1_synth
 
 # layout stages: laypnr runs the OpenROAD scripts in flow/
 LAYOUT_TOOL = laypnr
-layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
 
 # routing stages run on a fixed set of cores, so that run times compare between runs
 LAYOUT_CPUS ?= 0-7
-pinned_layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
+pinned_layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
 
 # GDS merge: KLayout streams the routed DEF with the layer map of the .lyt and the cells' layouts
 GDS_TOOL = klayout
 stream_gds = $(GDS_TOOL) -zz -r flow/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd lyt_file=$(3) \
-  -rd tech_lef=$(4) -rd "cell_gds=$(5)" -rd 'allow_empty=$(6)' > $(7) 2>&1
+  -rd "lef_files=$(4)" -rd "cell_gds=$(5)" -rd 'allow_empty=$(6)' > $(7) 2>&1
 
 # pictures and the checks that read a DEF: OpenROAD, since laypnr draws nothing
 PICTURE_TOOL = openroad
