@@ -69,7 +69,7 @@ $(BUILD)/3_place_reports.txt: $(STAMPS)/place_reports.sha
 place: $(BUILD)/3_place.odb $(BUILD)/3_place_reports.txt
 
 # clock tree: one tree from clk, the macros hung on it, setup and hold repair at both corners
-CTS_INPUTS = flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/reports.tcl constraints/func.sdc \
+CTS_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/cts.tcl flow/reports.tcl constraints/func.sdc \
   tools/tools.mk $(BUILD)/3_place.odb
 
 $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
@@ -79,7 +79,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/4_cts.log)
 
 # skew and insertion delay over every register and macro clock pin, at each corner
-CLOCK_REPORT_INPUTS = flow/settings.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
+CLOCK_REPORT_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
 
 $(STAMPS)/%_clock_tree.sha: $(CLOCK_REPORT_INPUTS) $(BUILD)/%.odb FORCE
 	$(content_stamp)
@@ -103,7 +103,7 @@ clock-tree-bad: $(BUILD)/3_place.odb
 	fi
 
 # global route with setup repair; it stops before detailed routing on overflow or timing far off
-GLOBAL_ROUTE_INPUTS = flow/settings.tcl flow/corners.tcl flow/global_route.tcl flow/reports.tcl \
+GLOBAL_ROUTE_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/global_route.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/4_cts.odb
 
 $(STAMPS)/global_route.sha: $(GLOBAL_ROUTE_INPUTS) FORCE
@@ -113,7 +113,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	$(call pinned_layout,$(BUILD),flow/global_route.tcl,$(BUILD)/5_1_grt.log)
 
 # detailed route on M2 to M7, then setup and hold repair on extracted wires
-DETAIL_ROUTE_INPUTS = flow/settings.tcl flow/corners.tcl flow/detail_route.tcl flow/reports.tcl \
+DETAIL_ROUTE_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/detail_route.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/5_1_grt.odb
 
 $(STAMPS)/detail_route.sha: $(DETAIL_ROUTE_INPUTS) FORCE
@@ -125,7 +125,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/detail_route.sha
 route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
 
 # fill, supplies, the routed DEF for sign-off, the database and the netlist
-FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
+FINAL_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(content_stamp)
@@ -136,13 +136,15 @@ $(BUILD)/6_final.def: $(STAMPS)/final.sha
 # the merged GDS, streamed from the DEF with the kit's cell layouts; the SRAM macros ship no layout
 # and stay empty cells, which sign-off takes as black boxes
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_INPUTS = flow/stream_gds.py tools/tools.mk $(BUILD)/6_final.def
 
 $(STAMPS)/gds.sha: $(GDS_INPUTS) FORCE
 	$(content_stamp)
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
-	$(call stream_gds,$(BUILD)/6_final.def,$@,$(PLATFORM_DIR)/KLayout/asap7.lyt,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(KIT_GDS),fakeram.*,$(BUILD)/6_final_gds.log)
+	$(call stream_gds,$(BUILD)/6_final.def,$@,$(PLATFORM_DIR)/KLayout/asap7.lyt,$(KIT_LEF),$(KIT_GDS),fakeram.*,$(BUILD)/6_final_gds.log)
 
 final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
@@ -151,7 +153,7 @@ final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 
-$(STAMPS)/abstract.sha: flow/settings.tcl flow/abstract.tcl constraints/func.sdc constraints/shift.sdc \
+$(STAMPS)/abstract.sha: flow/settings.tcl tools/layout_hooks.tcl flow/abstract.tcl constraints/func.sdc constraints/shift.sdc \
   tools/tools.mk $(BUILD)/6_final.def FORCE
 	$(content_stamp)
 
@@ -159,7 +161,7 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract.sha
 	@mkdir -p $(@D)
 	$(call layout,$(BUILD),flow/abstract.tcl,$(VIEWS)/abstract.log)
 
-$(STAMPS)/timing_model_%.sha: flow/settings.tcl flow/timing_model.tcl constraints/func.sdc tools/tools.mk $(BUILD)/6_final.def FORCE
+$(STAMPS)/timing_model_%.sha: flow/settings.tcl tools/layout_hooks.tcl flow/timing_model.tcl constraints/func.sdc tools/tools.mk $(BUILD)/6_final.def FORCE
 	$(content_stamp)
 
 .PRECIOUS: $(STAMPS)/timing_model_%.sha
@@ -209,12 +211,13 @@ sim:
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-# the whole sign-off on the routed design, then the project's own checks (CHECKS, below); a failure of either fails the target
+# the whole sign-off on the routed design, then the project's own checks (CHECKS, below); a failure of either
+# fails the target. The sign-off stands on a line of its own, since make -n runs every line that calls make
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	status=0 ; \
-	signoff run signoff/$(DESIGN).toml || status=1 ; \
-	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) || status=1 ;) \
-	exit $$status
+	@rm -f $(BUILD)/signoff_failed
+	signoff run signoff/$(DESIGN).toml || touch $(BUILD)/signoff_failed
+	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) || touch $(BUILD)/signoff_failed)
+	@test ! -f $(BUILD)/signoff_failed
 
 clean:
 	rm -rf $(BUILD)

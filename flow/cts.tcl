@@ -22,12 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew \
-  -max_sink_slew $clock_max_sink_slew \
-  -apply_ndr none
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_sink_slew
 write_db $results_dir/4_1_tree.odb
 
 # the tree from the clock port: each net with its driver, whether a clock gate lies above it,

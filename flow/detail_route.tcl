@@ -16,36 +16,27 @@ detailed_route \
   -top_routing_layer $max_routing_layer \
   -output_drc $results_dir/5_2_route_drc.rpt \
   -verbose 1
-finish_route
+finish_routes
 
-# timing on extracted wires; where it misses, repair, route the changes and extract again. Hold repair
-# pads only the ends under the margin: by default it also pads those that meet it narrowly, which took
-# 1,400 buffers where 47 closed it
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+# timing on extracted wires; where it misses, repair, route the changes and extract again
+set rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules_file
+extract_for_timing $rules_file
 read_sdc constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_routed_timing \
-  -setup_margin $routed_setup_margin \
-  -hold_margin $routed_hold_margin \
-  -hold_args -hold_missed_only \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
-finish_route
+repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer
+finish_routes
 check_placement
 
 # the technology has no antenna rules, so this count must stay zero
 set antenna_violations [check_antennas -report_file $results_dir/5_route_antenna.rpt]
 puts "route: $antenna_violations antenna violations"
-detailed_route -check_only -output_drc $results_dir/5_route_drc.rpt
-set router_violations [llength [regexp -all -inline -line {^violation type} [read [open $results_dir/5_route_drc.rpt]]]]
-puts "route: $router_violations router violations"
-set wiring_faults [check_wiring]
-puts "route: $wiring_faults wiring faults"
+puts "route: [router_violations $results_dir/5_route_drc.rpt] router violations"
+puts "route: [wiring_faults] wiring faults"
 write_db $results_dir/5_route.odb
 
-extract_parasitics -for_timing
+extract_for_timing $rules_file
 set stage 5_route
 source flow/reports.tcl

@@ -7,8 +7,7 @@ read_db $results_dir/5_route.odb
 # fill every gap in the rows; decaps added after routing can break spacing to wires, so the router checks again
 filler_placement $filler_cells
 check_placement
-detailed_route -check_only -output_drc $results_dir/6_final_drc.rpt
-set violations [llength [regexp -all -inline -line {^violation type} [read [open $results_dir/6_final_drc.rpt]]]]
+set violations [router_violations $results_dir/6_final_drc.rpt]
 puts "final: $violations router violations after fill"
 if {$violations > 0} {
   error "final: fill broke $violations routing rules"

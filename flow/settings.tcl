@@ -3,6 +3,11 @@ set thread_count 8
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 
+# steps that differ between place-and-route tools come from a file of the tool's own
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # floorplan
 # halos: 40 sites beside a macro leave room for the macro grid's edge straps and the M4 pin
 # escapes at 0.288 um, 4 rows above and below it

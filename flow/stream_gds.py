@@ -7,10 +7,11 @@ technology = db.Technology()
 technology.load(lyt_file)
 options = technology.load_layout_options
 
-# the .lyt names its LEF relative to the DEF's folder, and a DEF streamed from elsewhere then loses its vias
-options.lefdef_config.lef_files = [tech_lef]
+# the .lyt names its LEF relative to the DEF's folder, and a DEF streamed from elsewhere then loses its vias.
+# The cells' LEFs give their sizes, without which every flipped cell lands a row height off its place
+options.lefdef_config.lef_files = lef_files.split()
 
-# the routed design; cells that the technology LEF does not hold come in empty
+# the routed design; its cells come in empty, to be filled from their layouts
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()

@@ -17,7 +17,7 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $results_dir/6_final.odb
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 
 # functional constraints without set_driving_cell, which would count the slow library's port driver into every arc
 set channel [open constraints/func.sdc]

@@ -24,7 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules
 } else {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   set_wire_rc -clock -layer $clock_wire_layer
