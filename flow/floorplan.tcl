@@ -53,6 +53,8 @@ set row_group 2.16
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {$row_group * round(sqrt($core_area) / $row_group)}]
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+puts [format "floorplan: derived core %.3f x %.3f um" $core_width $core_height]
+lassign $frozen_core_size core_width core_height
 set aspect_ratio [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 set centre_width [expr {max($centre_width, [[$candidate_macro getMaster] getWidth] / double($dbu) + 2 * $macro_halo_x)}]
 set west_strip [expr {$core_width - 4 * $macro_width - 2 * $channel_width - $centre_width}]

@@ -15,6 +15,8 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 # about 1,150 um2 with scan, at 60% over the 84 um macro height, plus both halos
 # centre: the candidate macro (16.72 um) between two halos, under the fitter and broadcast logic
 set target_utilization 0.48
+# core outline fixed at RTL freeze (the derivation at 48% gave it); later netlists keep it
+set frozen_core_size {158.382 159.840}
 set max_aspect_ratio 1.3
 set core_margin 2.16
 set macro_halo_x 2.16
