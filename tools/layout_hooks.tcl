@@ -45,3 +45,10 @@ proc router_violations {report_file} {
 proc wiring_faults {} {
   check_wiring
 }
+
+# extraction that keeps every coupling by pairs of nets, however small, written as SPEF; the net
+# totals are those of extract_for_timing, which grounds the couplings
+proc extract_with_couplings {rules_file spef_file} {
+  extract_parasitics -ext_model_file $rules_file -pairs -coupling_threshold 0
+  write_spef $spef_file
+}
