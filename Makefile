@@ -354,7 +354,35 @@ check-lane-stages:
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(call layout,$(BUILD),scripts/check_lane_stages.tcl,$(BUILD)/check_lane_stages.log) ; \
 	  status=$$? ; grep '^stage\|^parasitics\|^FIGURE\|^PASS\|^FAIL' $(BUILD)/check_lane_stages.log ; test $$status = 0
 
-checks: check-floorplan check-latency check-slvt check-fanout check-lane-stages scan-sim reset-x-sim
+# the routed design timed with the top's wires on its reserved M7 tracks: setup at SS with their
+# coupling doubled on late data paths, hold at FF with it taken away on early ones, and the clock tree
+# at one factor on both sides, 0 and then 2 (M7_SETUP_FACTOR and M7_HOLD_FACTOR from the environment
+# override the data factors 2 and 0)
+.PHONY: m7-coupling m7-coupling-bad
+M7_COUPLING = $(BUILD)/m7_coupling
+M7_COUPLING_LINES = '^m7_coupling\|^ground_couplings\|^worst\|^  \|^MET\|^MISS\|^FIGURE\|^PASS\|^FAIL'
+
+m7-coupling: $(BUILD)/6_final.def
+	@mkdir -p $(M7_COUPLING)
+	CHECK_DB=$(CHECK_DB) M7_COUPLING_DIR=$(M7_COUPLING) \
+	  $(call pinned_layout,$(BUILD),scripts/m7_coupling.tcl,$(M7_COUPLING)/m7_coupling.log) ; \
+	  status=$$? ; grep $(M7_COUPLING_LINES) $(M7_COUPLING)/m7_coupling.log ; test $$status = 0
+
+# the same check with the coupling counted five times on late data paths must fail setup
+m7-coupling-bad: $(BUILD)/6_final.def
+	@mkdir -p $(M7_COUPLING)/bad
+	@if CHECK_DB=$(CHECK_DB) M7_COUPLING_DIR=$(M7_COUPLING)/bad M7_SETUP_FACTOR=5 \
+	  $(call pinned_layout,$(BUILD),scripts/m7_coupling.tcl,$(M7_COUPLING)/bad/m7_coupling.log); then \
+	  grep $(M7_COUPLING_LINES) $(M7_COUPLING)/bad/m7_coupling.log; \
+	  echo "m7-coupling-bad: the check passed a setup factor of 5" >&2; exit 1; \
+	elif grep -q '^MISS setup' $(M7_COUPLING)/bad/m7_coupling.log && grep -q '^FAIL' $(M7_COUPLING)/bad/m7_coupling.log; then \
+	  grep '^MISS\|^MET\|^FIGURE\|^FAIL' $(M7_COUPLING)/bad/m7_coupling.log; \
+	  echo "m7-coupling-bad: the check failed setup at a factor of 5, as it must"; \
+	else \
+	  tail -5 $(M7_COUPLING)/bad/m7_coupling.log; echo "m7-coupling-bad: the check stopped before judging setup" >&2; exit 1; \
+	fi
+
+checks: check-floorplan check-latency check-slvt check-fanout check-lane-stages m7-coupling scan-sim reset-x-sim
 CHECKS = checks
 
 # continuous integration: function and mutants on the RTL, the flow through placement with its bars,
