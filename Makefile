@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views pictures pictures-final clock-tree-bad check-floorplan check-floorplan-bad model sim signoff signoff-early clean FORCE
+.PHONY: all synth floorplan place cts route final views pictures pictures-final clock-tree-bad check-floorplan check-floorplan-routed check-floorplan-bad model sim signoff signoff-early clean FORCE
 all: final
 
 # a stage that fails leaves no output behind for the next make to take as fresh
@@ -184,6 +184,11 @@ pictures-final: $(BUILD)/6_final.def
 check-floorplan: $(BUILD)/3_place.odb
 	$(call layout,$(BUILD),scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log) ; status=$$? ; cat $(BUILD)/check_floorplan.log ; exit $$status
 
+# the same check on the routed design, whose M7 wires and vias must also keep off the top's tracks
+check-floorplan-routed: $(BUILD)/6_final.def
+	CHECK_DEF=$(BUILD)/6_final.def $(call layout,$(BUILD),scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_routed.log) ; \
+	  status=$$? ; cat $(BUILD)/check_floorplan_routed.log ; exit $$status
+
 # the same check on a broken copy of the placed design must fail
 check-floorplan-bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/bad
@@ -216,7 +221,7 @@ signoff-early: $(BUILD)/3_place.odb
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/signoff_failed
 	signoff run signoff/$(DESIGN).toml || touch $(BUILD)/signoff_failed
-	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) || touch $(BUILD)/signoff_failed)
+	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) VERIFY_NETLIST=$(BUILD)/6_final.v || touch $(BUILD)/signoff_failed)
 	@test ! -f $(BUILD)/signoff_failed
 
 clean:
@@ -382,7 +387,7 @@ m7-coupling-bad: $(BUILD)/6_final.def
 	  tail -5 $(M7_COUPLING)/bad/m7_coupling.log; echo "m7-coupling-bad: the check stopped before judging setup" >&2; exit 1; \
 	fi
 
-checks: check-floorplan check-latency check-slvt check-fanout check-lane-stages m7-coupling scan-sim reset-x-sim
+checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling scan-sim reset-x-sim
 CHECKS = checks
 
 # continuous integration: function and mutants on the RTL, the flow through placement with its bars,

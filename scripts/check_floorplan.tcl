@@ -11,7 +11,9 @@ proc item {name ok figure} {
   }
 }
 
-foreach file [list $results_dir/1_synth.v $results_dir/3_place.def $scan_chain_file] {
+# the placed design unless CHECK_DEF names another, such as the routed one
+set layout_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results_dir/3_place.def"}]
+foreach file [list $results_dir/1_synth.v $layout_def $scan_chain_file] {
   if {![file readable $file]} {
     error "check_floorplan: cannot read $file"
   }
@@ -23,7 +25,7 @@ foreach vt {R L SL} {
 }
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
-read_def $results_dir/3_place.def
+read_def $layout_def
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -159,14 +161,14 @@ foreach {first last west east} {0 127 u_depth_ram0 u_depth_ram1 128 255 u_depth_
 }
 
 # scan chains, traced through the netlist from each scan_in to its scan_out; repairs may put
-# buffers or inverter pairs on a scan connection, so loads are followed through both
+# buffers, hold delay cells or inverter pairs on a scan connection, so loads are followed through all three
 proc loads_through_buffers {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master -> kind]} {
+    if {[regexp {^(BUF|INV|HB)} $master -> kind]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
         set found [concat $found [loads_through_buffers [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]]
