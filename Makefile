@@ -161,14 +161,23 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract.sha
 	@mkdir -p $(@D)
 	$(call layout,$(BUILD),flow/abstract.tcl,$(VIEWS)/abstract.log)
 
-$(STAMPS)/timing_model_%.sha: flow/settings.tcl tools/layout_hooks.tcl flow/timing_model.tcl constraints/func.sdc tools/tools.mk $(BUILD)/6_final.def FORCE
+# the slow view takes the parasitics with the top's M7 wires switching against the block's, the fast
+# view those with them switching along, and the typical view the empty tracks (flow/timing_model.tcl
+# extracts when VIEW_SPEF is empty)
+VIEW_SPEF_SS = $(M7_COUPLING)/late_clock2.spef
+VIEW_SPEF_TT =
+VIEW_SPEF_FF = $(M7_COUPLING)/early_clock0.spef
+
+.SECONDEXPANSION:
+$(STAMPS)/timing_model_%.sha: flow/settings.tcl tools/layout_hooks.tcl flow/timing_model.tcl constraints/func.sdc tools/tools.mk \
+  $(BUILD)/6_final.def $$(VIEW_SPEF_$$*) FORCE
 	$(content_stamp)
 
 .PRECIOUS: $(STAMPS)/timing_model_%.sha
 
 $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/timing_model_%.sha
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(call layout,$(BUILD),flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
+	VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF_$*) $(call layout,$(BUILD),flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
@@ -372,6 +381,12 @@ m7-coupling: $(BUILD)/6_final.def
 	CHECK_DB=$(CHECK_DB) M7_COUPLING_DIR=$(M7_COUPLING) \
 	  $(call pinned_layout,$(BUILD),scripts/m7_coupling.tcl,$(M7_COUPLING)/m7_coupling.log) ; \
 	  status=$$? ; grep $(M7_COUPLING_LINES) $(M7_COUPLING)/m7_coupling.log ; test $$status = 0
+
+# the check leaves the parasitics with the top's wires behind, which the timing views take; a check that
+# misses still writes them, and the views are then built for the record
+$(M7_COUPLING)/late_clock2.spef $(M7_COUPLING)/early_clock0.spef: $(BUILD)/6_final.def
+	-$(MAKE) --no-print-directory m7-coupling
+	@test -s $(M7_COUPLING)/late_clock2.spef && test -s $(M7_COUPLING)/early_clock0.spef
 
 # the same check with the coupling counted five times on late data paths must fail setup
 m7-coupling-bad: $(BUILD)/6_final.def

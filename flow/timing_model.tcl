@@ -16,8 +16,12 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $results_dir/6_final.odb
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_for_timing $platform_dir/rcx_patterns.rules
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_for_timing $platform_dir/rcx_patterns.rules
+}
 
 # functional constraints without set_driving_cell, which would count the slow library's port driver into every arc
 set channel [open constraints/func.sdc]
