@@ -107,6 +107,12 @@ that covers it. Bench runs are named by their plus-arguments.
        the chip.
      - moderate
      - Timing is closed on a copy of the routed database with the reserved
-       tracks filled by dummy wires, coupling counted at twice its value for
-       setup. The delivered layout keeps the tracks open.
-     - Open until the first routed database.
+       tracks filled by temporary wires, their coupling counted at twice its
+       value on late paths and taken away on early ones. The delivered
+       layout keeps the tracks open.
+     - ``make m7-coupling`` on the routed database: a wire on each of the
+       824 reserved tracks over the core, coupling doubled on late data
+       paths and removed on early ones, the clock tree at one factor on
+       both sides (0 and 2). Run 06 met setup by 48.65 ps at SS and hold by
+       6.58 ps at FF. The clock tree is kept on M4 to M7, since a tree kept
+       under M7 crossed every reserved track and lost more (run 05).

@@ -6,8 +6,8 @@ reads decompressed 8x8 tiles of 24-bit depth from the L2 slice, fits up to
 four planes to each tile, and writes a compressed or uncompressed record to
 the compression-metadata cache. It is one flat block in ASAP7, closed at
 1.0 GHz at the SS corner (0.63 V, 100 C) with hold also checked at FF. The
-ports, commands, arithmetic and records are defined in the interface
-specification (doc/interface.rst). This page is the implementation
+ports, commands, arithmetic and records are defined in *Akagi-ZRC
+interface*. This page is the implementation
 specification: units, pipeline, memory schedules, floorplan and clocking.
 
 Function and throughput
@@ -260,3 +260,288 @@ Register groups with a common enable sit behind ``zrc_clock_gate``, whose
 test enable is ``scan_en``. All flip-flops become scan flip-flops after the
 floorplan and are stitched into 16 chains of equal length by location after
 the first global placement.
+
+Size
+----
+
+The block is built at ``LANES`` = 16. Synthesis of both widths gives:
+
+=================================  =====  ======  =========  ==========
+Run                                LANES  Cells   Registers  Area (um2)
+=================================  =====  ======  =========  ==========
+first synthesis                    16     26,356
+first synthesis                    8      22,760
+run 03 (commit 627b309)            16     25,505  9,838      11,995.1
+earlier run of the run 03 RTL      8      22,719  8,634      11,502.6
+=================================  =====  ======  =========  ==========
+
+The cell counts include the six macros, and the areas include their
+Liberty area of 7,567.7 um2. The standard cells of run 03 therefore take
+4,427.5 um2. Neither width comes near the 50,000 cells that the specification
+plans. ``LANES`` is set to 16, which is the nearer of the two to that size and
+the width that gives the planned throughput of one tile in 72 cycles. The
+planned size is corrected to about 25,500 cells, and no logic is added to
+reach a size. After routing, run 03 holds 29,766 standard cells without taps
+and fillers, the growth being mostly the clock tree, the scan-enable tree and
+port and hold buffers.
+
+Floorplan
+---------
+
+The core is sized so that the standard cells and the macros fill 48% of it.
+Run 03 synthesizes 4,427.5 um2 of standard cells, and the six macros cover
+7,724.6 um2 by their LEF outlines, so the core needs 25,317 um2. Its height is
+the square root of that area rounded to a whole number of eight-row groups
+(74 groups of 2.16 um), so that macros flush with the north edge keep their M4 pins on
+track. The width follows from the area on the 0.054 um site grid. A margin of
+2.16 um on every side gives the die. The halos are keep-outs and are not
+counted in the utilization.
+
+==================  ==============================================
+Item                Run 03
+==================  ==============================================
+core                158.382 x 159.840 um (2,933 sites, 592 rows)
+die                 162.702 x 164.160 um
+utilization         48.00%
+aspect              1.009 (limit 1.3)
+macro halo          2.16 um east and west (40 sites), 1.08 um north
+                    and south (4 rows)
+==================  ==============================================
+
+The halos leave room for the macro grid's edge straps and for the M4 pin
+escapes at 0.288 um pitch. Along the north edge the core width is shared
+between a west strip, the four depth macros, two lane channels and a centre
+column, 158.382 = 15.90 + 4 x 16.72 + 2 x 27.0 + 21.6 um. A channel holds the
+eight lanes of one macro pair with their read and write registers and the
+pair's anchor registers, about 1,150 um2 with scan. At 60% density over the
+84 um macro height that needs 22.8 um, and the two halos bring it to 27.0 um.
+The centre column takes the candidate macro (16.72 um) between two halos,
+21.04 um, rounded up to 21.6 um. The west strip keeps what remains for the
+command queue and the read address logic. The floorplan stops with an error
+when the strip is narrower than four halos (8.64 um) or the aspect exceeds
+1.3.
+
+The kit's macros have every signal pin on their west edge, on M4, in
+orientation R0, and MY turns the pins to the east. Each macro faces its pins
+to the logic that uses them:
+
+==============  ===============  ======  ================  =====================
+Instance        Macro            Orient  Lower left (um)   Pins face
+==============  ===============  ======  ================  =====================
+u_depth_ram0    fakeram_256x128  MY      18.062, 78.000    east, channel A
+u_depth_ram1    fakeram_256x128  R0      61.782, 78.000    west, channel A
+u_depth_ram2    fakeram_256x128  MY      100.102, 78.000   east, channel B
+u_depth_ram3    fakeram_256x128  R0      143.822, 78.000   west, channel B
+u_cand_ram      fakeram_256x128  R0      80.942, 2.160     west, selector and
+                                                           packer
+u_mask_ram      fakeram_256x64   MY      2.160, 2.160      east, selector
+==============  ===============  ======  ================  =====================
+
+The depth macros stand against the north edge in two facing pairs. Channel A
+(x 34.782 to 61.782 um) holds the lanes for x 0 to 3, and channel B (x 116.822
+to 143.822 um) those for x 4 to 7. The fitter, row-base and broadcast logic
+lie in the centre column and below the channels. The candidate macro stands
+against the south edge under the centre column, and the mask macro in the
+south-west corner turns its pins away from the core edge toward the
+selector. Positions are from run 03.
+
+Pins are placed by port group, on M5 along the north and south edges and on
+M4 along the west edge. Spans are in die coordinates of run 03:
+
+=====  =====  =====  =========================================================
+Edge   Layer  Pins   Ports
+=====  =====  =====  =========================================================
+north  M5     335    ``axi_rdata`` bits 0 to 127 over channel A (x 36.94 to
+                     59.62 um), bits 128 to 255 over channel B (x 118.98 to
+                     141.66 um), the rest of the AXI4 ports at x 2.16 to
+                     34.78 um
+west   M4     199    ``cmd_*`` at y 87.08 to 162.00 um, ``clk`` and ``rst_n``
+                     at y 77.08 to 87.08 um, ``meta_*`` at y 2.16 to 77.08 um
+south  M5     33     ``scan_in`` and ``scan_out`` of each chain side by side in
+                     16 stretches of 9.90 um, ``scan_en`` at x 86.30 to
+                     91.25 um
+=====  =====  =====  =========================================================
+
+Signals are routed on M2 to M7, and M1 holds only cell pins and rails. The
+clock uses M4 to M7. The top owns every third M7 track, counting from the
+first (x = 0.016 um, pitch 0.064 um). The floorplan covers each of these
+tracks with an obstruction over the full die height, 848 of 2,542 tracks in
+run 03, so that no wire or via of the block lands on them. M8 and M9 carry
+power only.
+
+Power grid
+----------
+
+==========  ===================  ==========  ==========  ===========================
+Layer       Shape                Width (um)  Pitch (um)  Reason
+==========  ===================  ==========  ==========  ===========================
+M1, M2      rails on the rows    0.018       0.54        cell supply pins
+M5          vertical straps      0.12        5.4         feed the rails through
+                                                         stacked vias from M2
+M6          horizontal straps    0.288       5.4         spread current between M5
+                                                         straps
+M7          vertical straps      0.032       5.376       join M6 to M8 away from the
+                                                         top's tracks
+M8          horizontal straps    1.6         21.6        distribute from the pins
+M9          vertical straps      1.6         21.6        block supply pins
+M5 (macro)  straps over a macro  0.12        2.16        cross each macro's M4 rails
+                                                         and join the core's M6
+==========  ===================  ==========  ==========  ===========================
+
+Each M7 strap is a minimum-width wire in the middle of the gap between two
+reserved tracks, so that no supply shape or via reaches a track of the top.
+The grid builder keeps 48 nm between a strap and an obstruction, and a strap
+on a free track, 32 nm from the reserved one, would be left out. A strap
+stands in every 28th gap of each net, and VDD and VSS alternate every
+2.688 um. The floorplan stops when a strap is missing or covers a reserved
+track. The VDD and VSS straps on M9 are the block's supply pins, 7 and 8 of
+them. The V7 arrays stop at 20 rows, so that the last cut at a strap's end
+keeps the M7 end enclosure. The V6 arrays (M6 to M7) use a
+cut pitch of 0.078 um and the V8 arrays (M8 to M9) 0.114 um, which keeps them
+within the deck's via spacing. Rows stop a halo short of every macro, and tap
+cells stand every 25 um. The static drop is held to 3% on each rail, with
+every macro drawing 3 mW at full access.
+
+Clock tree and scan
+-------------------
+
+One tree is built from ``clk`` over the 9,838 registers, with BUFx24 at the
+root and BUFx4 to BUFx16f below it, for 30 ps skew and 60 ps slew at the
+sinks. Trunk nets, which drive only tree cells, are routed at double spacing.
+The macros' clock pins are taken off the net while the tree is built, so that
+it balances registers alone. Each macro then gets a BUFx12 at its clock pin,
+fed from the ungated tree net among its twelve nearest whose arrival brings
+the macro closest to the registers' mean latency at the slow corner.
+
+==================================  ===========================
+Item (run 03, clock tree stage)     Figure
+==================================  ===========================
+sinks                               9,838 registers
+buffers and levels                  474, 6 levels
+latency at the registers            230.4 to 246.5 ps
+skew                                16.2 ps
+register spread by the timer        52.4 ps with derates
+largest slew at a register          37.9 ps
+mean register latency, slow         233.2 ps
+macros off that mean                0.5 to 24.3 ps
+trunk nets at double spacing        174 of 607
+==================================  ===========================
+
+These figures come from placement parasitics. On the routed design of run 06,
+with extracted wires, the project's clock tree report gives:
+
+======  ==========================  ==========  ==========  ================
+Corner  Insertion at the registers  Mean        Skew        Macros off mean
+======  ==========================  ==========  ==========  ================
+SS      208.7 to 234.2 ps           220.3 ps    25.5 ps     -19.4 to +9.9 ps
+FF      122.0 to 142.8 ps           131.7 ps    20.8 ps     -11.8 to +7.8 ps
+======  ==========================  ==========  ==========  ================
+
+All 9,838 flip-flops are swapped for scan flip-flops in the floorplan stage.
+After the first global placement they are stitched into 16 chains of 614 or
+615 flip-flops (run 03). The die is cut into 16 slices from west to east with
+equal numbers of flip-flops, and each chain runs north through the west half
+of its slice and back south through the east half, so that both of its ends
+lie near its own pair of pins on the south edge. ``scan_en`` drives a tree of
+BUFx4 buffers, each serving at most 24 pins close to it, 547 buffers on 4
+levels in run 03. Timing repair may size and buffer that tree but not take
+it apart. Chains shift at 100 MHz in mode ``shift``, in which every clock
+gate is open and every macro's chip enable is held low.
+
+Timing budgets
+--------------
+
+Port budgets are the specification's, given as delays outside the block.
+Inputs and outputs of a group share one figure, and every minimum delay is
+0 ps. The delays count from the mean clock arrival at the registers, so the
+tree's insertion delay is not charged to them, while a port register's
+distance from that mean is. What remains inside is the period less the
+outside delay and 30 ps of setup uncertainty, and it carries the register's
+clock-to-output or setup time, the port buffer and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 12 12
+
+   * - Group
+     - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Mode
+   * - AXI4 read data
+     - ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast`` in,
+       ``axi_rready`` out
+     - 550
+     - 420
+     - func
+   * - AXI4 read address
+     - ``axi_arready`` in, every ``axi_ar*`` output
+     - 500
+     - 470
+     - func
+   * - command
+     - ``cmd_valid``, ``cmd_data`` in, ``cmd_ready`` out
+     - 350
+     - 620
+     - func
+   * - metadata
+     - ``meta_ready`` in, ``meta_valid``, ``meta_data``, ``meta_last`` out
+     - 400
+     - 570
+     - func
+   * - reset and test
+     - ``rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 500
+     - 470
+     - func
+   * - every port
+     - all
+     - 3,000
+     - 6,970
+     - shift
+
+The read-data channel is registered at the north pins, and the command and
+metadata ports at the west pins. ``rst_n`` reaches only the four handshake
+registers and the reset copy.
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps setup
+and 8 ps hold uncertainty in both modes. On-chip variation is a derate of 0.95
+early and 1.05 late on cells and nets, widened to 0.90 and 1.10 on the macros,
+whose timing view is typical only. The sign-off of run 06 gives these worst
+slacks in mode ``func``, which are estimates where a path runs through a
+macro:
+
+======  ===========  ==========
+Corner  Setup (ps)   Hold (ps)
+======  ===========  ==========
+SS      72.8         30.7
+TT      251.3        19.5
+FF      290.7        9.1
+======  ===========  ==========
+
+With the top's wires on the reserved M7 tracks, their coupling doubled on
+late paths and removed on early ones, setup at SS keeps 48.65 ps and hold at
+FF 6.58 ps (run 06).
+
+The evaluation pipeline takes exactly 12 cycles from a candidate's last depth
+read to its mask write, the specification's limit, and the mask port's
+12-slot wheel depends on that figure. The project's latency check finds 11
+register stages between the depth macros and the mask macro in the routed
+netlist of run 06, which is 12 cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4d641db, its last change. Run 03 synthesized that
+RTL unchanged, and its outline is fixed with the freeze:
+
+==============  =========================
+Item            Figure
+==============  =========================
+die             162.702 x 164.160 um
+die_area_um2    26,709.16032
+core            158.382 x 159.840 um
+==============  =========================
+
+The outline does not follow later syntheses. A later RTL change needs a reason
+from a report, a review or a failing test.

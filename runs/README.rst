@@ -1,0 +1,34 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are the
+worst at SS in mode ``func`` for setup and the worst over the corners for
+hold. Overflow is the global router's, DRC counts the markers that sign-off
+judges, and area is the standard-cell area of the routed design (the six
+macros add 7,724.6 um2 of LEF outline). A dash marks a figure that the run
+did not keep.
+
+=====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
+Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Outcome
+=====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
+01     232677f  placement        -21.8     --        --         0         --     --           within 5%
+02     104b5d0  sign-off         +77.7     0         +8.9       0         --     --           FAIL, 4 checks
+03     627b309  sign-off         +77.7     0         +8.9       0         3      5,583.3      FAIL, ir, drc
+04     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      FAIL, record
+05     7a89123  route, M7 check  +48.2     0         +10.1      0         --     --           clock layers
+                + local edit                                                                 rejected
+06     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      PASS
+=====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
+
+Run 05 ran the flow with an uncommitted change to the clock's routing layers,
+which was then reverted, so its WNS and hold are the router's own figures
+after repair.
+
+.. toctree::
+
+   run01_placement
+   run02_first_signoff
+   run03_clean_rebuild
+   run04_power_grid
+   run05_clock_layers
+   run06_signoff_pass
