@@ -317,7 +317,7 @@ eqcheck-bad: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 # placed design held to the CI bars: constraints that match, no unconstrained endpoint in either mode,
 # legal macros, no floating supply pin
 .PHONY: place-checks place-checks-bad check-latency check-latency-bad check-slvt check-slvt-bad \
-  check-fanout check-lane-stages checks ci
+  check-fanout check-fanout-bad check-lane-stages check-lane-stages-bad checks ci
 place-checks: $(BUILD)/3_place.odb
 	CHECK_SDC=constraints/func.sdc $(call layout,$(BUILD),flow/place_checks.tcl,$(BUILD)/place_checks_func.log) ; \
 	  status=$$? ; grep '^PASS\|^MISS\|^place_checks' $(BUILD)/place_checks_func.log ; test $$status = 0
@@ -400,6 +400,31 @@ m7-coupling-bad: $(BUILD)/6_final.def
 	  echo "m7-coupling-bad: the check failed setup at a factor of 5, as it must"; \
 	else \
 	  tail -5 $(M7_COUPLING)/bad/m7_coupling.log; echo "m7-coupling-bad: the check stopped before judging setup" >&2; exit 1; \
+	fi
+
+# the same check on a copy in which two slope_x clones are merged must fail
+check-fanout-bad: $(BUILD)/6_final.def
+	@mkdir -p $(BUILD)/bad_fanout
+	GOOD_DB=$(BUILD)/6_final.odb $(call layout,$(BUILD)/bad_fanout,scripts/check_broadcast_fanout_bad.tcl,$(BUILD)/bad_fanout/make_bad.log)
+	@if CHECK_DB=$(BUILD)/bad_fanout/6_final.odb CHECK_REPORT=$(BUILD)/bad_fanout/check_broadcast_fanout.txt \
+	  $(call layout,$(BUILD)/bad_fanout,scripts/check_broadcast_fanout.tcl,$(BUILD)/bad_fanout/check_fanout.log); then \
+	  grep '^PASS' $(BUILD)/bad_fanout/check_fanout.log; echo "check-fanout-bad: merged clones passed" >&2; exit 1; \
+	elif grep -q '^FAIL .* broadcast registers drive more than' $(BUILD)/bad_fanout/check_fanout.log; then \
+	  grep 'moved' $(BUILD)/bad_fanout/make_bad.log; grep '^FAIL' $(BUILD)/bad_fanout/check_fanout.log; \
+	  echo "check-fanout-bad: the check failed on the merged clones, as it must"; \
+	else \
+	  tail -5 $(BUILD)/bad_fanout/check_fanout.log; echo "check-fanout-bad: the check stopped before judging the loads" >&2; exit 1; \
+	fi
+
+# the same check with the cells ahead of the r6 registers 60% slower must fail on the spread
+check-lane-stages-bad:
+	@if CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EXTRA_SDC=tests/cases/lane_stage_r6_slow.sdc \
+	  $(call layout,$(BUILD),scripts/check_lane_stages.tcl,$(BUILD)/check_lane_stages_bad.log); then \
+	  grep '^stage\|^PASS' $(BUILD)/check_lane_stages_bad.log; echo "check-lane-stages-bad: a slow r6 stage passed" >&2; exit 1; \
+	elif grep -q '^FAIL lane stages spread' $(BUILD)/check_lane_stages_bad.log; then \
+	  grep '^stage r6\|^FAIL' $(BUILD)/check_lane_stages_bad.log; echo "check-lane-stages-bad: the check failed on the slow r6 stage, as it must"; \
+	else \
+	  tail -5 $(BUILD)/check_lane_stages_bad.log; echo "check-lane-stages-bad: the check stopped before judging the spread" >&2; exit 1; \
 	fi
 
 checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling scan-sim reset-x-sim

@@ -7,6 +7,9 @@ read_db $database
 source flow/libraries.tcl
 set ::clock_tree_built [expr {[info exists ::env(CHECK_IDEAL_CLOCK)] ? 0 : 1}]
 read_sdc constraints/func.sdc
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+  read_sdc $::env(CHECK_EXTRA_SDC)
+}
 source $platform_dir/setRC.tcl
 
 # routed parasitics from a SPEF when given, else the global-route estimate
