@@ -15,8 +15,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 02     104b5d0  sign-off         +77.7     0         +8.9       0         --     --           FAIL, 4 checks
 03     627b309  sign-off         +77.7     0         +8.9       0         3      5,583.3      FAIL, ir, drc
 04     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      FAIL, record
-05     7a89123  route, M7 check  +48.2     0         +10.1      0         --     --           clock layers
-                + local edit                                                                 rejected
+05     7a89123  route (trial)    +48.2     0         +10.1      0         --     --           rejected
 06     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      PASS
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
@@ -24,11 +23,11 @@ Run 05 ran the flow with an uncommitted change to the clock's routing layers,
 which was then reverted, so its WNS and hold are the router's own figures
 after repair.
 
-.. toctree::
+Records:
 
-   run01_placement
-   run02_first_signoff
-   run03_clean_rebuild
-   run04_power_grid
-   run05_clock_layers
-   run06_signoff_pass
+- Run 01: first placement
+- Run 02: first routed design and whole sign-off
+- Run 03: rebuild from a clean build folder
+- Run 04: power grid repaired
+- Run 05: clock kept off M7 (rejected)
+- Run 06: whole sign-off passes
