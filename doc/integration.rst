@@ -142,6 +142,6 @@ Open items
 * Coupling to the top's wires on the reserved M7 tracks is checked with one
   factor for the whole clock tree at a time. Setup and hold meet with
   48.65 ps and 6.58 ps to spare (run 06).
-* The sign-off passed on run 06. The DRC deck runs on a sample of the die's
-  windows, and the kit has no LVS deck, so LVS traces metal to the cells'
-  pins only.
+* The sign-off passed on run 06 and again on run 07, a clean rebuild. The
+  DRC deck runs on a sample of the die's windows, and the kit has no LVS
+  deck, so LVS traces metal to the cells' pins only.

@@ -17,6 +17,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 04     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      FAIL, record
 05     7a89123  route (trial)    +48.2     0         +10.1      0         --     --           rejected
 06     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      PASS
+07     d39f1fe  make signoff     +72.8     0         +9.1       0         0      5,583.6      PASS, clean
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Run 05 ran the flow with an uncommitted change to the clock's routing layers,
@@ -31,3 +32,4 @@ Records:
 - Run 04: power grid repaired
 - Run 05: clock kept off M7 (rejected)
 - Run 06: whole sign-off passes
+- Run 07: make signoff from a clean checkout
