@@ -47,3 +47,6 @@ equivalence_job = python3 tools/eqcheck_job.py $(1) --reference $(2) --netlist $
   --liberty $(EQUIV_LIBERTY) --threads $(EQUIV_THREADS) --budget-wall-s $(EQUIV_BUDGET_S) $(5)
 equivalence = cd $(1) && { /usr/bin/time -f '%e s wall, %M kB' -o time.txt $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ; \
   echo $$? > exit.txt ; grep -h 'Verdict' run.log | tail -1 ; echo "$(notdir $(1)): exit $$(cat exit.txt), $$(tail -1 time.txt)" ; }
+
+# the design tools that the flow and the checks call
+DESIGN_TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
