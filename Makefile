@@ -243,7 +243,7 @@ VERIFY_NETLIST ?= $(BUILD)/3_place.v
 VERIFY_CHAINS ?= $(BUILD)/scan_chains.txt
 PROJECT_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad eqcheck eqcheck-synth eqcheck-bad
+.PHONY: scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad equivalence equivalence-synth equivalence-bad
 
 # the placed netlist and the chain list are written with the placed database
 $(BUILD)/3_place.v $(BUILD)/scan_chains.txt: $(BUILD)/3_place.odb
@@ -289,7 +289,7 @@ reset-x-sim-bad: $(VERIFY)/models/models.f $(VERIFY_NETLIST)
 
 # equivalence of a netlist and the RTL, run in the real build folder since the checker refuses
 # symbolic links; only exit 0 passes
-EQUIV_DIR = $(shell mkdir -p $(VERIFY) && cd $(VERIFY) && pwd -P)/eqcheck
+EQUIV_DIR = $(shell mkdir -p $(VERIFY) && cd $(VERIFY) && pwd -P)/equivalence
 define prove_equal
 	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/reference
 	$(call equivalence_reference,$(EQUIV_DIR)/$(1)/reference,$(LANES))
@@ -297,27 +297,27 @@ define prove_equal
 	@$(call equivalence,$(EQUIV_DIR)/$(1))
 endef
 
-eqcheck: $(BUILD)/3_place.v $(BUILD)/1_synth.v
+equivalence: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 	$(call prove_equal,place,$(BUILD)/3_place.v)
 	@test "$$(cat $(EQUIV_DIR)/place/exit.txt)" = 0
 
-eqcheck-synth: $(BUILD)/1_synth.v
+equivalence-synth: $(BUILD)/1_synth.v
 	$(call prove_equal,synth,$(BUILD)/1_synth.v)
 	@test "$$(cat $(EQUIV_DIR)/synth/exit.txt)" = 0
 
 # a copy of the placed netlist with two address outputs exchanged must be found unequal (exit 1)
-eqcheck-bad: $(BUILD)/3_place.v $(BUILD)/1_synth.v
+equivalence-bad: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 	$(call prove_equal,place_bad,$(BUILD)/3_place.v,--exchange-outputs 'axi_araddr[10]' 'axi_araddr[11]')
 	@if test "$$(cat $(EQUIV_DIR)/place_bad/exit.txt)" = 1; then \
-	  echo "eqcheck-bad: the broken netlist was found unequal, as it must"; \
+	  echo "equivalence-bad: the broken netlist was found unequal, as it must"; \
 	else \
-	  echo "eqcheck-bad: exit $$(cat $(EQUIV_DIR)/place_bad/exit.txt) on the broken netlist, where 1 (not equivalent) was due" >&2; exit 1; \
+	  echo "equivalence-bad: exit $$(cat $(EQUIV_DIR)/place_bad/exit.txt) on the broken netlist, where 1 (not equivalent) was due" >&2; exit 1; \
 	fi
 
 # placed design held to the CI bars: constraints that match, no unconstrained endpoint in either mode,
 # legal macros, no floating supply pin
 .PHONY: place-checks place-checks-bad check-latency check-latency-bad check-slvt check-slvt-bad \
-  check-fanout check-fanout-bad check-lane-stages check-lane-stages-bad checks ci
+  check-fanout check-fanout-bad check-lane-stages check-lane-stages-bad checks ci tools-present
 place-checks: $(BUILD)/3_place.odb
 	CHECK_SDC=constraints/func.sdc $(call layout,$(BUILD),flow/place_checks.tcl,$(BUILD)/place_checks_func.log) ; \
 	  status=$$? ; grep '^PASS\|^MISS\|^place_checks' $(BUILD)/place_checks_func.log ; test $$status = 0
@@ -430,6 +430,13 @@ check-lane-stages-bad:
 checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling scan-sim reset-x-sim
 CHECKS = checks
 
+# every tool that the flow, the checks and the sign-off call must be installed
+OPEN_TOOLS = signoff verilator yosys klayout openroad python3
+tools-present:
+	@missing=0 ; for tool in $(DESIGN_TOOLS) $(OPEN_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "tools-present: $$tool is not installed" >&2; missing=1; } ; \
+	done ; test $$missing = 0
+
 # continuous integration: function and mutants on the RTL, the flow through placement with its bars,
 # equivalence of the placed netlist, the early sign-off, and the checks of the placed design
 CI_SIGNOFF = build/ci_signoff
@@ -449,7 +456,7 @@ check-slvt-placed-bad: $(BUILD)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-bad CHECK_DEF=$(BUILD)/3_place.def
 
 CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad \
-  eqcheck eqcheck-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
+  equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
