@@ -14,7 +14,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final views pictures pictures-final clock-tree-bad check-floorplan check-floorplan-routed check-floorplan-bad model sim signoff signoff-early clean FORCE
-all: final
+all: final views
 
 # a stage that fails leaves no output behind for the next make to take as fresh
 .DELETE_ON_ERROR:

@@ -46,3 +46,23 @@ gains 18.3 fF from the top's wires. The worst hold path starts at
 ``scan_in[12]``. Not checked: the clock tree's branches at different factors
 (estimated by hand on the worst hold path at +4.2 ps), and the windows of the
 DRC deck outside the sample that sign-off drew.
+
+Global routing on M2 to M7, with every third M7 track obstructed for the
+top, had no overflow at placement or before detailed routing. Usage by
+layer:
+
+=====  =====================  ==========================
+Layer  Placed design (est.)   Before detailed routing
+=====  =====================  ==========================
+M2     4.81%                  5.54%
+M3     11.27%                 12.64%
+M4     13.06%                 14.79%
+M5     7.03%                  8.58%
+M6     12.82%                 13.56%
+M7     2.53%                  0.81%
+=====  =====================  ==========================
+
+The fullest spot before detailed routing, at (74.1, 80.9) um over the south
+end of ``u_depth_ram1``, asked for 122% of what detailed routing can fill,
+and 1.9% of the die was above 100%. Detailed routing ended with no
+violation.
