@@ -16,7 +16,7 @@ GDS_TOOL = klayout
 stream_gds = $(GDS_TOOL) -zz -r flow/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd lyt_file=$(3) \
   -rd "lef_files=$(4)" -rd "cell_gds=$(5)" -rd 'allow_empty=$(6)' > $(7) 2>&1
 
-# pictures and the checks that read a DEF: OpenROAD, since laypnr draws nothing
+# pictures: OpenROAD, since laypnr draws nothing
 PICTURE_TOOL = openroad
 picture = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(PICTURE_TOOL) -no_splash -exit $(2) > $(3) 2>&1
 
