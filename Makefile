@@ -246,7 +246,7 @@ PROJECT_MODELS := $(wildcard tb/models/*.v)
 .PHONY: scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad equivalence equivalence-synth equivalence-bad
 
 # the placed netlist and the chain list are written with the placed database
-$(BUILD)/3_place.v $(BUILD)/scan_chains.txt: $(BUILD)/3_place.odb
+$(BUILD)/3_place.v $(BUILD)/3_place.def $(BUILD)/scan_chains.txt: $(BUILD)/3_place.odb
 	@test -f $@
 
 # cell models in every threshold flavour, with the project's clock gate and memory models
@@ -317,7 +317,7 @@ equivalence-bad: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 # placed design held to the CI bars: constraints that match, no unconstrained endpoint in either mode,
 # legal macros, no floating supply pin
 .PHONY: place-checks place-checks-bad check-latency check-latency-bad check-slvt check-slvt-bad \
-  check-fanout check-fanout-bad check-lane-stages check-lane-stages-bad checks ci tools-present
+  check-fanout check-fanout-bad check-lane-stages check-lane-stages-bad checks checks-bad ci tools-present check-scan-enable check-scan-enable-bad
 place-checks: $(BUILD)/3_place.odb
 	CHECK_SDC=constraints/func.sdc $(call layout,$(BUILD),flow/place_checks.tcl,$(BUILD)/place_checks_func.log) ; \
 	  status=$$? ; grep '^PASS\|^MISS\|^place_checks' $(BUILD)/place_checks_func.log ; test $$status = 0
@@ -345,10 +345,17 @@ CHECK_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
 check-latency:
 	python3 scripts/check_eval_latency.py $(CHECK_NETLIST) $(SS_LIBS)
 
+# a pipeline of thirteen cycles, and one in which a single macro's data takes a register more, must fail
 check-latency-bad:
-	@if python3 scripts/check_eval_latency.py tests/cases/latency_13_stages.v $(SS_LIBS); then \
-	  echo "check-latency-bad: thirteen cycles passed" >&2; exit 1; \
-	else echo "check-latency-bad: the check failed on thirteen cycles, as it must"; fi
+	@for netlist in tests/cases/latency_13_stages.v tests/cases/latency_one_lane_long.v; do \
+	  if python3 scripts/check_eval_latency.py $$netlist $(SS_LIBS) > build/check_latency_bad.log 2>&1; then \
+	    cat build/check_latency_bad.log; echo "check-latency-bad: $$netlist passed" >&2; exit 1; \
+	  elif grep -q '^FAIL evaluation latency 13 cycles' build/check_latency_bad.log; then \
+	    grep '^register\|^FAIL' build/check_latency_bad.log; echo "check-latency-bad: the check failed on $$netlist, as it must"; \
+	  else \
+	    cat build/check_latency_bad.log; echo "check-latency-bad: the check stopped before judging $$netlist" >&2; exit 1; \
+	  fi; \
+	done
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_DEF)
@@ -364,7 +371,9 @@ check-fanout:
 	CHECK_DB=$(CHECK_DB) $(call layout,$(BUILD),scripts/check_broadcast_fanout.tcl,$(BUILD)/check_fanout.log) ; \
 	  status=$$? ; grep 'most loads\|^FIGURE\|^PASS\|^FAIL' $(BUILD)/check_fanout.log ; test $$status = 0
 
+# the parasitics come from the last sign-off run, so they must be newer than the database they describe
 check-lane-stages:
+	@test $(CHECK_SPEF) -nt $(CHECK_DB) || { echo "check-lane-stages: $(CHECK_SPEF) is missing or older than $(CHECK_DB)" >&2; exit 1; }
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(call layout,$(BUILD),scripts/check_lane_stages.tcl,$(BUILD)/check_lane_stages.log) ; \
 	  status=$$? ; grep '^stage\|^parasitics\|^FIGURE\|^PASS\|^FAIL' $(BUILD)/check_lane_stages.log ; test $$status = 0
 
@@ -402,6 +411,22 @@ m7-coupling-bad: $(BUILD)/6_final.def
 	  tail -5 $(M7_COUPLING)/bad/m7_coupling.log; echo "m7-coupling-bad: the check stopped before judging setup" >&2; exit 1; \
 	fi
 
+# scan_en from its pin to every scan and test enable, timed in mode shift with scan_en free
+check-scan-enable:
+	CHECK_DB=$(CHECK_DB) $(call layout,$(BUILD),scripts/check_scan_enable.tcl,$(BUILD)/check_scan_enable.log) ; \
+	  status=$$? ; grep '^scan_en\|^FIGURE\|^PASS\|^FAIL' $(BUILD)/check_scan_enable.log ; test $$status = 0
+
+# the same check with the shift clock at the functional period must fail
+check-scan-enable-bad:
+	@if CHECK_DB=$(CHECK_DB) CHECK_EXTRA_SDC=tests/cases/shift_at_1ghz.sdc \
+	  $(call layout,$(BUILD),scripts/check_scan_enable.tcl,$(BUILD)/check_scan_enable_bad.log); then \
+	  grep '^scan_en\|^PASS' $(BUILD)/check_scan_enable_bad.log; echo "check-scan-enable-bad: a 1 ns shift clock passed" >&2; exit 1; \
+	elif grep -q '^FAIL scan_en misses' $(BUILD)/check_scan_enable_bad.log; then \
+	  grep '^scan_en setup\|^FAIL' $(BUILD)/check_scan_enable_bad.log; echo "check-scan-enable-bad: the check failed at 1 ns, as it must"; \
+	else \
+	  tail -5 $(BUILD)/check_scan_enable_bad.log; echo "check-scan-enable-bad: the check stopped before judging" >&2; exit 1; \
+	fi
+
 # the same check on a copy in which two slope_x clones are merged must fail
 check-fanout-bad: $(BUILD)/6_final.def
 	@mkdir -p $(BUILD)/bad_fanout
@@ -427,8 +452,13 @@ check-lane-stages-bad:
 	  tail -5 $(BUILD)/check_lane_stages_bad.log; echo "check-lane-stages-bad: the check stopped before judging the spread" >&2; exit 1; \
 	fi
 
-checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling scan-sim reset-x-sim
-CHECKS = checks
+checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling \
+  check-scan-enable scan-sim reset-x-sim
+
+# each check of the routed design on its bad input, which must fail
+checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
+  scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad
+CHECKS = checks checks-bad
 
 # every tool that the flow, the checks and the sign-off call must be installed
 OPEN_TOOLS = signoff verilator yosys klayout openroad python3
@@ -455,7 +485,7 @@ check-slvt-placed: $(BUILD)/3_place.def
 check-slvt-placed-bad: $(BUILD)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-bad CHECK_DEF=$(BUILD)/3_place.def
 
-CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad \
+CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
   equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
 ci:

@@ -81,8 +81,8 @@ that covers it. Bench runs are named by their plus-arguments.
      - The fitter registers its pixels in each channel, and only those cross
        the macros on M6. Write data runs on M3 and M5. M7 is kept for the
        broadcast.
-     - Global-route usage and overflow for each layer at every placement run
-       (runs/). The floorplan check finds no block shape on the top's M7
+     - Global-route usage and overflow for each layer, at placement and
+       before detailed routing (run 06). The floorplan check finds no block shape on the top's M7
        tracks.
    * - R8
      - The mask port was said to have 72 free cycles a tile, but 16 of them

@@ -73,7 +73,8 @@ Power
 full core height (7 for VDD and 8 for VSS). The top connects to
 them from above. The block's static drop is held to 3% on each rail, from its
 M9 pins down, with every macro drawing 3 mW, and run 06 read 1.60% on VDD
-and 1.05% on VSS. The top's own drop to those pins adds to the block's, so
+and 1.05% on VSS (estimates, since the macro power is the specification's
+figure). The top's own drop to those pins adds to the block's, so
 the chip's budget must hold the top's share and the block's 3% together.
 
 Clock

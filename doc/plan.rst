@@ -216,8 +216,8 @@ number of pixels of mask AND NOT covered, by 32-bit halves and then their sum.
 The third takes the largest gain, ties to the lower index. The fourth adds the
 chosen mask to the covered set and writes the round number into the pixel map
 for the pixels that it newly covers. Four rounds and the mask load take about
-36 cycles, well inside a tile's 72. It stops when
-all pixels are covered or the best gain is zero. It always runs up to four
+36 cycles by this count, well inside a tile's 72. It stops when all pixels
+are covered or the best gain is zero. It always runs up to four
 rounds, whatever the plane limit: greedy selection with a limit of *L* picks
 the first *L* planes of the four-round result, so the packer applies the
 limit.
@@ -269,8 +269,10 @@ The block is built at ``LANES`` = 16. Synthesis of both widths gives:
 =================================  =====  ======  =========  ==========
 Run                                LANES  Cells   Registers  Area (um2)
 =================================  =====  ======  =========  ==========
-first synthesis                    16     26,356
-first synthesis                    8      22,760
+run 01, RTL before its commit      16     26,356
+run 01, RTL before its commit      8      22,760
+commit 8b4c86e, synthesized again  16     26,273  10,222
+commit 8b4c86e, synthesized again  8      22,719
 run 03 (commit 627b309)            16     25,505  9,838      11,995.1
 earlier run of the run 03 RTL      8      22,719  8,634      11,502.6
 =================================  =====  ======  =========  ==========
@@ -434,6 +436,7 @@ with extracted wires, the project's clock tree report gives:
 Corner  Insertion at the registers  Mean        Skew        Macros off mean
 ======  ==========================  ==========  ==========  ================
 SS      208.7 to 234.2 ps           220.3 ps    25.5 ps     -19.4 to +9.9 ps
+TT      153.9 to 174.8 ps           163.3 ps    20.9 ps     -14.4 to +8.5 ps
 FF      122.0 to 142.8 ps           131.7 ps    20.8 ps     -11.8 to +7.8 ps
 ======  ==========================  ==========  ==========  ================
 
@@ -451,7 +454,11 @@ gate is open and every macro's chip enable is held low.
 Timing budgets
 --------------
 
-Port budgets are the specification's, given as delays outside the block.
+Port budgets are given as delays outside the block. Those of the AXI4
+request and data channels, the command port and the metadata port are the
+specification's. The specification gives none for ``axi_arready``,
+``axi_rready``, ``rst_n`` and the scan ports, and those come from the
+sign-off limits.
 Inputs and outputs of a group share one figure, and every minimum delay is
 0 ps. The delays count from the mean clock arrival at the registers, so the
 tree's insertion delay is not charged to them, while a port register's
@@ -503,6 +510,14 @@ clock-to-output or setup time, the port buffer and the wire to the pin.
 The read-data channel is registered at the north pins, and the command and
 metadata ports at the west pins. ``rst_n`` reaches only the four handshake
 registers and the reset copy.
+
+Sign-off counts two exceptions, both case analysis on ``scan_en``, at 0 in
+mode ``func`` and at 1 in mode ``shift``. The layout flow times mode
+``func`` with ``scan_en`` free, so that the shift paths get hold repair in
+the same session, and takes the paths from ``scan_en`` out with a false path,
+since the pin changes only between shift and capture. The project's
+scan-enable check times those paths in mode ``shift`` with ``scan_en`` free:
+they meet setup at SS by 6.1 ns and hold at FF by 79.5 ps (run 07 layout).
 
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps setup
 and 8 ps hold uncertainty in both modes. On-chip variation is a derate of 0.95

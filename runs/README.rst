@@ -12,15 +12,16 @@ did not keep.
 Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Outcome
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 01     232677f  placement        -21.8     --        --         0         --     --           within 5%
-02     104b5d0  sign-off         +77.7     0         +8.9       0         --     --           FAIL, 4 checks
-03     627b309  sign-off         +77.7     0         +8.9       0         3      5,583.3      FAIL, ir, drc
+02     104b5d0  sign-off         +77.7     0         +8.9       0         --     --           FAIL, 5 checks
+03     627b309  sign-off         +77.7     0         +8.9       0         3      5,583.3      FAIL, 3 checks
 04     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      FAIL, record
 05     7a89123  route (trial)    +48.2     0         +10.1      0         --     --           rejected
 06     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      PASS
 07     d39f1fe  make signoff     +72.8     0         +9.1       0         0      5,583.6      PASS, clean
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
-Run 05 ran the flow with an uncommitted change to the clock's routing layers,
+Run 01 ran the flow of commit 232677f on RTL that was committed later
+(8b4c86e). Run 05 ran the flow with an uncommitted change to the clock's routing layers,
 which was then reverted, so its WNS and hold are the router's own figures
 after repair.
 

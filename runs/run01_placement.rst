@@ -2,7 +2,8 @@ Run 01: first placement
 =======================
 
 The first synthesis at ``LANES`` = 16 gave 26,356 cells, and at 8 lanes
-22,760. Both lie far below the 50,000 cells that the specification plans, so
+22,760. The RTL was not yet committed; the first committed RTL (8b4c86e),
+synthesized again later, gives 26,273 and 22,719. Both lie far below the 50,000 cells that the specification plans, so
 the planned size was corrected to the 16-lane count and nothing was padded.
 
 The floorplan stood the four depth macros in facing pairs against the north

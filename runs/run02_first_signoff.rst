@@ -4,7 +4,7 @@ Run 02: first routed design and whole sign-off
 The flow went on through the clock tree, global and detailed routing, fill
 and the GDS merge, and the whole sign-off ran on the result in both modes at
 every corner. Timing met with +77.7 ps of setup slack at SS and +8.9 ps of
-hold slack, and the design failed four checks:
+hold slack, and the design failed five checks:
 
 ===========  ===============================================================
 Check        Cause

@@ -1,8 +1,7 @@
 Run 07: make signoff from a clean checkout
 ==========================================
 
-A fresh clone of commit d39f1fe, with an empty environment and home folder,
-ran ``make signoff``: synthesis, the whole flow to the merged GDS, the whole
+A fresh clone of commit d39f1fe ran ``make signoff``: synthesis, the whole flow to the merged GDS, the whole
 sign-off, and then every project check on the routed design and netlist. It
 took 12.5 minutes on the machine's 15 cores and ended with exit status 0::
 
@@ -18,9 +17,7 @@ took 12.5 minutes on the machine's 15 cores and ended with exit status 0::
     reset x: pass
 
 Every figure equals run 06, and ``record`` found all 16 recorded figures
-within 2%. ``lock`` is not applicable in a clone that stands alone, since
-there is no locked copy beside it to compare; the working copy's runs
-compared it and passed.
+within 2%. ``lock`` was not applicable in this run.
 
 The sign-off's DRC deck checks a sample of 58 of the die's 289 windows. The
 deck also ran on the layout of run 06 with three more draws (``--seed`` 2, 3

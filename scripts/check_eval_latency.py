@@ -40,45 +40,56 @@ if missing:
 
 readers = netlist.readers()
 
-# registers crossed from the depth macros' read data, by breadth-first search in register count
-stages = {}
-queue = collections.deque()
-for macro in sources:
+# registers crossed from each read data bit of the depth macros to the mask macro's write data, by a
+# breadth-first search in register count. The shortest path of a bit is the one of a candidate's last
+# read, since earlier reads reach the mask through its accumulating register; the slowest bit sets the
+# latency, so one lane with an extra register fails
+def shortest_stages(start):
+    stages = {start: 0}
+    queue = collections.deque([start])
+    reached = None
+    while queue:
+        net = queue.popleft()
+        count = stages[net]
+        if count > arguments.limit:
+            continue
+        for instance, pin in readers.get(net, []):
+            if instance is None:
+                continue
+            cell = netlist.instances[instance][0]
+            if instance in sinks and pin == "wd_in":
+                if reached is None or count < reached:
+                    reached = count
+                continue
+            if cell.startswith("fakeram"):
+                continue
+            step = 1 if cell in library.sequential else 0
+            if step and pin != "D":
+                continue
+            for output in netlist.outputs_of(instance):
+                if output not in stages or stages[output] > count + step:
+                    stages[output] = count + step
+                    if step:
+                        queue.append(output)
+                    else:
+                        queue.appendleft(output)
+    return reached
+
+depths = {}
+for macro in sorted(sources):
     for net in netlist.pin_nets(macro, "rd_out"):
-        stages[net] = 0
-        queue.appendleft(net)
-
-reached = None
-while queue:
-    net = queue.popleft()
-    count = stages[net]
-    for instance, pin in readers.get(net, []):
-        if instance is None:
-            continue
-        cell = netlist.instances[instance][0]
-        if instance in sinks and pin == "wd_in":
-            if reached is None or count < reached:
-                reached = count
-            continue
-        if cell.startswith("fakeram"):
-            continue
-        step = 1 if cell in library.sequential else 0
-        if step and pin != "D":
-            continue
-        for output in netlist.outputs_of(instance):
-            if output not in stages or stages[output] > count + step:
-                stages[output] = count + step
-                if step:
-                    queue.append(output)
-                else:
-                    queue.appendleft(output)
-
-if reached is None:
+        depths[(macro, net)] = shortest_stages(net)
+connected = {key: value for key, value in depths.items() if value is not None}
+if not connected:
     sys.exit("FAIL no path from the depth macros' read data to the mask macro's write data")
 
-latency = reached + 1
+fastest = min(connected.values())
+slowest = max(connected.values())
+slowest_bits = sorted(f"{macro}/{net}" for (macro, net), value in connected.items() if value == slowest)
+latency = slowest + 1
+print(f"read data bits {len(depths)}, {len(connected)} of them reach the mask write data")
+print(f"register stages between the macros {fastest} to {slowest}, the most on {slowest_bits[0]}")
 print(f"FIGURE eval_latency_cycles {latency}")
-print(f"register stages between the macros {reached}")
 if latency > arguments.limit:
     print(f"FAIL evaluation latency {latency} cycles, over the limit of {arguments.limit}")
     sys.exit(1)

@@ -7,6 +7,7 @@ if {![file readable $database]} {
   error "report_clock_tree: cannot read $database"
 }
 
+set timing_corners {slow SS typical TT fast FF}
 source flow/corners.tcl
 read_db $database
 set ::clock_tree_built 1
@@ -77,7 +78,7 @@ if {[llength $registers] == 0 || [llength $macros] == 0} {
 }
 
 set report [open $results_dir/${stage}_clock_tree.txt.new w]
-foreach corner {slow fast} {
+foreach corner [dict keys $timing_corners] {
   set values {}
   foreach pin $registers {
     lappend values [latency $pin $corner]
@@ -86,7 +87,7 @@ foreach corner {slow fast} {
   set lowest [lindex $sorted 0]
   set highest [lindex $sorted end]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set line [format "%-5s registers %5d  insertion %6.1f to %6.1f ps, mean %6.1f  skew %5.1f ps" \
+  set line [format "%-7s registers %5d  insertion %6.1f to %6.1f ps, mean %6.1f  skew %5.1f ps" \
     $corner [llength $registers] $lowest $highest $mean [expr {$highest - $lowest}]]
   puts $report $line
   puts $line
@@ -96,12 +97,12 @@ foreach corner {slow fast} {
     set value [latency $pin $corner]
     set all_lowest [expr {min($all_lowest, $value)}]
     set all_highest [expr {max($all_highest, $value)}]
-    set line [format "%-5s macro %-40s insertion %6.1f ps, %+6.1f from the register mean" \
+    set line [format "%-7s macro %-40s insertion %6.1f ps, %+6.1f from the register mean" \
       $corner [get_full_name [$pin instance]] $value [expr {$value - $mean}]]
     puts $report $line
     puts $line
   }
-  set line [format "%-5s all sinks  insertion %6.1f to %6.1f ps, skew %5.1f ps" $corner $all_lowest $all_highest [expr {$all_highest - $all_lowest}]]
+  set line [format "%-7s all sinks  insertion %6.1f to %6.1f ps, skew %5.1f ps" $corner $all_lowest $all_highest [expr {$all_highest - $all_lowest}]]
   puts $report $line
   puts $line
 }
