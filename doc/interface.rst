@@ -3,10 +3,8 @@ Akagi-ZRC interface
 
 Akagi-ZRC takes tile descriptors on its command port, reads each 8x8 depth
 tile from the L2 slice over AXI4, tries to describe the tile with up to four
-planes, and sends one record per tile to the compression-metadata cache. This
-page defines everything that can be seen at the ports, in enough detail to
-build a checker from it. Every port is sampled and driven on the rising edge
-of ``clk``.
+planes, and sends one record per tile to the compression-metadata cache.
+Every port is sampled and driven on the rising edge of ``clk``.
 
 Ports
 -----

@@ -7,8 +7,7 @@ four planes to each tile, and writes a compressed or uncompressed record to
 the compression-metadata cache. It is one flat block in ASAP7, closed at
 1.0 GHz at the SS corner (0.63 V, 100 C) with hold also checked at FF. The
 ports, commands, arithmetic and records are defined in *Akagi-ZRC
-interface*. This page is the implementation
-specification: units, pipeline, memory schedules, floorplan and clocking.
+interface*.
 
 Function and throughput
 -----------------------

@@ -1,5 +1,6 @@
-# every flip-flop becomes its scan twin: DFFHQNxN and SDFHxN share CLK, D and QN,
-# and both give the inverted data, so the logic is unchanged with SE low
+# scan flip-flops in place of plain ones
+# DFFHQNxN and SDFHxN share CLK, D and QN and both give the inverted data, so the logic is unchanged
+# with SE low
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -1,6 +1,10 @@
 Run 06: whole sign-off passes
 =============================
 
+.. image:: run06_routed.png
+   :width: 600
+   :alt: routed layout of run 06, drawn by make pictures-final
+
 The layout of run 04 was rebuilt from the committed flow after the clock
 layer trial of run 05 was reverted. The router's figures after repair
 (+63.5 ps setup, +10.0 ps hold) equal those of run 04, so the flow repeats at

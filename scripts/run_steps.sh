@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# runs each make target in turn, keeps going past a failure, and fails at the end if any failed
 set -u
 log_dir=build/steps
 mkdir -p "$log_dir"
