@@ -18,6 +18,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 05     7a89123  route (trial)    +48.2     0         +10.1      0         --     --           rejected
 06     7a89123  sign-off         +72.8     0         +9.1       0         0      5,583.6      PASS
 07     d39f1fe  make signoff     +72.8     0         +9.1       0         0      5,583.6      PASS, clean
+08     6060fa2  make signoff     +72.8     0         +9.1       0         0      5,583.6      PASS, clean
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
@@ -34,3 +35,4 @@ Records:
 - Run 05: clock kept off M7 (rejected)
 - Run 06: whole sign-off passes
 - Run 07: make signoff from a clean checkout
+- Run 08: make signoff from a clean checkout, with every bad input
