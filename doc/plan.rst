@@ -282,7 +282,8 @@ Liberty area of 7,567.7 um2. The standard cells of run 03 therefore take
 plans. ``LANES`` is set to 16, which is the nearer of the two to that size and
 the width that gives the planned throughput of one tile in 72 cycles. The
 planned size is corrected to about 25,500 cells, and no logic is added to
-reach a size. After routing, run 03 holds 29,766 standard cells without taps
+reach a size. The sign-off limits take the corrected figure, with a ceiling of
+50,000 cells, twice the planned size. After routing, run 03 holds 29,766 standard cells without taps
 and fillers, the growth being mostly the clock tree, the scan-enable tree and
 port and hold buffers.
 
@@ -601,5 +602,6 @@ die_area_um2    26,709.16032
 core            158.382 x 159.840 um
 ==============  =========================
 
-The outline does not follow later syntheses. A later RTL change needs a reason
+The sign-off limits hold the outline as a goal of at most 26,710 um2 of die
+area. The outline does not follow later syntheses. A later RTL change needs a reason
 from a report, a review or a failing test.
