@@ -181,6 +181,72 @@ $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/timing_model_%.sha
 
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
+# hand-off views against the routed design: each timing view against flat timing at its own corner and
+# parasitics, and the abstract against the routed layout
+.PHONY: check-view-timing check-view-timing-bad check-abstract check-abstract-bad
+VIEW_CHECKS = $(VIEWS)/checks
+
+# the view's own reduction of the command decode paths gave differences up to 0.95 ps, and table
+# interpolation at the outputs' load up to 0.45 ps; a 20 ps fault stands well clear
+VIEW_TOLERANCE_PS = 2.0
+VIEW_TIMING_LINES = '^view\|^delay arcs\|^not compared\|^arcs whose\|^ports with\|^  \|^least period\|^worst\|^FIGURE\|^MISS\|^PASS\|^FAIL'
+
+$(VIEW_CHECKS)/flat_timing_%.txt: $(VIEWS)/$(DESIGN)_%.lib scripts/flat_port_timing.tcl FORCE
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF_$*) FLAT_TIMING_FILE=$@ \
+	  $(call layout,$(BUILD),scripts/flat_port_timing.tcl,$(VIEW_CHECKS)/flat_timing_$*.log)
+
+check-view-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/flat_timing_$(corner).txt)
+	@status=0 ; for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/check_view_timing.py $(VIEWS)/$(DESIGN)_$$corner.lib $(VIEW_CHECKS)/flat_timing_$$corner.txt \
+	    --tolerance $(VIEW_TOLERANCE_PS) > $(VIEW_CHECKS)/check_view_timing_$$corner.log 2>&1 || status=1 ; \
+	  grep $(VIEW_TIMING_LINES) $(VIEW_CHECKS)/check_view_timing_$$corner.log ; \
+	done ; test $$status = 0
+
+# the fast view against slow flat timing (a view of the wrong corner, as several corners loaded give), and the
+# slow view with one hold table 20 ps late must both fail
+check-view-timing-bad: $(VIEW_CHECKS)/flat_timing_SS.txt $(VIEWS)/$(DESIGN)_FF.lib
+	@mkdir -p $(VIEW_CHECKS)/bad
+	python3 scripts/check_view_timing_bad.py $(VIEWS)/$(DESIGN)_SS.lib $(VIEW_CHECKS)/bad/$(DESIGN)_SS_offset.lib \
+	  --pin meta_ready --timing-type hold_rising --table fall_constraint --offset 20
+	@for case in "$(VIEWS)/$(DESIGN)_FF.lib|^FAIL .*faults against flat timing at SS" \
+	  "$(VIEW_CHECKS)/bad/$(DESIGN)_SS_offset.lib|^MISS port meta_ready differs by 20"; do \
+	  view=$${case%%|*} ; pattern=$${case#*|} ; log=$(VIEW_CHECKS)/bad/$$(basename $$view .lib).log ; \
+	  if python3 scripts/check_view_timing.py $$view $(VIEW_CHECKS)/flat_timing_SS.txt --tolerance $(VIEW_TOLERANCE_PS) > $$log 2>&1; then \
+	    grep '^worst\|^PASS' $$log; echo "check-view-timing-bad: $$view passed against slow timing" >&2; exit 1; \
+	  elif grep -q "$$pattern" $$log; then \
+	    grep '^worst' $$log; grep "$$pattern" $$log | head -3; echo "check-view-timing-bad: the check failed on $$view, as it must"; \
+	  else \
+	    tail -5 $$log; echo "check-view-timing-bad: the check stopped before judging $$view" >&2; exit 1; \
+	  fi; \
+	done
+
+ABSTRACT_LINES = '^abstract\|^size\|^pins\|^reserved\|^shapes'
+check_abstract = python3 scripts/check_abstract.py $(1) $(BUILD)/6_final.def --tech-lef $(firstword $(KIT_LEF)) \
+  --settings flow/settings.tcl > $(2) 2>&1
+
+check-abstract: $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.def
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call check_abstract,$(VIEWS)/$(DESIGN).lef,$(VIEW_CHECKS)/check_abstract.log) ; status=$$? ; \
+	  grep $(ABSTRACT_LINES) $(VIEW_CHECKS)/check_abstract.log ; grep '^MISS' $(VIEW_CHECKS)/check_abstract.log | head -20 ; \
+	  grep '^PASS\|^FAIL' $(VIEW_CHECKS)/check_abstract.log ; test $$status = 0
+
+# the abstract with one pin moved along its edge, and with an obstruction on a reserved track, must fail
+check-abstract-bad: $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.def
+	@mkdir -p $(VIEW_CHECKS)/bad
+	python3 scripts/check_abstract_bad.py $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.def --settings flow/settings.tcl \
+	  --pin cmd_valid --shift 0.192 --moved-pin $(VIEW_CHECKS)/bad/moved_pin.lef --closed-track $(VIEW_CHECKS)/bad/closed_track.lef
+	@for case in "moved_pin|^MISS pin cmd_valid shapes differ" "closed_track|^MISS reserved track .* closed: .* of any width"; do \
+	  name=$${case%%|*} ; pattern=$${case#*|} ; log=$(VIEW_CHECKS)/bad/$$name.log ; \
+	  if $(call check_abstract,$(VIEW_CHECKS)/bad/$$name.lef,$$log); then \
+	    grep $(ABSTRACT_LINES) $$log; echo "check-abstract-bad: the check passed $$name" >&2; exit 1; \
+	  elif grep -q "$$pattern" $$log; then \
+	    grep "$$pattern" $$log; echo "check-abstract-bad: the check failed on $$name, as it must"; \
+	  else \
+	    tail -5 $$log; echo "check-abstract-bad: the check stopped before judging $$name" >&2; exit 1; \
+	  fi; \
+	done
+
 # pictures of the floorplan and the placement
 pictures: $(BUILD)/3_place.odb $(BUILD)/3_place_reports.txt
 	$(call picture,$(BUILD),flow/pictures.tcl,$(BUILD)/pictures.log)
@@ -225,11 +291,13 @@ sim:
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-# the whole sign-off on the routed design, then the project's own checks (CHECKS, below); a failure of either
-# fails the target. The sign-off stands on a line of its own, since make -n runs every line that calls make
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
+# the whole sign-off on the routed design at the release bars, then the project's own checks (CHECKS,
+# below); a failure of either fails the target. The sign-off stands on a line of its own, since make -n
+# runs every line that calls make
+SIGNOFF_FLAGS = --release
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds views
 	@rm -f $(BUILD)/signoff_failed
-	signoff run signoff/$(DESIGN).toml || touch $(BUILD)/signoff_failed
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) VERIFY_NETLIST=$(BUILD)/6_final.v || touch $(BUILD)/signoff_failed)
 	@test ! -f $(BUILD)/signoff_failed
 
@@ -453,11 +521,11 @@ check-lane-stages-bad:
 	fi
 
 checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling \
-  check-scan-enable scan-sim reset-x-sim
+  check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract
 
 # each check of the routed design on its bad input, which must fail
 checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
-  scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad
+  scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad
 CHECKS = checks checks-bad
 
 # every tool that the flow, the checks and the sign-off call must be installed

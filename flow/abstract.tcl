@@ -30,6 +30,7 @@ foreach mode {func shift} {
 # the abstract comes from the database without the obstructions that keep the block off the top's M7 tracks,
 # which would otherwise close those tracks in the abstract
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set m7 [[ord::get_db_tech] findLayer M7]
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $m7} {
@@ -38,9 +39,60 @@ foreach obstruction [$block getObstructions] {
 }
 write_abstract_lef $views_dir/${design}_merged.lef
 
+# the abstract merges neighbouring M7 wires into wide shapes, which the wide-metal spacing rule would keep
+# 0.072 um from the top's wires. Every M7 shape of the block is of minimum width, so the obstructions
+# are marked with that width for spacing
+set m7_width [$m7 getWidth]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via ne "NULL"} {
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m7} {
+              lappend boxes [list [$box getDX] [$box getDY]]
+            }
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $m7} {
+        lappend boxes [list [[$shape getBox] dx] [[$shape getBox] dy]]
+      }
+      foreach box $boxes {
+        if {min([lindex $box 0], [lindex $box 1]) > $m7_width} {
+          error "abstract: net [$net getName] has an M7 shape wider than the layer's width"
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set boxes {}
+      if {[$box isVia]} {
+        foreach via_box [$box getViaBoxes] {
+          if {[$via_box getTechLayer] eq $m7} {
+            lappend boxes [list [$via_box getDX] [$via_box getDY]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m7} {
+        lappend boxes [list [$box getDX] [$box getDY]]
+      }
+      foreach size $boxes {
+        if {min([lindex $size 0], [lindex $size 1]) > $m7_width} {
+          error "abstract: supply net [$net getName] has an M7 shape wider than the layer's width"
+        }
+      }
+    }
+  }
+}
+set m7_rule_width [format %.3f [expr {double($m7_width) / $dbu}]]
+
 # the abstract merges nearby shapes, which closes the top's tracks again: the M7 obstructions are cut
 # back to leave each reserved track open with its spacing on both sides
-set dbu [$block getDbUnitsPerMicron]
 set keep_out [expr {double([$m7 getWidth]) / $dbu / 2 + double([$m7 getSpacing]) / $dbu}]
 set track_index 0
 set strips {}
@@ -81,6 +133,10 @@ while {[gets $input line] >= 0} {
     set in_obstructions 0
   }
   regexp {^\s*LAYER\s+(\S+)} $line -> layer
+  if {$in_obstructions && [regexp {^(\s*)LAYER\s+M7\s*;} $line -> indent]} {
+    puts $output "${indent}LAYER M7 DESIGNRULEWIDTH $m7_rule_width ;"
+    continue
+  }
   if {$in_obstructions && $layer eq "M7" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
     foreach piece [cut_strips $x1 $x2 [lsort -real -index 0 $strips]] {
       lassign $piece left right
