@@ -520,12 +520,49 @@ check-lane-stages-bad:
 	  tail -5 $(BUILD)/check_lane_stages_bad.log; echo "check-lane-stages-bad: the check stopped before judging the spread" >&2; exit 1; \
 	fi
 
+# the same parasitics with the clock tree split: its common part, launch branch and capture branch each
+# at clock factor 0 or 2, bounded on every setup and hold endpoint from the two timings of m7-coupling
+.PHONY: m7-clock-split m7-clock-split-bad
+M7_CLOCK_SPLIT = $(BUILD)/m7_clock_split
+M7_CLOCK_SPLIT_LINES = '^m7_clock_split\|^MET\|^MISS\|^FIGURE\|^PASS\|^FAIL'
+
+# the coupling check writes all four files in one run
+$(M7_COUPLING)/late_clock0.spef $(M7_COUPLING)/early_clock2.spef: $(M7_COUPLING)/late_clock2.spef
+	@test -s $@
+
+m7-clock-split: $(foreach factor,0 2,$(M7_COUPLING)/late_clock$(factor).spef $(M7_COUPLING)/early_clock$(factor).spef)
+	@mkdir -p $(M7_CLOCK_SPLIT)
+	CHECK_DB=$(CHECK_DB) M7_COUPLING_DIR=$(M7_COUPLING) M7_SPLIT_DIR=$(M7_CLOCK_SPLIT) \
+	  $(call pinned_layout,$(BUILD),scripts/m7_clock_split.tcl,$(M7_CLOCK_SPLIT)/m7_clock_split.log) ; \
+	  status=$$? ; grep $(M7_CLOCK_SPLIT_LINES) $(M7_CLOCK_SPLIT)/m7_clock_split.log ; test $$status = 0
+
+# the same check on parasitics with the data couplings counted five times on late paths must miss setup;
+# the coupling check makes them in a folder of this check's own and fails on them itself
+M7_CLOCK_SPLIT_BAD = $(M7_CLOCK_SPLIT)/bad
+m7-clock-split-bad: $(BUILD)/6_final.def
+	@mkdir -p $(M7_CLOCK_SPLIT_BAD)/coupling
+	@rm -f $(M7_CLOCK_SPLIT_BAD)/coupling/*.spef $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.txt
+	-CHECK_DB=$(CHECK_DB) M7_COUPLING_DIR=$(M7_CLOCK_SPLIT_BAD)/coupling M7_SETUP_FACTOR=5 \
+	  $(call pinned_layout,$(BUILD),scripts/m7_coupling.tcl,$(M7_CLOCK_SPLIT_BAD)/coupling/m7_coupling.log)
+	@if CHECK_DB=$(CHECK_DB) M7_COUPLING_DIR=$(M7_CLOCK_SPLIT_BAD)/coupling M7_SPLIT_DIR=$(M7_CLOCK_SPLIT_BAD) \
+	  $(call pinned_layout,$(BUILD),scripts/m7_clock_split.tcl,$(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log); then \
+	  grep $(M7_CLOCK_SPLIT_LINES) $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log; \
+	  echo "m7-clock-split-bad: the check passed a setup factor of 5" >&2; exit 1; \
+	elif grep -q '^MISS setup' $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log && \
+	  grep -q '^FAIL bound with the clock tree split: setup -' $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log && \
+	  ! grep -q '^FAIL m7_clock_split:' $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log; then \
+	  grep '^m7_clock_split: worst\|^MISS\|^MET\|^FIGURE\|^FAIL' $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log; \
+	  echo "m7-clock-split-bad: the check failed setup at a factor of 5, as it must"; \
+	else \
+	  tail -5 $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log; echo "m7-clock-split-bad: the check stopped before judging setup" >&2; exit 1; \
+	fi
+
 checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling \
-  check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract
+  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract
 
 # each check of the routed design on its bad input, which must fail
 checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
-  scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad
+  m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad
 CHECKS = checks checks-bad
 
 # every tool that the flow, the checks and the sign-off call must be installed
