@@ -39,37 +39,42 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# the layout flow sets ::input_hold_extra for timing repair. The top's wires on the reserved M7 tracks
+# can delay the block's clock by up to 16 ps at FF, while the top launches its inputs against the
+# arrival that the views give, so hold repair asks that much more of every input. Sign-off leaves it unset
+set input_hold_min [expr {[info exists ::input_hold_extra] ? -$::input_hold_extra : 0}]
+
 # axi read data channel
 set axi_r_inputs [get_ports {axi_rvalid axi_rdata[*] axi_rresp[*] axi_rlast}]
 set_input_delay {*}$outside -max 550 $axi_r_inputs
-set_input_delay {*}$outside -min 0 $axi_r_inputs
+set_input_delay {*}$outside -min $input_hold_min $axi_r_inputs
 set_output_delay {*}$outside -max 550 [get_ports axi_rready]
 set_output_delay {*}$outside -min 0 [get_ports axi_rready]
 
 # axi read address channel
 set axi_ar_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arcache[*] axi_arprot[*] axi_arqos[*]}]
 set_input_delay {*}$outside -max 500 [get_ports axi_arready]
-set_input_delay {*}$outside -min 0 [get_ports axi_arready]
+set_input_delay {*}$outside -min $input_hold_min [get_ports axi_arready]
 set_output_delay {*}$outside -max 500 $axi_ar_outputs
 set_output_delay {*}$outside -min 0 $axi_ar_outputs
 
 # command port
 set command_inputs [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay {*}$outside -max 350 $command_inputs
-set_input_delay {*}$outside -min 0 $command_inputs
+set_input_delay {*}$outside -min $input_hold_min $command_inputs
 set_output_delay {*}$outside -max 350 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # metadata port
 set metadata_outputs [get_ports {meta_valid meta_data[*] meta_last}]
 set_input_delay {*}$outside -max 400 [get_ports meta_ready]
-set_input_delay {*}$outside -min 0 [get_ports meta_ready]
+set_input_delay {*}$outside -min $input_hold_min [get_ports meta_ready]
 set_output_delay {*}$outside -max 400 $metadata_outputs
 set_output_delay {*}$outside -min 0 $metadata_outputs
 
 # reset and test ports
 set other_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 500 $other_inputs
-set_input_delay {*}$outside -min 0 $other_inputs
+set_input_delay {*}$outside -min $input_hold_min $other_inputs
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

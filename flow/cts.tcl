@@ -137,6 +137,7 @@ detailed_placement
 # timing with the tree; the scan enable is left free so that the shift paths get hold repair too
 estimate_parasitics -placement
 set ::scan_enable_free 1
+set ::input_hold_extra $repair_input_hold_extra
 read_sdc constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min

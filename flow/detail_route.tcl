@@ -8,6 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_touch [get_cells scan_enable_*]
 set ::clock_tree_built 1
 set ::scan_enable_free 1
+set ::input_hold_extra $repair_input_hold_extra
 read_sdc constraints/func.sdc
 
 # detailed route on M2 to M7 along the global routes; M1 carries the rails alone

@@ -15,6 +15,7 @@ global_route -verbose -congestion_report_file $results_dir/5_1_grt_congestion.rp
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 set ::scan_enable_free 1
+set ::input_hold_extra $repair_input_hold_extra
 read_sdc constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min

@@ -60,6 +60,9 @@ set macro_feed_candidates 12
 # timing repair after the tree
 set cts_setup_margin 0
 set cts_hold_margin 5
+# hold repair asks this much more of every input path: the largest change of a register's clock arrival
+# at FF between the top's M7 wires switching along and against the clock tree, 16.1 ps on the layout of run 08
+set repair_input_hold_extra 16
 set hold_delay_cells */HB*xp67_ASAP7_75t_R
 
 # timing repair on global routes, and the worst slack from which detailed routing may start
