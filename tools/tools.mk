@@ -50,3 +50,7 @@ equivalence = cd $(1) && { /usr/bin/time -f '%e s wall, %M kB' -o time.txt $(EQU
 
 # the design tools that the flow and the checks call
 DESIGN_TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+
+# equivalence from reset of the frozen RTL and the staging gate's mutant without its reset term, in the
+# real folder $(1)
+staging_proof = PROOF_THREADS=4 PROOF_BUDGET_S=1200 taskset -c 11-14 sh tools/staging_proof.sh $(1)
