@@ -295,7 +295,7 @@ signoff-early: $(BUILD)/3_place.odb
 # below); a failure of either fails the target. The sign-off stands on a line of its own, since make -n
 # runs every line that calls make
 SIGNOFF_FLAGS = --release
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds views
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/5_route_clock_tree.txt views
 	@rm -f $(BUILD)/signoff_failed
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) VERIFY_NETLIST=$(BUILD)/6_final.v || touch $(BUILD)/signoff_failed)
@@ -564,6 +564,14 @@ checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fa
 checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
   m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad
 CHECKS = checks checks-bad
+
+# the staging gate's reset term: equivalence from reset of the frozen RTL and the mutant without the term,
+# which sign-off's mutant check leaves as a survivor. It has ended undecided, a listed miss, so it stays
+# out of the sign-off target
+.PHONY: staging-proof
+staging-proof:
+	@mkdir -p $(BUILD)
+	$(call staging_proof,$(shell cd $(BUILD) && pwd -P)/staging_proof)
 
 # every tool that the flow, the checks and the sign-off call must be installed
 OPEN_TOOLS = signoff verilator yosys klayout openroad python3
