@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice against the requirements, by reading only. The
 first review worked concrete cases through ordinary operation, limits, errors
 and mode changes, and budgets. The second added two cases on reset length and
-on coupling from the top's wires. Each row gives the failing case, its
+on coupling from the top's wires. Rows N3 and N4 were found later by the
+project's checks of the routed design and its views, and row N5 by
+sign-off's mutant check. Each row gives the failing case, its
 severity, the fix now in the specification, and the test, assertion or run
 that covers it. Bench runs are named by their plus-arguments.
 
@@ -116,3 +118,38 @@ that covers it. Bench runs are named by their plus-arguments.
        both sides (0 and 2). Run 06 met setup by 48.65 ps at SS and hold by
        6.58 ps at FF. The clock tree is kept on M4 to M7, since a tree kept
        under M7 crossed every reserved track and lost more (run 05).
+   * - N3
+     - The top's wires on the reserved tracks can slow the block's clock tree
+       by up to 16 ps at FF, while the top launches its inputs against the
+       clock arrival that the views give. On the layout of run 08, an input
+       path from ``scan_in[12]`` that met hold by 8.93 ps in the block missed
+       by 1.88 ps with the capture clock slowed and the port budget held.
+     - moderate
+     - Hold repair after the tree and after routing asks 16 ps more of every
+       input path, by a minimum input delay of -16 ps that only the flow
+       sets. Sign-off keeps the specification's budgets.
+     - ``make m7-clock-split`` on every setup and hold endpoint, with the
+       common part of the tree, the launch branch and the capture branch
+       each at factor 0 or 2, and port budgets held at one factor. Run 09.
+   * - N4
+     - The abstract merges neighbouring M7 wires of the block into shapes
+       wider than the layer's width, and a top's router keeps such shapes
+       0.072 um from its wires. 620 of the 848 reserved tracks were closed
+       to the top, although no block wire is near them.
+     - serious
+     - Every M7 shape of the block is of minimum width, which the abstract
+       step checks, so the abstract's M7 obstructions carry that width for
+       spacing.
+     - ``make check-abstract``: pins, size and every reserved track open at
+       the spacing that the shapes' width calls for.
+   * - N5
+     - A one-cycle reset lands while a mask write is booked. Were the mask
+       port's enable register not reset, the mask macro would read the
+       booked word, which no tile has written yet. No port shows it, so the
+       bench did not see the fault (a surviving mutant).
+     - minor
+     - None in the design, whose enable register is reset. The macro models
+       flag a read of a word never written since power-up, and the bench
+       places one-cycle resets at every offset through a lone tile's work.
+     - Bench run ``test=reset``, first task after power-up, with the macro
+       models' check. Sign-off's mutant run of run 09 catches the mutant.

@@ -2,44 +2,72 @@ Akagi-ZRC integration notes
 ===========================
 
 Akagi-ZRC is one flat ASAP7 block of about 25,500 cells and six SRAM macros,
-closed at 1.0 GHz at SS (0.63 V, 100 C). Its die is 162.702 x 164.160 um
-(run 03). It has one clock, one synchronous reset and two modes, ``func`` and
-``shift``. The ports and their behaviour are defined in *Akagi-ZRC
-interface*, and the floorplan, power grid and clock tree in *Akagi-ZRC plan*.
+closed at 1.0 GHz at SS (0.63 V, 100 C). Its die is 162.702 x 164.160 um. It
+has one clock, one synchronous reset and two modes, ``func`` and ``shift``.
+*Akagi-ZRC interface* defines the ports and their behaviour, and *Akagi-ZRC
+plan* the floorplan, power grid and clock tree. Every figure below comes from
+run 09, the release run of release 1.0 (tag ``v1.0``), unless another run
+is named.
 
-Deliverables
-------------
+Views
+-----
 
-``make final`` builds the routed design and its GDS, and ``make views``
-builds the abstract and the timing views from that design. At ``LANES`` = 16
-both write under ``build/akagi_zrc``. The views below were built from the
-routed design of run 06.
+``make views`` builds the views from the routed design, under
+``build/akagi_zrc`` at ``LANES`` = 16. ``make final`` builds the GDS and the
+routed DEF that they come from.
 
-============  ======  ===================================  ==============================
-View          Target  File                                 Notes
-============  ======  ===================================  ==============================
-GDS           final   ``6_final.gds``                      SRAM macros are empty cells,
-                                                           the kit has no layout for them
-routed DEF    final   ``6_final.def``
-scan chains   final   ``scan_chains.txt``                  chain order, from placement
-LEF abstract  views   ``views/akagi_zrc.lef``              reserved M7 tracks left open
-Liberty       views   ``views/akagi_zrc_SS.lib``, ``TT``,  mode ``func``
-                      ``FF`` alike
-netlist       views   ``views/akagi_zrc.v``                without taps and fill
-SPEF          views   ``views/akagi_zrc.spef``             the kit's one set of RC rules
-SDC           views   ``views/akagi_zrc_func.sdc``,        as the timer holds them with
-                      ``views/akagi_zrc_shift.sdc``        the built tree
-============  ======  ===================================  ==============================
+============  ======================================  ======================================================
+View          File                                    Made from
+============  ======================================  ======================================================
+GDS           ``6_final.gds``                         the routed DEF merged with the cells' layouts; the SRAM
+                                                      macros are empty cells, since the kit has no layout for
+                                                      them
+LEF abstract  ``views/akagi_zrc.lef``                 the routed database, with the M7 obstruction cut back
+                                                      around each reserved track
+netlist       ``views/akagi_zrc.v``                   the routed database, without taps and fill
+SPEF          ``views/akagi_zrc.spef``                the kit's RC rules, with the reserved tracks empty
+SDC           ``views/akagi_zrc_func.sdc``,           the constraints of each mode as the timer holds them
+              ``views/akagi_zrc_shift.sdc``           with the built tree
+Liberty       ``views/akagi_zrc_SS.lib``, ``TT``,     mode ``func``, one corner a session, from the
+              ``FF``                                  constraints without the port driver
+scan chains   ``scan_chains.txt``                     the chain order after placement
+============  ======================================  ======================================================
 
-Each Liberty view is made in a session of its own, because with several
-corners loaded every view would take the slow corner's clock-to-output. The
-Liberty views leave out the port driver of the block's constraints. The SS
-view is timed with the top's wires present on the reserved M7 tracks and
-switching against the block's wires (their coupling doubled), the FF view
-with them switching along (coupling removed), and the TT view with the
-tracks empty. The SPEF view is the extraction with the tracks empty. The
-macros have a typical timing view only, so every arc through them is an
-estimate.
+Each Liberty view is written in a session with only its own corner loaded,
+because with several corners loaded every view would take the slow corner's
+clock-to-output and hide hold misses at the top. The views leave out the
+driving cell of the block's constraints, which the timer would otherwise
+count into every arc. The SS view is timed with the top's wires present on
+the reserved M7 tracks and switching against the block's wires (coupling
+doubled), the FF view with them switching along (coupling removed), and the
+TT view with the tracks empty.
+
+The views are checked against the layout that they stand for:
+
+- ``make check-liberty`` times the routed block flat at each corner, with the
+  extraction that the view was written from, and compares every port arc of
+  the view with it. The worst difference is 0.79 ps at SS, 0.58 ps at TT
+  and 0.46 ps at FF, all at ``cmd_data[63]``, against a tolerance of 2 ps.
+  The tolerance is twice the largest error seen from the views' own sources:
+  the view writer's reduction of the command decode paths (up to 0.95 ps on
+  the layout of run 08), interpolation in the output tables (up to 0.45 ps)
+  and the views' two decimals. A fault of 20 ps stands well clear of it. Each
+  table is compared at the block's own context, an input slew of 0 and an
+  output load of 5 fF plus the port's wire.
+- The views' setup and hold arcs carry the block's on-chip-variation derate
+  but not its clock uncertainty, which the top applies at its own check.
+  Their clock-to-output and clock tree arcs carry no derate: a top that
+  applies its cell derate (0.95 early, 1.05 late) to the block's arcs sees the
+  flat figures, and one that exempts the block sees clock-to-output about
+  22 ps early at SS.
+- ``make check-abstract`` compares the abstract with the routed DEF: the pins
+  in name, layer, edge and shape, the size with the die, and every reserved M7
+  track open over the whole block with the layer's spacing on both sides.
+  All 569 pins agree, and all 848 reserved tracks are open. The abstract's
+  M7 obstructions merge neighbouring block wires, and each carries
+  ``DESIGNRULEWIDTH 0.032``, the width of every M7 shape in the block, so a
+  router holds them at the minimum spacing and not at the wide-metal
+  spacing of 0.072 um.
 
 Pins and layers
 ---------------
@@ -51,42 +79,82 @@ north  M5     335    ``axi_*``, read data over the two lane channels
 west   M4     199    ``cmd_*`` to the north, ``clk`` and ``rst_n`` in the
                      middle, ``meta_*`` to the south
 south  M5     33     ``scan_*``, each chain's pair side by side
+top    M9     2      ``VDD`` and ``VSS`` straps
 =====  =====  =====  ==========================================================
 
-The spans of each group are listed in *Akagi-ZRC plan*, section
-Floorplan. The block routes signals on M2 to M7 and uses M8 and M9 for power
-only.
+*Akagi-ZRC plan*, section Floorplan, lists the span of each group. Signals
+route on M2 to M7, and M8 and M9 carry power only.
 
-Every third vertical M7 track belongs to the top over the block's full
-height, counting from the first track at x = 0.016 um with a pitch of
-0.064 um, which is 848 of 2,542 tracks in run 03. The block has no wire, via,
-pin or supply shape on them. The top may route its crossbar wires on these
-tracks at the layer's width of 0.032 um. The abstract cuts its M7 obstruction
-back to leave each reserved track open with 0.048 um on either side of its
-centre, and ``make views`` fails if any M7 shape of the abstract reaches one.
-The block's own M7 wires, 6,911 um in run 06, run on the tracks between.
+The top's M7 tracks
+-------------------
+
+Every third vertical M7 track belongs to the top over the block's full height,
+counting from the first track at x = 0.016 um with a pitch of 0.064 um (848 of
+2,542 tracks). The block has no wire, via, pin or supply shape on them, and
+the top may route its crossbar on them at the layer's width of 0.032 um. The
+block's own M7 wires (6,911 um) and its M7 supply straps run on the tracks
+between.
+
+Block timing assumes that the top fills every reserved track over the core. A
+wire of the top that switches against a block wire doubles their coupling, and
+one that switches with it removes it. ``make m7-coupling`` fills the 824
+reserved tracks over the core with wires on a copy of the routed database,
+extracts with couplings, and times setup at SS with the data paths' couplings
+doubled and hold at FF with them removed, with the clock tree first at factor
+0 and then at factor 2. ``make m7-clock-split`` then bounds every one of the
+20,613 endpoints with the common part of the tree, the launch branch and the
+capture branch each at factor 0 or 2. A port's budget stays at the arrival
+that the views give while the capturing or launching register's whole clock
+path takes the other factor, because the top times its side against the
+views. The block's clock arrival at a register moves by 7 to 16 ps at FF
+between the two factors, so hold repair asks 16 ps more of every input path
+than the budgets do:
+
+================================================  =========  =========
+Case                                              Setup, SS  Hold, FF
+================================================  =========  =========
+reserved tracks empty (sign-off)                  +76.1 ps    +8.8 ps 
+top's wires, whole clock tree at factor 0 or 2    +47.92 ps   +5.54 ps
+top's wires, launch and capture branches split    +33.13 ps   +1.00 ps
+================================================  =========  =========
+
+The SS and FF Liberty views are written from the extractions with the top's
+wires, so a top that uses them already has this coupling in the block's arcs.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide at a pitch of 21.6 um, over the
-full core height (7 for VDD and 8 for VSS). The top connects to
-them from above. The block's static drop is held to 3% on each rail, from its
-M9 pins down, with every macro drawing 3 mW, and run 06 read 1.60% on VDD
-and 1.05% on VSS (estimates, since the macro power is the specification's
-figure). The top's own drop to those pins adds to the block's, so
-the chip's budget must hold the top's share and the block's 3% together.
+full core height (7 for VDD and 8 for VSS). The top connects to them from
+above. The block's static drop is held to 3% of 0.7 V on each rail from its M9
+pins down, with the workload's power at TT and every macro drawing the 3 mW
+that the specification sets. The block reads 1.60% on VDD and 1.05% on VSS.
+These are estimates, because the macro power is the specification's figure
+and not a model's. The top's own drop to the block's pins adds to these, so
+the chip's budget must hold the top's share and the block's together. Power on
+the workload is 46.6 mW at TT, 35.3 mW of it in the macros.
 
 Clock
 -----
 
-``clk`` enters on M4 on the west edge, between the command and metadata
-pins. One tree drives every register, with clock gates inside, and each macro
-hangs on that tree through a buffer of its own. On the routed design of run
-06 the registers' mean clock latency is 220.3 ps at SS (208.7 to 234.2 ps)
-and 131.7 ps at FF (122.0 to 142.8 ps). The Liberty views are made
-with the propagated tree, so their arcs from ``clk`` already hold the
-insertion delay, and the top must not add it again as a source latency.
+``clk`` enters on M4 on the west edge, between the command and metadata pins.
+One tree drives every register, with clock gates inside, and each macro hangs
+on that tree through a buffer of its own. The project's clock-tree report
+(``5_route_clock_tree.txt``) gives, on the routed design with the reserved
+tracks empty:
+
+=======  ===============  =========  =========  ===============  ===============
+Corner   Registers (ps)   Mean (ps)  Skew (ps)  Macros (ps)      All sinks, skew
+=======  ===============  =========  =========  ===============  ===============
+SS       208.9 to 234.0   220.0      25.1       199.6 to 231.1   34.5 ps
+TT       154.1 to 173.9   162.8      19.8       147.2 to 172.5   26.7 ps
+FF       122.6 to 142.1   131.1      19.5       118.1 to 140.0   24.0 ps
+=======  ===============  =========  =========  ===============  ===============
+
+The Liberty views are made with the propagated tree, so their arcs from
+``clk`` already hold the insertion delay, and the top must not add it again as
+a source latency. The macros' figures rest on their typical-only timing view
+at every corner and are estimates.
 
 Reset
 -----
@@ -95,12 +163,13 @@ Reset
 share it. It has the 500 ps input budget and reaches only the four handshake
 registers and the block's reset copy. ``cmd_ready``, ``axi_arvalid``,
 ``axi_rready`` and ``meta_valid`` are low from the first edge that samples
-``rst_n`` low, and every other register is reset one edge later. A transfer
-at that edge is void on both sides. Commands, reads and records outstanding at
-a reset are dropped, and the L2 slice must drop its outstanding reads too. In
-the first cycle after the edge that samples ``rst_n`` high, ``cmd_ready`` and
-``axi_rready`` are high and a command is accepted. A reset of one cycle has
-the full effect. *Akagi-ZRC interface*, section Reset, gives the rule.
+``rst_n`` low, and every other register with a reset value is reset one edge
+later. A transfer at that edge is void on both sides. Commands, reads and
+records outstanding at a reset are dropped, and the L2 slice must drop its
+outstanding reads too. In the first cycle after the edge that samples
+``rst_n`` high, ``cmd_ready`` and ``axi_rready`` are high and a command is
+accepted. A reset of one cycle has the full effect. *Akagi-ZRC interface*,
+section Reset, gives the rule.
 
 Scan
 ----
@@ -113,11 +182,16 @@ Port               Use
 ``scan_out[i]``    output of chain *i*, ignored in mode ``func``
 =================  =========================================================
 
-The 16 chains hold 614 or 615 flip-flops each in run 03, so a load takes 615
-shift cycles at 100 MHz (``clk`` at 10 ns). In mode ``shift`` every clock gate
-is open and every macro's chip enable is held low, so the SRAMs keep their
-contents. Every port has a 3,000 ps budget in that mode. ``scan_en`` changes
-only between shift and capture.
+The 16 chains hold 614 or 615 flip-flops each, so a load takes 615
+shift cycles at 100 MHz (``clk`` at 10 ns). The scan flip-flops have only an
+inverted output, so each stage of a chain inverts the data once, and
+``scan_chains.txt`` gives the order. In mode
+``shift`` every clock gate is open and every macro's chip enable is held low,
+so the SRAMs keep their contents. Every port has a 3,000 ps budget in that
+mode. ``scan_en`` changes only between shift and capture. Sign-off holds it
+constant in both modes, and the project's own check times it in mode
+``shift``: 6,130.0 ps of setup slack at SS and 78.1 ps of hold slack at FF. ``make scan-sim`` shifts a pattern through every chain of the routed
+netlist.
 
 Port budgets
 ------------
@@ -137,12 +211,19 @@ metadata            ``meta_*``                  400
 reset and test      ``rst_n``, ``scan_*``       500
 ==================  ==========================  ============
 
-Open items
-----------
+Estimates
+---------
 
-* Coupling to the top's wires on the reserved M7 tracks is checked with one
-  factor for the whole clock tree at a time. Setup and hold meet with
-  48.65 ps and 6.58 ps to spare (run 06).
-* The sign-off passed on run 06 and again on run 07, a clean rebuild. The
-  DRC deck runs on a sample of the die's windows, and the kit has no LVS
-  deck, so LVS traces metal to the cells' pins only.
+These figures rest on a model that is not the silicon's:
+
+- Every path through a macro, and the macros' clock arrivals, use the fakeram
+  macros' typical-only timing view at every corner. No port arc of the
+  Liberty views passes through a macro. The minimum clock tree path of
+  every view ends at the candidate macro's clock pin, so that figure rests on
+  its typical pin capacitance. No path through a macro sets a view's minimum
+  period (497 ps at most through a macro at SS, against 952 ps overall).
+- Power and IR drop use the 3 mW a macro that the specification sets.
+- The GDS has no layout inside the macros, so DRC and LVS stop at their
+  outlines.
+- The coupling to the top's wires assumes minimum-width wires on every
+  reserved track over the core, switching at the worst relative phase.

@@ -220,8 +220,11 @@ Reset
 ``rst_n`` is synchronous and the block's neighbours share it. The four
 handshake outputs (``cmd_ready``, ``axi_arvalid``, ``axi_rready``,
 ``meta_valid``) are low from the first rising edge that samples ``rst_n``
-low. Every other register is reset one edge later, from a copy of ``rst_n``
-registered inside the block. A transfer at the edge that first samples
+low. Every other register with a reset value is reset one edge later, from a
+copy of ``rst_n`` registered inside the block. Registers without a reset
+value (the staging, broadcast and pipeline data registers) are loaded from
+their inputs at each edge in reset and hold no specified value until a
+transfer loads them. A transfer at the edge that first samples
 ``rst_n`` low is void on both sides. Commands, reads and records that are
 outstanding at a reset are dropped, and the L2 slice drops its outstanding
 reads too.

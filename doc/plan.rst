@@ -548,45 +548,25 @@ Cloning and stage balance
 -------------------------
 
 Each candidate's offset and slopes fan out to every lane and to the row base.
-The broadcast registers are not cloned one for one. Instead, slope_x has one
-copy for each pair of neighbouring x (four copies at 16 lanes), and the lanes
-of one x in rows 2p and 2p + 1 share one slope_x * x product, so a copy feeds
-two products. Offset and slope_y feed only the row base. Synthesis keeps the
-registers, so the copies are not merged back. The project's fanout check
-counts the sinks of each register through buffers and hold delay cells on
-the routed design of run 07:
+Offset and slope_y feed only the row base, which adds them once a pixel row,
+so they need no copies. slope_x feeds the lanes. The lanes of rows 2p and
+2p + 1 at one x share one slope_x * x product, and an even x takes the
+product of an odd factor shifted left, so the lanes need the products by 1,
+3, 5 and 7 at eight x. One slope_x register for all of them would drive the
+inputs of every one of those products. Counted on the routed netlist of run
+07, that is up to 34 loads on one bit. Two copies (x = 0 to 3 and 4 to 7)
+would still give up to 26 loads on the upper copy, over the limit of 24. Four
+copies, one for each pair of neighbouring x, give at most 15, so slope_x has
+four copies at 16 lanes (two at 8). Synthesis keeps every register, so the
+copies are not merged back.
 
-===========================  ==========  =====================================
-Register group               Most loads  Note
-===========================  ==========  =====================================
-offset                       5           row base only
-slope_y                      17          row base only, worst of the block
-plane valid                  2
-slope_x, copy 0 to 3         2, 8, 11,   one copy for each pair of x
-                             15
-===========================  ==========  =====================================
+The lane arithmetic stages R3 to R7 are cut as section Evaluation pipeline
+lists them, so that each holds one adder of up to 33 bits or one 11-bit slice
+with its compare, and no stage is much deeper than another.
 
-No broadcast register drives more than 17 loads, under the limit of 24. A
-copy of the routed database with copies 2 and 3 merged gives 26 loads on one
-register, and the check fails on it.
-
-The lane arithmetic stages end at the registers R3 to R7. The project's
-stage check reads each stage's worst path at SS with the parasitics that
-the sign-off extracted (run 07):
-
-=====  =========  ==================  ===========  ==========================================
-Stage  Endpoints  Longest path (ps)   Slack (ps)   Worst path
-=====  =========  ==================  ===========  ==========================================
-R3     666        751.7               102.7        slope_y register to the row base
-R4     642        708.3               85.2         row base, first to second stage
-R5     700        688.4               77.9         row base to a lane's first slice
-R6     334        634.1               169.6        a lane's carry into the second slice
-R7     16         703.0               111.3        a lane's carry into the third slice
-=====  =========  ==================  ===========  ==========================================
-
-The stages lie within 117.6 ps of each other, under the limit of 250 ps.
-Slowing the cells ahead of R6 by 60% makes the spread 276.1 ps, and the check
-fails on it.
+*Akagi-ZRC cloning and stage balance* records the loads of each broadcast
+register and the worst path of each stage on the routed database of the
+release run.
 
 RTL freeze
 ----------

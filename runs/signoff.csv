@@ -1,15 +1,15 @@
 name,figure,value
 akagi_zrc,bench_cycles,23139
 akagi_zrc,bench_cycles_per_tile,72
-akagi_zrc,cell_area_um2,5583.62
+akagi_zrc,cell_area_um2,5590.64
 akagi_zrc,core_area_um2,25315.8
 akagi_zrc,die_area_um2,26709.2
 akagi_zrc,excepted_endpoints,0
 akagi_zrc,exceptions,2
-akagi_zrc,hold_slack_ns,0.009062
+akagi_zrc,hold_slack_ns,0.008811
 akagi_zrc,period_ns,1
-akagi_zrc,power_mw,46.5975
-akagi_zrc,setup_slack_ns,0.072816
+akagi_zrc,power_mw,46.6256
+akagi_zrc,setup_slack_ns,0.076072
 akagi_zrc,synth_cells,25499
 akagi_zrc,timed_endpoints,41220
-akagi_zrc,wire_length_um,221585
+akagi_zrc,wire_length_um,221637
