@@ -68,4 +68,4 @@ R7     16         704.9              112.4       ``g_lane[7]`` carry of R6 to ``
 The worst paths lie between 635.2 and 751.9 ps, a spread of 116.7 ps against
 the limit of 250 ps. The longest stage, R3, starts at the slope_y register
 with the most loads. With the cells ahead of R6 slowed by 60%, the spread is
-276.1 ps and the check fails (``make check-lane-stages-bad``).
+275.4 ps and the check fails (``make check-lane-stages-bad``).
