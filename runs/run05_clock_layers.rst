@@ -22,3 +22,9 @@ reverted. The hold misses were then traced to the check itself: it took the
 shared trunk as fast at the port budgets' reference register and slow at the
 capture register, which cannot happen at one clock edge. Run 06 gives the
 clock tree one factor on both sides, timed at 0 and at 2.
+
+Run 09 corrects that diagnosis for input paths. The top launches its inputs
+on its own tree against the arrival that the views give, so it does not
+share the block's trunk, and a slowed trunk does reduce hold at the block's
+inputs. Run 09 bounds every endpoint with the tree split and repairs input
+hold with 16 ps to spare for it.
