@@ -120,7 +120,7 @@ that covers it. Bench runs are named by their plus-arguments.
        under M7 crossed every reserved track and lost more (run 05).
    * - N3
      - The top's wires on the reserved tracks can slow the block's clock tree
-       by up to 16 ps at FF, while the top launches its inputs against the
+       by up to 16.5 ps at FF, while the top launches its inputs against the
        clock arrival that the views give. On the layout of run 08, an input
        path from ``scan_in[12]`` that met hold by 8.93 ps in the block missed
        by 1.88 ps with the capture clock slowed and the port budget held.

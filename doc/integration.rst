@@ -106,9 +106,10 @@ doubled and hold at FF with them removed, with the clock tree first at factor
 capture branch each at factor 0 or 2. A port's budget stays at the arrival
 that the views give while the capturing or launching register's whole clock
 path takes the other factor, because the top times its side against the
-views. The block's clock arrival at a register moves by 7 to 16 ps at FF
-between the two factors, so hold repair asks 16 ps more of every input path
-than the budgets do:
+views. The block's clock arrival at a register moves by 7.8 to 16.5 ps at FF
+between the two factors (16.1 ps at most on the layout of run 08), so hold
+repair asks 16 ps more of every input path than the budgets do, and the
+bound below checks what remains:
 
 ================================================  =========  =========
 Case                                              Setup, SS  Hold, FF

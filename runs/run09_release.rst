@@ -30,8 +30,8 @@ as a goal, and this run is the first beside them, so ``lock`` and both goals
 
 The new clock-split check found hold at -1.88 ps at FF on the layout of run
 08, on input paths such as ``scan_in[12]`` to ``u_row_base.g_pairs.r4_odd[1]``.
-The top's wires on the reserved tracks can slow the block's clock by 7 to
-16 ps at FF, while the top launches its inputs against the arrival that the
+The top's wires on the reserved tracks can slow the block's clock by up to
+16.1 ps at FF on that layout (7.8 to 16.5 ps in run 09), while the top launches its inputs against the arrival that the
 views give. Hold repair now asks 16 ps more of every input path, in the flow
 only. The abstract check found that the abstract's merged M7 obstructions
 closed 620 of the 848 reserved tracks at the wide-metal spacing; they now
