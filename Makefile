@@ -169,8 +169,8 @@ VIEW_SPEF_TT =
 VIEW_SPEF_FF = $(M7_COUPLING)/early_clock0.spef
 
 .SECONDEXPANSION:
-$(STAMPS)/timing_model_%.sha: flow/settings.tcl tools/layout_hooks.tcl flow/timing_model.tcl constraints/func.sdc tools/tools.mk \
-  $(BUILD)/6_final.def $$(VIEW_SPEF_$$*) FORCE
+$(STAMPS)/timing_model_%.sha: flow/settings.tcl tools/layout_hooks.tcl flow/timing_model.tcl flow/view_corner.tcl constraints/func.sdc \
+  tools/tools.mk $(BUILD)/6_final.def $$(VIEW_SPEF_$$*) FORCE
 	$(content_stamp)
 
 .PRECIOUS: $(STAMPS)/timing_model_%.sha
@@ -461,9 +461,10 @@ m7-coupling: $(BUILD)/6_final.def
 
 # the check leaves the parasitics with the top's wires behind, which the timing views take; a check that
 # misses still writes them, and the views are then built for the record
-$(M7_COUPLING)/late_clock2.spef $(M7_COUPLING)/early_clock0.spef: $(BUILD)/6_final.def
+M7_COUPLING_SPEFS = $(foreach factor,0 2,$(M7_COUPLING)/late_clock$(factor).spef $(M7_COUPLING)/early_clock$(factor).spef)
+$(M7_COUPLING_SPEFS) &: $(BUILD)/6_final.def
 	-$(MAKE) --no-print-directory m7-coupling
-	@test -s $(M7_COUPLING)/late_clock2.spef && test -s $(M7_COUPLING)/early_clock0.spef
+	@for spef in $(M7_COUPLING_SPEFS); do test -s $$spef || exit 1; done
 
 # the same check with the coupling counted five times on late data paths must fail setup
 m7-coupling-bad: $(BUILD)/6_final.def
@@ -526,11 +527,7 @@ check-lane-stages-bad:
 M7_CLOCK_SPLIT = $(BUILD)/m7_clock_split
 M7_CLOCK_SPLIT_LINES = '^m7_clock_split\|^MET\|^MISS\|^FIGURE\|^PASS\|^FAIL'
 
-# the coupling check writes all four files in one run
-$(M7_COUPLING)/late_clock0.spef $(M7_COUPLING)/early_clock2.spef: $(M7_COUPLING)/late_clock2.spef
-	@test -s $@
-
-m7-clock-split: $(foreach factor,0 2,$(M7_COUPLING)/late_clock$(factor).spef $(M7_COUPLING)/early_clock$(factor).spef)
+m7-clock-split: $(M7_COUPLING_SPEFS)
 	@mkdir -p $(M7_CLOCK_SPLIT)
 	CHECK_DB=$(CHECK_DB) M7_COUPLING_DIR=$(M7_COUPLING) M7_SPLIT_DIR=$(M7_CLOCK_SPLIT) \
 	  $(call pinned_layout,$(BUILD),scripts/m7_clock_split.tcl,$(M7_CLOCK_SPLIT)/m7_clock_split.log) ; \

@@ -45,47 +45,31 @@ write_abstract_lef $views_dir/${design}_merged.lef
 set m7_width [$m7 getWidth]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
+  set sizes {}
   if {[$net getWire] ne "NULL"} {
     set shapes [odb::dbWireShapeItr]
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
-      set boxes {}
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via ne "NULL"} {
-          foreach box [$via getBoxes] {
-            if {[$box getTechLayer] eq $m7} {
-              lappend boxes [list [$box getDX] [$box getDY]]
-            }
-          }
-        }
-      } elseif {[$shape getTechLayer] eq $m7} {
-        lappend boxes [list [[$shape getBox] dx] [[$shape getBox] dy]]
-      }
-      foreach box $boxes {
-        if {min([lindex $box 0], [lindex $box 1]) > $m7_width} {
-          error "abstract: net [$net getName] has an M7 shape wider than the layer's width"
+      if {![$shape isVia]} {
+        set rect [$shape getBox]
+        lappend sizes [$shape getTechLayer] [$rect dx] [$rect dy]
+      } elseif {[$shape getTechVia] ne "NULL"} {
+        foreach box [[$shape getTechVia] getBoxes] {
+          lappend sizes [$box getTechLayer] [$box getDX] [$box getDY]
         }
       }
     }
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set boxes {}
-      if {[$box isVia]} {
-        foreach via_box [$box getViaBoxes] {
-          if {[$via_box getTechLayer] eq $m7} {
-            lappend boxes [list [$via_box getDX] [$via_box getDY]]
-          }
-        }
-      } elseif {[$box getTechLayer] eq $m7} {
-        lappend boxes [list [$box getDX] [$box getDY]]
+      foreach piece [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+        lappend sizes [$piece getTechLayer] [$piece getDX] [$piece getDY]
       }
-      foreach size $boxes {
-        if {min([lindex $size 0], [lindex $size 1]) > $m7_width} {
-          error "abstract: supply net [$net getName] has an M7 shape wider than the layer's width"
-        }
-      }
+    }
+  }
+  foreach {layer dx dy} $sizes {
+    if {$layer eq $m7 && min($dx, $dy) > $m7_width} {
+      error "abstract: net [$net getName] has an M7 shape wider than the layer's width"
     }
   }
 }

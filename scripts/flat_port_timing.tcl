@@ -1,40 +1,12 @@
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : $thread_count}]
 
-# one corner a session, with the libraries and parasitics that flow/timing_model.tcl gives the view
+# the same corner, libraries, parasitics and constraints that flow/timing_model.tcl gives the view
 set corner $::env(VIEW_CORNER)
 set out_file $::env(FLAT_TIMING_FILE)
 file mkdir [file dirname $out_file]
-foreach vt {RVT LVT SLVT} {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
-read_db $results_dir/6_final.odb
-source $platform_dir/setRC.tcl
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
-  set parasitics $::env(VIEW_SPEF)
-} else {
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_for_timing $platform_dir/rcx_patterns.rules
-  set parasitics extracted
-}
-
-# functional constraints without set_driving_cell, as the view reads them
-set channel [open constraints/func.sdc]
-set constraints [read $channel]
-close $channel
-set constraints_file [file dirname $out_file]/func_no_driver_$corner.sdc
-set channel [open $constraints_file w]
-puts $channel [join [lsearch -all -inline -not -regexp [split $constraints \n] {^\s*set_driving_cell}] \n]
-close $channel
-set ::clock_tree_built 1
-read_sdc $constraints_file
+set no_driver_sdc [file dirname $out_file]/func_no_driver_$corner.sdc
+source flow/view_corner.tcl
 
 set clocks [all_clocks]
 if {[llength $clocks] != 1} {
@@ -116,7 +88,7 @@ foreach port $inputs {
 set channel [open $out_file w]
 puts $channel "corner $corner"
 puts $channel "parasitics $parasitics"
-puts $channel "constraints $constraints_file"
+puts $channel "constraints $no_driver_sdc"
 puts $channel [format "clock %s period %.4f slew_rise %.4f slew_fall %.4f" $clock_name $period \
   [get_property $clock_port slew_max_rise] [get_property $clock_port slew_max_fall]]
 
