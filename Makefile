@@ -555,23 +555,42 @@ m7-clock-split-bad: $(BUILD)/6_final.def
 	fi
 
 checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling \
-  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract
+  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof
 
 # each check of the routed design on its bad input, which must fail
 checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
-  m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad
+  m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad \
+  staging-proof-bad
 CHECKS = checks checks-bad
 
-# the staging gate's reset term: equivalence from reset of the frozen RTL and the mutant without the term,
-# which sign-off's mutant check leaves as a survivor. It has ended undecided, a listed miss, so it stays
-# out of the sign-off target
-.PHONY: staging-proof
+# the staging gate's reset term, which sign-off's mutant check leaves as a survivor: a proof by induction
+# that the frozen RTL and the mutant agree at the ports and the macro pins from any common start state,
+# and the same proof on a mutant that must fail with a counterexample
+STAGING_PROOF = $(BUILD)/staging_proof
+.PHONY: staging-proof staging-proof-bad staging-equivalence
 staging-proof:
+	@mkdir -p $(STAGING_PROOF)
+	python3 scripts/staging_proof.py tests/cases/staging_reset_term.patch $(STAGING_PROOF)/reset_term
+
+staging-proof-bad:
+	@mkdir -p $(STAGING_PROOF)
+	@python3 scripts/staging_proof.py tests/cases/staging_gate_and.patch $(STAGING_PROOF)/gate_and \
+	  > $(STAGING_PROOF)/gate_and.log 2>&1 ; status=$$? ; \
+	grep '^staging proof\|failed assertion' $(STAGING_PROOF)/gate_and.log ; \
+	if [ $$status = 1 ] && grep -q '^staging proof: FAIL' $(STAGING_PROOF)/gate_and.log; then \
+	  echo "staging-proof-bad: the proof failed with a counterexample on the AND gate enable, as it must"; \
+	else \
+	  echo "staging-proof-bad: the proof did not fail with a counterexample (exit $$status)" >&2; exit 1; \
+	fi
+
+# the same question put to the equivalence tool from reset, which ended undecided twice: a listed miss,
+# kept out of the sign-off target
+staging-equivalence:
 	@mkdir -p $(BUILD)
-	$(call staging_proof,$(shell cd $(BUILD) && pwd -P)/staging_proof)
+	$(call staging_equivalence,$(shell cd $(BUILD) && pwd -P)/staging_equivalence)
 
 # every tool that the flow, the checks and the sign-off call must be installed
-OPEN_TOOLS = signoff verilator yosys klayout openroad python3
+OPEN_TOOLS = signoff verilator yosys yosys-abc sby yices-smt2 klayout openroad python3 patch
 tools-present:
 	@missing=0 ; for tool in $(DESIGN_TOOLS) $(OPEN_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "tools-present: $$tool is not installed" >&2; missing=1; } ; \
@@ -597,6 +616,6 @@ check-slvt-placed-bad: $(BUILD)/3_place.def
 
 CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
   equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
-  check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
+  check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -5,7 +5,7 @@ The plan was reviewed twice against the requirements, by reading only. The
 first review worked concrete cases through ordinary operation, limits, errors
 and mode changes, and budgets. The second added two cases on reset length and
 on coupling from the top's wires. Rows N3 and N4 were found later by the
-project's checks of the routed design and its views, and row N5 by
+project's checks of the routed design and its views, and rows N5 and N6 by
 sign-off's mutant check. Each row gives the failing case, its
 severity, the fix now in the specification, and the test, assertion or run
 that covers it. Bench runs are named by their plus-arguments.
@@ -153,3 +153,18 @@ that covers it. Bench runs are named by their plus-arguments.
        places one-cycle resets at every offset through a lone tile's work.
      - Bench run ``test=reset``, first task after power-up, with the macro
        models' check. Sign-off's mutant run of run 09 catches the mutant.
+   * - N6
+     - A reset lands while no plane waits in the staging register. Without
+       the reset term in the staging register's clock gate, the register
+       keeps the plane from before the reset, where the unmutated design
+       loads the candidate macro's idle output. No port shows a difference,
+       so the bench did not see the change (a surviving mutant).
+     - none
+     - None needed: the register has no specified value until its first
+       plane read after the reset, which comes before any read of it. The
+       term stays, so that the reset reaches every register behind a gate.
+     - ``make staging-proof``: a proof by induction that the design without
+       the term agrees with the frozen RTL at every port and at every macro
+       pin that a macro samples, from any common start state, with a reset
+       at any time. ``make staging-proof-bad`` shows it failing on an AND in
+       place of the term's OR.

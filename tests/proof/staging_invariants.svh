@@ -1,0 +1,110 @@
+// Body of the module staging_invariants, whose ports scripts/staging_proof.py declares: f_ is the frozen
+// design, m_ the mutant. Control is read from the frozen design, since outside the staging register's
+// fan-out the two are one.
+
+  wire rst_n = f_reset_copy_n;
+  wire [4:0] tag_valid = f_tag_valid;
+  wire [1:0] tag_group [5];
+  for (genvar s = 0; s < 5; s++) begin : g_stage
+    assign tag_group[s] = f_tag_group[2*s+1:2*s];
+  end
+
+  // monitors, cleared at every edge in reset: a reset seen, a plane staged, a read past e1, reads past
+  // e1 and past the last tag stage (mod 4), four reads past the last tag stage, and groups loaded
+  reg seen;
+  reg staged;
+  reg read_past_e1;
+  reg [1:0] count_e1;
+  reg [1:0] count_tags;
+  reg full_round;
+  reg [3:0] group_loaded;
+
+  always @(posedge clk) begin
+    seen <= seen | ~rst_n;
+    if (!rst_n) begin
+      staged <= 1'b0;
+      read_past_e1 <= 1'b0;
+      count_e1 <= 2'd0;
+      count_tags <= 2'd0;
+      full_round <= 1'b0;
+      group_loaded <= 4'd0;
+    end else begin
+      staged <= staged | f_stage_load;
+      read_past_e1 <= read_past_e1 | f_e1_valid;
+      count_e1 <= count_e1 + {1'b0, f_e1_valid};
+      count_tags <= count_tags + {1'b0, tag_valid[4]};
+      full_round <= full_round | (tag_valid[4] & (count_tags == 2'd3));
+      if (tag_valid[4]) begin
+        group_loaded[tag_group[4]] <= 1'b1;
+      end
+    end
+  end
+
+  // reads in the tag stages behind each stage
+  wire [1:0] behind [5];
+  assign behind[4] = 2'd0;
+  for (genvar s = 0; s < 4; s++) begin : g_behind
+    assign behind[s] = behind[s+1] + {1'b0, tag_valid[s+1]};
+  end
+  wire [1:0] in_tags = behind[0] + {1'b0, tag_valid[0]};
+
+  wire staging_equal = f_staging == m_staging;
+  wire broadcast_equal = {f_bc_offset, f_bc_sy, f_bc_valid, f_bc_sx} == {m_bc_offset, m_bc_sy, m_bc_valid, m_bc_sx};
+  wire [3:0] group_equal = {f_r8_group3 == m_r8_group3, f_r8_group2 == m_r8_group2,
+    f_r8_group1 == m_r8_group1, f_r8_group0 == m_r8_group0};
+  wire [4:0] stage_equal = {f_stage4 == m_stage4, f_stage3 == m_stage3, f_stage2 == m_stage2,
+    f_stage1 == m_stage1, f_stage0 == m_stage0};
+  wire [4:0] plane_equal = ~(f_tag_plane ^ m_tag_plane);
+  wire r9_equal = f_r9_mask == m_r9_mask;
+  wire r10_equal = f_r10_mask == m_r10_mask;
+  wire r11_equal = f_r11_wdata == m_r11_wdata;
+
+  wire [3:0] expected_loaded;
+  for (genvar g = 0; g < 4; g++) begin : g_loaded
+    assign expected_loaded[g] = full_round | (count_tags > g);
+  end
+
+  wire [4:0] tag_order;
+  for (genvar s = 0; s < 5; s++) begin : g_order
+    assign tag_order[s] = !tag_valid[s] |
+      ((tag_group[s] == count_tags + behind[s]) & (f_tag_last[s] == (tag_group[s] == 2'd3)));
+  end
+
+`ifdef FORMAL
+  always @* begin
+    // before the first reset the two designs are one
+    one_before_reset: assert (seen | (staging_equal & broadcast_equal & (&group_equal) & (&stage_equal) &
+      (&plane_equal) & r9_equal & r10_equal & r11_equal));
+    if (seen) begin
+      // the staging register holds a plane read since the reset before a first read can enter
+      staging_equal_once_staged: assert (!staged | staging_equal);
+      plane_requested_is_staged: assert (!(f_plane_own | f_plane_next) | staged | f_plane_pending | f_stage_load);
+      q1_first_is_staged: assert (!(f_q1_valid & f_q1_first) | staged | f_plane_pending | f_stage_load);
+      q2_first_is_staged: assert (!(f_q2_valid & f_q2_first) | staged | f_stage_load);
+      e1_first_is_staged: assert (!(f_e1_valid & f_e1_first) | staged);
+      // the broadcast registers hold a staged plane once a read has passed e1
+      broadcast_equal_after_read: assert (!read_past_e1 | broadcast_equal);
+      e2_after_read: assert (!f_e2_valid | read_past_e1);
+      no_read_no_count: assert (read_past_e1 | (count_e1 == 2'd0));
+      // reads keep their order, so the first read since a reset is a candidate's first
+      read_index_counts: assert (f_read_index == count_e1 + {1'b0, f_e1_valid} + {1'b0, f_q2_valid} + {1'b0, f_q1_valid});
+      q1_order: assert (!f_q1_valid | ((f_q1_pair == count_e1 + {1'b0, f_e1_valid} + {1'b0, f_q2_valid}) &
+        (f_q1_first == (f_q1_pair == 2'd0)) & (f_q1_last == (f_q1_pair == 2'd3))));
+      q2_order: assert (!f_q2_valid | ((f_q2_pair == count_e1 + {1'b0, f_e1_valid}) &
+        (f_q2_first == (f_q2_pair == 2'd0)) & (f_q2_last == (f_q2_pair == 2'd3))));
+      e1_order: assert (!f_e1_valid | ((f_e1_pair == count_e1) &
+        (f_e1_first == (f_e1_pair == 2'd0)) & (f_e1_last == (f_e1_pair == 2'd3))));
+      tag_counts: assert (count_e1 == count_tags + in_tags + {1'b0, f_e2_valid});
+      e2_order: assert (!f_e2_valid | ((f_e2_pair == count_tags + in_tags) & (f_e2_last == (f_e2_pair == 2'd3))));
+      tags_order: assert (&tag_order);
+      // lanes and row base behind valid tags, then the mask accumulator and its transport
+      stages_equal_when_valid: assert (&(~tag_valid | (stage_equal & plane_equal)));
+      groups_loaded_count: assert (group_loaded == expected_loaded);
+      groups_equal_once_loaded: assert (&(~group_loaded | group_equal));
+      write_after_all_groups: assert (!f_r8_write | (&group_loaded));
+      r9_equal_when_valid: assert (!f_r9_valid | r9_equal);
+      r10_equal_when_valid: assert (!f_r10_valid | r10_equal);
+      r11_equal_when_written: assert (!f_r11_we | r11_equal);
+    end
+  end
+`endif
