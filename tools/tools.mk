@@ -53,8 +53,4 @@ DESIGN_TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
 
 # equivalence from reset of the frozen RTL and the staging gate's mutant without its reset term, in the
 # real folder $(1)
-staging_proof = PROOF_THREADS=4 PROOF_BUDGET_S=1200 taskset -c 11-14 sh tools/staging_proof.sh $(1)
-
-# the same attempt under the name of its make target, which leaves the name staging-proof to the
-# open-tool proof by induction in scripts/staging_proof.py
 staging_equivalence = PROOF_THREADS=4 PROOF_BUDGET_S=1200 taskset -c 11-14 sh tools/staging_proof.sh $(1)
