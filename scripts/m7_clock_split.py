@@ -18,6 +18,7 @@ REPORT_TOLERANCE_PS = 0.06
 LIST_TOLERANCE_PS = 0.01
 BEYOND = "(beyond the listed paths)"
 BUDGET_FIXED = "(port budget fixed)"
+EDGES_APART = "(common part split)"
 
 Path = collections.namedtuple("Path", "start start_kind launch end end_kind capture edge slack arrival required")
 
@@ -248,6 +249,12 @@ class Case:
             arrival = self.launch[path.launch] - self.launch[common] + output
             required = self.capture[path.capture] - self.capture[common] + offset
             candidates.append((sign * (arrival - required), common))
+        # a setup check's edges are a cycle apart, and the top's wires may couple to the common part
+        # differently at each: the launch and capture clock paths then move whole
+        if self.side == "setup" and path.launch is not None and path.capture is not None:
+            arrival = self.launch[path.launch] + output
+            required = self.capture[path.capture] + offset
+            candidates.append((sign * (arrival - required), EDGES_APART))
         if path.start_kind == "port" or path.end_kind == "port":
             arrival = 0.0 if path.start_kind == "port" else self.launch[path.launch] + output
             required = offset if path.end_kind == "port" else self.capture[path.capture] + offset
@@ -395,9 +402,10 @@ def judge(side, directory, tree, owners, clock, outputs, factors, path_count, re
     pairs = len({(path.start, path.end) for factor in factors for path in timings[factor].paths})
     corner = SIDES[side]["corner"]
     report_lines.append(f"{side} at {corner}, in ps: bound, slack it starts from, clock factors of the common part, "
-                        f"launch branch and capture branch, endpoint and edge, start of the path, and the common pin or "
+                        f"launch branch and capture branch, endpoint and edge, start of the path, and the common pin, "
                         f"{BUDGET_FIXED} where a port's budget stays at the common part's factor while the register's "
-                        f"whole clock path takes the other")
+                        f"whole clock path takes the other, or {EDGES_APART} where a setup check's launch and capture "
+                        f"clock paths each take their branch's factor from the root")
     for end in sorted(bounds, key=lambda end: (bounds[end]["bound"], end)):
         item = bounds[end]
         report_lines.append(f"{side} {item['bound']:9.2f} {item['slack']:9.2f}  {'/'.join(item['case'])}  {end} "
@@ -426,7 +434,8 @@ def main():
     parser = argparse.ArgumentParser(
         description="Bounds the setup and hold slack of every endpoint with the clock tree's common part, launch "
                     "branch and capture branch each at either of two M7 coupling factors, from the timing at each "
-                    "factor alone.")
+                    "factor alone. For setup the common part may also take each branch's factor, since its two "
+                    "edges are a cycle apart.")
     parser.add_argument("directory", help="folder of the timer's lists, which also takes the report")
     parser.add_argument("--factors", nargs=2, required=True, help="the two clock factors")
     parser.add_argument("--paths", type=int, required=True, help="paths listed per endpoint and edge")
