@@ -130,7 +130,8 @@ that covers it. Bench runs are named by their plus-arguments.
        sets. Sign-off keeps the specification's budgets.
      - ``make m7-clock-split`` on every setup and hold endpoint, with the
        common part of the tree, the launch branch and the capture branch
-       each at factor 0 or 2, and port budgets held at one factor. Run 09.
+       each at factor 0 or 2, for setup the common part also split between
+       the two edges, and port budgets held at one factor. Run 11.
    * - N4
      - The abstract merges neighbouring M7 wires of the block into shapes
        wider than the layer's width, and a top's router keeps such shapes

@@ -6,8 +6,8 @@ closed at 1.0 GHz at SS (0.63 V, 100 C). Its die is 162.702 x 164.160 um. It
 has one clock, one synchronous reset and two modes, ``func`` and ``shift``.
 *Akagi-ZRC interface* defines the ports and their behaviour, and *Akagi-ZRC
 plan* the floorplan, power grid and clock tree. Every figure below comes from
-run 09, the release run of release 1.0 (tag ``v1.0``), unless another run
-is named.
+run 11, the release run of release 1.1 (tag ``v1.1``), unless another run
+is named. Its layout is that of run 09 (release 1.0).
 
 Views
 -----
@@ -103,7 +103,10 @@ extracts with couplings, and times setup at SS with the data paths' couplings
 doubled and hold at FF with them removed, with the clock tree first at factor
 0 and then at factor 2. ``make m7-clock-split`` then bounds every one of the
 20,613 endpoints with the common part of the tree, the launch branch and the
-capture branch each at factor 0 or 2. A port's budget stays at the arrival
+capture branch each at factor 0 or 2. A setup check's two edges are a cycle
+apart, so for setup the common part may also couple differently at each, and
+the launch and capture clock paths then take their branches' factors whole.
+A port's budget stays at the arrival
 that the views give while the capturing or launching register's whole clock
 path takes the other factor, because the top times its side against the
 views. The block's clock arrival at a register moves by 7.8 to 16.5 ps at FF
@@ -116,7 +119,7 @@ Case                                              Setup, SS  Hold, FF
 ================================================  =========  =========
 reserved tracks empty (sign-off)                  +76.1 ps    +8.8 ps 
 top's wires, whole clock tree at factor 0 or 2    +47.92 ps   +5.54 ps
-top's wires, launch and capture branches split    +33.13 ps   +1.00 ps
+top's wires, launch and capture branches split    +26.05 ps   +1.00 ps
 ================================================  =========  =========
 
 The SS and FF Liberty views are written from the extractions with the top's

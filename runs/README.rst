@@ -20,7 +20,8 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 07     d39f1fe  make signoff     +72.8     0         +9.1       0         0      5,583.6      PASS, clean
 08     6060fa2  make signoff     +72.8     0         +9.1       0         0      5,583.6      PASS, clean
 09     fe704f0  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
-10     6e5d1f9  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
+10     6e5d1f9  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, clean
+11     453e1c1  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
@@ -39,4 +40,5 @@ Records:
 - Run 07: make signoff from a clean checkout
 - Run 08: make signoff from a clean checkout, with every bad input
 - Run 09: release 1.0
-- Run 10: release 1.1, the staging proof among the checks
+- Run 10: the staging proof among the checks
+- Run 11: release 1.1

@@ -1,12 +1,11 @@
-Run 10: release 1.1, the staging proof among the checks
-=======================================================
+Run 10: the staging proof among the checks
+==========================================
 
 A fresh clone of commit 6e5d1f9 beside the locked sign-off limits ran
 ``make signoff``: synthesis, the flow to the merged GDS, the routed clock-tree
 report, the hand-off views, the whole sign-off at the release bars, and every
 project check with its bad input, the staging proof and its bad input among
-them. It took 19.7 minutes and ended with exit status 0. The commit is tagged
-``v1.1``::
+them. It took 19.7 minutes and ended with exit status 0::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  mutants      2 of 2 items passed, 416 s
