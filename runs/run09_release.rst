@@ -78,7 +78,8 @@ abstract                   a pin moved; an obstruction on a track          both 
 =========================  ==============================================  =================================
 
 Mutant 9 (the staging gate's reset term) survives, and ``make staging-proof``
-ended undecided, so it stays open. ``antenna`` had nothing to judge, since
+(the equivalence tool's attempt, since renamed ``make staging-equivalence``)
+ended undecided, so it stays open; run 10 closes it with a proof by induction. ``antenna`` had nothing to judge, since
 the kit has no antenna rules, and the DRC deck checked its usual sample of 58
 of the die's 289 windows.
 
