@@ -86,12 +86,16 @@ def prepare(side):
         for index, b in enumerate(netnames[name]["bits"]):
             if isinstance(b, int) and b not in bit_name:
                 bit_name[b] = (name, index)
-    readers = {}
-    for name, cell in cells.items():
-        for pin, bits in cell["connections"].items():
-            if cell["port_directions"].get(pin) != "output":
-                for b in bits:
-                    readers.setdefault(b, []).append((name, pin))
+    def readers_of_bits():
+        readers = {}
+        for name, cell in cells.items():
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"].get(pin) != "output":
+                    for b in bits:
+                        readers.setdefault(b, []).append((name, pin))
+        return readers
+
+    readers = readers_of_bits()
 
     kinds = {cell["type"] for cell in cells.values()}
     unexpected = {k for k in kinds if k.startswith("$") and ("ff" in k or "latch" in k or "mem" in k)} - {"$dff"}
@@ -173,16 +177,11 @@ def prepare(side):
         ports[f"probe_{label}"] = {"direction": "output", "bits": bits}
 
     # the staging register's fan-out; every register outside it is one in both designs
-    readers = {}
-    for name, cell in cells.items():
-        for pin, bits in cell["connections"].items():
-            if cell["port_directions"].get(pin) != "output":
-                for b in bits:
-                    readers.setdefault(b, []).append(name)
+    readers = readers_of_bits()
     fanout = set(netnames["u_bcast.staging"]["bits"])
     todo = list(fanout)
     while todo:
-        for name in readers.get(todo.pop(), []):
+        for name, _ in readers.get(todo.pop(), []):
             for pin, bits in cells[name]["connections"].items():
                 if cells[name]["port_directions"].get(pin) == "output":
                     fresh = [b for b in bits if isinstance(b, int) and b not in fanout]
