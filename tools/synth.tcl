@@ -3,6 +3,11 @@ set lanes [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
 set platform_dir $::env(PLATFORM_DIR)
 
+# the grade's flow settings (make exports GRADE): its clock period, which the constraints read, and
+# its synthesis options
+set ::env(RESULTS_DIR) $result_dir
+source flow/settings.tcl
+
 set_thread_count 8
 
 # slow corner, all three thresholds; the first library sets the units, the macros come last
@@ -38,9 +43,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # a margin over the sign-off derates for what placement adds to wires
-set_layout_estimate -figures {derate 0.05}
+set_layout_estimate -figures [list derate $synth_wire_derate]
 
-synthesize -stages $result_dir/1_synth_stages
+synthesize {*}$synth_options -stages $result_dir/1_synth_stages
 report_results > $result_dir/1_synth_results.txt
 report_cell_usage -flat > $result_dir/1_synth_stat.txt
 report_design_area >> $result_dir/1_synth_stat.txt
