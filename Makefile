@@ -1,12 +1,25 @@
 DESIGN = akagi_zrc
 LANES ?= 16
+
+# the speed grade in MHz: 1000 by default, or 1200. Each grade has its own sign-off configuration, flow
+# settings (flow/settings.tcl, with flow/settings_GRADE.tcl over it) and build folder; both take the
+# same RTL, the same constraints and the same outline and pins
+GRADE ?= 1000
+export GRADE
+ifeq ($(GRADE),1000)
+CONFIG = $(DESIGN)
+GRADE_SETTINGS = flow/settings.tcl
+else
+CONFIG = $(DESIGN)_$(GRADE)
+GRADE_SETTINGS = flow/settings.tcl flow/settings_$(GRADE).tcl
+endif
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-BUILD = build/$(DESIGN)
+BUILD = build/$(CONFIG)
 ifneq ($(LANES),16)
-BUILD = build/$(DESIGN)_lanes$(LANES)
+BUILD = build/$(CONFIG)_lanes$(LANES)
 endif
 STAMPS = $(BUILD)/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,7 +41,7 @@ define content_stamp
 endef
 
 # synthesis
-$(STAMPS)/synth.sha: tools/synth.tcl tools/tools.mk constraints/func.sdc design.json $(RTL_FILES) FORCE
+$(STAMPS)/synth.sha: tools/synth.tcl $(GRADE_SETTINGS) tools/tools.mk constraints/func.sdc design.json $(RTL_FILES) FORCE
 	$(content_stamp)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -38,8 +51,8 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 synth: $(BUILD)/1_synth.v
 
 # floorplan: outline, macros, reserved tracks, taps, power grid, pins, scan flip-flops
-FLOORPLAN_INPUTS = flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/taps.tcl flow/power.tcl \
-  flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc tools/tools.mk $(BUILD)/1_synth.v
+FLOORPLAN_INPUTS = $(GRADE_SETTINGS) flow/libraries.tcl flow/floorplan.tcl flow/taps.tcl flow/power.tcl \
+  flow/pins.tcl flow/pin_table.txt flow/scan_swap.tcl constraints/func.sdc tools/tools.mk $(BUILD)/1_synth.v
 
 $(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)
@@ -50,7 +63,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(BUILD)/2_floorplan.odb
 
 # placement: first placement, scan stitching, timing-driven placement, repair, legalisation
-PLACE_INPUTS = flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(GRADE_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/2_floorplan.odb
 
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
@@ -60,7 +73,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	$(call layout,$(BUILD),flow/place.tcl,$(BUILD)/3_place.log)
 
 # global route figures and timing of the placed design
-$(STAMPS)/place_reports.sha: flow/settings.tcl flow/libraries.tcl flow/place_reports.tcl constraints/func.sdc tools/tools.mk $(BUILD)/3_place.odb FORCE
+$(STAMPS)/place_reports.sha: $(GRADE_SETTINGS) flow/libraries.tcl flow/place_reports.tcl constraints/func.sdc tools/tools.mk $(BUILD)/3_place.odb FORCE
 	$(content_stamp)
 
 $(BUILD)/3_place_reports.txt: $(STAMPS)/place_reports.sha
@@ -69,7 +82,7 @@ $(BUILD)/3_place_reports.txt: $(STAMPS)/place_reports.sha
 place: $(BUILD)/3_place.odb $(BUILD)/3_place_reports.txt
 
 # clock tree: one tree from clk, the macros hung on it, setup and hold repair at both corners
-CTS_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/cts.tcl flow/reports.tcl constraints/func.sdc \
+CTS_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/cts.tcl flow/reports.tcl constraints/func.sdc \
   tools/tools.mk $(BUILD)/3_place.odb
 
 $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
@@ -79,7 +92,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/4_cts.log)
 
 # skew and insertion delay over every register and macro clock pin, at each corner
-CLOCK_REPORT_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
+CLOCK_REPORT_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
 
 $(STAMPS)/%_clock_tree.sha: $(CLOCK_REPORT_INPUTS) $(BUILD)/%.odb FORCE
 	$(content_stamp)
@@ -103,7 +116,7 @@ clock-tree-bad: $(BUILD)/3_place.odb
 	fi
 
 # global route with setup repair; it stops before detailed routing on overflow or timing far off
-GLOBAL_ROUTE_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/global_route.tcl flow/reports.tcl \
+GLOBAL_ROUTE_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/global_route.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/4_cts.odb
 
 $(STAMPS)/global_route.sha: $(GLOBAL_ROUTE_INPUTS) FORCE
@@ -113,7 +126,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	$(call pinned_layout,$(BUILD),flow/global_route.tcl,$(BUILD)/5_1_grt.log)
 
 # detailed route on M2 to M7, then setup and hold repair on extracted wires
-DETAIL_ROUTE_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/detail_route.tcl flow/reports.tcl \
+DETAIL_ROUTE_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/detail_route.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/5_1_grt.odb
 
 $(STAMPS)/detail_route.sha: $(DETAIL_ROUTE_INPUTS) FORCE
@@ -125,7 +138,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/detail_route.sha
 route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
 
 # fill, supplies, the routed DEF for sign-off, the database and the netlist
-FINAL_INPUTS = flow/settings.tcl tools/layout_hooks.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
+FINAL_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(content_stamp)
@@ -153,7 +166,7 @@ final: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 
-$(STAMPS)/abstract.sha: flow/settings.tcl tools/layout_hooks.tcl flow/abstract.tcl constraints/func.sdc constraints/shift.sdc \
+$(STAMPS)/abstract.sha: $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/abstract.tcl constraints/func.sdc constraints/shift.sdc \
   tools/tools.mk $(BUILD)/6_final.def FORCE
 	$(content_stamp)
 
@@ -169,7 +182,7 @@ VIEW_SPEF_TT =
 VIEW_SPEF_FF = $(M7_COUPLING)/early_clock0.spef
 
 .SECONDEXPANSION:
-$(STAMPS)/timing_model_%.sha: flow/settings.tcl tools/layout_hooks.tcl flow/timing_model.tcl flow/view_corner.tcl constraints/func.sdc \
+$(STAMPS)/timing_model_%.sha: $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/timing_model.tcl flow/view_corner.tcl constraints/func.sdc \
   tools/tools.mk $(BUILD)/6_final.def $$(VIEW_SPEF_$$*) FORCE
 	$(content_stamp)
 
@@ -247,6 +260,32 @@ check-abstract-bad: $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.def
 	  fi; \
 	done
 
+# the abstract of this grade against the 1,000 MHz grade's: the same size and pins, so that a top takes
+# either without moving a wire. The 1,000 MHz grade's abstract is brought up to date first
+.PHONY: abstract check-abstract-grades check-abstract-grades-bad
+abstract: $(VIEWS)/$(DESIGN).lef
+REFERENCE_LEF = build/$(DESIGN)/views/$(DESIGN).lef
+ABSTRACT_GRADES_LINES = '^abstracts\|^size\|^pins\|^MISS\|^PASS\|^FAIL'
+
+check-abstract-grades: $(VIEWS)/$(DESIGN).lef
+	$(MAKE) --no-print-directory GRADE=1000 LANES=16 abstract
+	@mkdir -p $(VIEW_CHECKS)
+	@python3 scripts/compare_abstracts.py $(REFERENCE_LEF) $(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/compare_abstracts.log 2>&1 ; \
+	  status=$$? ; grep $(ABSTRACT_GRADES_LINES) $(VIEW_CHECKS)/compare_abstracts.log ; test $$status = 0
+
+# the same comparison with this grade's pin cmd_valid moved along its edge (the abstract check's bad input)
+# must fail on that pin alone
+check-abstract-grades-bad: check-abstract-bad
+	$(MAKE) --no-print-directory GRADE=1000 LANES=16 abstract
+	@log=$(VIEW_CHECKS)/bad/compare_abstracts.log ; \
+	if python3 scripts/compare_abstracts.py $(REFERENCE_LEF) $(VIEW_CHECKS)/bad/moved_pin.lef > $$log 2>&1; then \
+	  grep $(ABSTRACT_GRADES_LINES) $$log; echo "check-abstract-grades-bad: a moved pin passed" >&2; exit 1; \
+	elif grep -q '^MISS pin cmd_valid differs' $$log && grep -q '^FAIL compare_abstracts: 1 differences' $$log; then \
+	  grep '^MISS\|^FAIL' $$log; echo "check-abstract-grades-bad: the comparison failed on the moved pin, as it must"; \
+	else \
+	  tail -5 $$log; echo "check-abstract-grades-bad: the comparison stopped before judging the pins" >&2; exit 1; \
+	fi
+
 # pictures of the floorplan and the placement
 pictures: $(BUILD)/3_place.odb $(BUILD)/3_place_reports.txt
 	$(call picture,$(BUILD),flow/pictures.tcl,$(BUILD)/pictures.log)
@@ -289,7 +328,7 @@ sim:
 
 # sign-off; the early run needs only the placed design
 signoff-early: $(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
 
 # the whole sign-off on the routed design at the release bars, then the project's own checks (CHECKS,
 # below); a failure of either fails the target. The sign-off stands on a line of its own, since make -n
@@ -297,7 +336,7 @@ signoff-early: $(BUILD)/3_place.odb
 SIGNOFF_FLAGS = --release
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/5_route_clock_tree.txt views
 	@rm -f $(BUILD)/signoff_failed
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) VERIFY_NETLIST=$(BUILD)/6_final.v || touch $(BUILD)/signoff_failed)
 	@test ! -f $(BUILD)/signoff_failed
 
@@ -306,7 +345,7 @@ clean:
 
 # verification of the last netlist of the flow: the placed one now; the routed one later takes
 # VERIFY_NETLIST and VERIFY_CHAINS, with the same scripts
-VERIFY = build/verif
+VERIFY = $(BUILD)/verif
 VERIFY_NETLIST ?= $(BUILD)/3_place.v
 VERIFY_CHAINS ?= $(BUILD)/scan_chains.txt
 PROJECT_MODELS := $(wildcard tb/models/*.v)
@@ -408,7 +447,7 @@ SS_LIBS = --lib '$(PLATFORM_DIR)/lib/NLDM/*_RVT_SS*' --lib '$(PLATFORM_DIR)/lib/
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_DB ?= $(BUILD)/6_final.odb
-CHECK_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+CHECK_SPEF ?= build/signoff/$(CONFIG)/parasitics/SS.spef
 
 check-latency:
 	python3 scripts/check_eval_latency.py $(CHECK_NETLIST) $(SS_LIBS)
@@ -429,9 +468,9 @@ check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_DEF)
 
 check-slvt-bad:
-	@mkdir -p build/checks_bad
-	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_DEF) > build/checks_bad/all_slvt.def
-	@if python3 scripts/check_slvt.py build/checks_bad/all_slvt.def; then \
+	@mkdir -p $(BUILD)/checks_bad
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_DEF) > $(BUILD)/checks_bad/all_slvt.def
+	@if python3 scripts/check_slvt.py $(BUILD)/checks_bad/all_slvt.def; then \
 	  echo "check-slvt-bad: a design of SLVT cells passed" >&2; exit 1; \
 	else echo "check-slvt-bad: the check failed on SLVT cells alone, as it must"; fi
 
@@ -555,13 +594,19 @@ m7-clock-split-bad: $(BUILD)/6_final.def
 	fi
 
 checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling \
-  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof
+  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof $(GRADE_CHECKS)
 
 # each check of the routed design on its bad input, which must fail
 checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
   m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad \
-  staging-proof-bad
+  staging-proof-bad $(GRADE_CHECKS_BAD)
 CHECKS = checks checks-bad
+
+# a grade other than the reference also compares its abstract with the 1,000 MHz grade's
+ifneq ($(GRADE),1000)
+GRADE_CHECKS = check-abstract-grades
+GRADE_CHECKS_BAD = check-abstract-grades-bad
+endif
 
 # the staging gate's reset term, which sign-off's mutant check leaves as a survivor: a proof by induction
 # that the frozen RTL and the mutant agree at the ports and the macro pins from any common start state,
@@ -598,12 +643,12 @@ tools-present:
 
 # continuous integration: function and mutants on the RTL, the flow through placement with its bars,
 # equivalence of the placed netlist, the early sign-off, and the checks of the placed design
-CI_SIGNOFF = build/ci_signoff
+CI_SIGNOFF = build/ci_signoff/$(CONFIG)
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)
 
 signoff-early-ci: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
 
 check-latency-placed: $(BUILD)/3_place.v
 	$(MAKE) --no-print-directory check-latency CHECK_NETLIST=$(BUILD)/3_place.v
@@ -616,6 +661,15 @@ check-slvt-placed-bad: $(BUILD)/3_place.def
 
 CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
   equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
-  check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad
+  check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
+  ci-grade-1200
+
+# the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
+# flow through placement with the same bars, the early sign-off and the SLVT share
+ci-grade-1200:
+	$(MAKE) --no-print-directory GRADE=1200 signoff-ci-grade place place-checks check-floorplan signoff-early-ci check-slvt-placed
+
+signoff-ci-grade:
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -1,5 +1,19 @@
+# the speed grade's clock period in ps: 1000 for the 1,000 MHz grade, which is the default; another
+# grade's flow settings and sign-off mode set ::clock_period_ps before this file is read
+if {![info exists ::clock_period_ps]} {
+  set ::clock_period_ps 1000
+}
+set grade_period $::clock_period_ps
+
+# a port budget is a share of the period in percent, rounded up to 0.1 ps so that it never falls short
+# of that share: 550 ps of 1000 for 55%, 458.2 ps of 833
+set budget_55 [expr {ceil($grade_period * 55 / 10.0) / 10.0}]
+set budget_50 [expr {ceil($grade_period * 50 / 10.0) / 10.0}]
+set budget_40 [expr {ceil($grade_period * 40 / 10.0) / 10.0}]
+set budget_35 [expr {ceil($grade_period * 35 / 10.0) / 10.0}]
+
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -44,37 +58,37 @@ set outside [at_mean_arrival clk]
 # arrival that the views give, so hold repair asks that much more of every input. Sign-off leaves it unset
 set input_hold_min [expr {[info exists ::input_hold_extra] ? -$::input_hold_extra : 0}]
 
-# axi read data channel
+# axi read data channel: 55% of the period
 set axi_r_inputs [get_ports {axi_rvalid axi_rdata[*] axi_rresp[*] axi_rlast}]
-set_input_delay {*}$outside -max 550 $axi_r_inputs
+set_input_delay {*}$outside -max $budget_55 $axi_r_inputs
 set_input_delay {*}$outside -min $input_hold_min $axi_r_inputs
-set_output_delay {*}$outside -max 550 [get_ports axi_rready]
+set_output_delay {*}$outside -max $budget_55 [get_ports axi_rready]
 set_output_delay {*}$outside -min 0 [get_ports axi_rready]
 
-# axi read address channel
+# axi read address channel: 50% of the period
 set axi_ar_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arcache[*] axi_arprot[*] axi_arqos[*]}]
-set_input_delay {*}$outside -max 500 [get_ports axi_arready]
+set_input_delay {*}$outside -max $budget_50 [get_ports axi_arready]
 set_input_delay {*}$outside -min $input_hold_min [get_ports axi_arready]
-set_output_delay {*}$outside -max 500 $axi_ar_outputs
+set_output_delay {*}$outside -max $budget_50 $axi_ar_outputs
 set_output_delay {*}$outside -min 0 $axi_ar_outputs
 
-# command port
+# command port: 35% of the period
 set command_inputs [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$outside -max 350 $command_inputs
+set_input_delay {*}$outside -max $budget_35 $command_inputs
 set_input_delay {*}$outside -min $input_hold_min $command_inputs
-set_output_delay {*}$outside -max 350 [get_ports cmd_ready]
+set_output_delay {*}$outside -max $budget_35 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
-# metadata port
+# metadata port: 40% of the period
 set metadata_outputs [get_ports {meta_valid meta_data[*] meta_last}]
-set_input_delay {*}$outside -max 400 [get_ports meta_ready]
+set_input_delay {*}$outside -max $budget_40 [get_ports meta_ready]
 set_input_delay {*}$outside -min $input_hold_min [get_ports meta_ready]
-set_output_delay {*}$outside -max 400 $metadata_outputs
+set_output_delay {*}$outside -max $budget_40 $metadata_outputs
 set_output_delay {*}$outside -min 0 $metadata_outputs
 
-# reset and test ports
+# reset and test ports: 50% of the period
 set other_inputs [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 500 $other_inputs
+set_input_delay {*}$outside -max $budget_50 $other_inputs
 set_input_delay {*}$outside -min $input_hold_min $other_inputs
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $budget_50 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

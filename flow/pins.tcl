@@ -1,3 +1,34 @@
+# every signal pin stands where the pin table puts it ($pin_table, written by scripts/write_pin_table.py
+# from the 1,000 MHz grade's floorplan), so that both speed grades carry the same pins. The pin plan
+# below placed them there first; with an empty pin_table it places them again, for a new table
+if {$pin_table ne ""} {
+  set channel [open $pin_table]
+  set placed {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pins: unread line in $pin_table: $line"
+    }
+    lassign $line name layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+      error "pins: $name of $pin_table is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    dict set placed $name 1
+  }
+  close $channel
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni {VDD VSS} && ![dict exists $placed $name]} {
+      error "pins: port $name has no row in $pin_table"
+    }
+  }
+  puts "pins: [dict size $placed] pins placed from $pin_table"
+  return
+}
+
 # port lists by group, from the design's own ports
 proc port_names {pattern {first 0} {last 1000000}} {
   set names {}

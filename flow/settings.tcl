@@ -1,5 +1,16 @@
 set design akagi_zrc
 set thread_count 8
+
+# the speed grade in MHz, from make's GRADE: 1000 by default. The settings below are the 1,000 MHz grade's;
+# another grade's file, flow/settings_GRADE.tcl, is read at the end and overrides what differs. The clock
+# period is set here for the constraints, which read it
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1000}]
+set ::clock_period_ps 1000
+
+# synthesis: options of its build command, and the margin over the sign-off derates for what placement
+# adds to wires
+set synth_options {}
+set synth_wire_derate 0.05
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 
@@ -33,6 +44,9 @@ set max_routing_layer M7
 set min_clock_layer M4
 set reserved_m7_period 3
 set reserved_m7_phase 0
+
+# the table of pin positions that both grades share; empty places the pins anew by the port sides below
+set pin_table flow/pin_table.txt
 
 # port sides
 set port_sides {
@@ -85,3 +99,8 @@ set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
 # pictures of the routed design, in pixels across
 set small_picture_width 600
 set large_picture_width 1800
+
+# the other grade's settings
+if {$grade != 1000} {
+  source flow/settings_$grade.tcl
+}
