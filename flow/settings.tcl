@@ -72,6 +72,9 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_feed_candidates 12
 
 # timing repair after the tree
+# a grade may ask the repairs for a data slew below the libraries' limits, in ps, so that long nets get
+# drivers stiff enough for the top's M7 wires beside them; empty leaves the libraries' limits
+set repair_max_slew ""
 set cts_setup_margin 0
 set cts_hold_margin 5
 # hold repair asks this much more of every input path: the largest change of a register's clock arrival

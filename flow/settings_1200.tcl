@@ -4,3 +4,13 @@
 
 # the clock period in ps, which the constraints read
 set ::clock_period_ps 833
+
+# timing repair aims above sign-off's bar. With repair at sign-off's bar alone, the first layout of the
+# grade met setup by 17 ps in the flow, but the top's M7 wires took 35 ps more than that from the port
+# path rst_n to u_fetch.axi_arvalid and 7 ps more from scan_in[0], and the split clock tree up to 40 ps
+# more (make m7-coupling, make m7-clock-split). Those input nets were driven by a two-fold buffer and a
+# hold delay cell at slews of 118 and 380 ps, which the top's wires then slowed most
+set cts_setup_margin 30
+set route_setup_margin 50
+set routed_setup_margin 50
+set repair_max_slew 90
