@@ -26,7 +26,7 @@ read_lef -tech $platform_dir/lef/asap7_tech_1x_201209.lef
 
 # cells left out
 # DFFHQx4 has no scan equivalent, and every flip-flop becomes a scan flip-flop after the floorplan
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQNx1_ASAP7_75t_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 
 # registers stay as the source names them, so later checks can pair them
 set_register_policy keep
