@@ -10,7 +10,12 @@ set ::clock_period_ps 833
 # path rst_n to u_fetch.axi_arvalid and 7 ps more from scan_in[0], and the split clock tree up to 40 ps
 # more (make m7-coupling, make m7-clock-split). Those input nets were driven by a two-fold buffer and a
 # hold delay cell at slews of 118 and 380 ps, which the top's wires then slowed most
-set cts_setup_margin 30
-set route_setup_margin 50
-set routed_setup_margin 50
+set cts_setup_margin 40
+set route_setup_margin 70
+set routed_setup_margin 70
 set repair_max_slew 90
+
+# no full-adder cells: the view writer leaves out the arc from a full adder's inner carry output CON to
+# its sum output SN, which the timer follows, so a view whose hold paths pass a full adder's sum came out
+# up to 3.9 ps optimistic against flat timing at TT (cmd_valid)
+lappend dont_use_cells FAx1_ASAP7_75t_*
