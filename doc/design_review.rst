@@ -5,8 +5,9 @@ The plan was reviewed twice against the requirements, by reading only. The
 first review worked concrete cases through ordinary operation, limits, errors
 and mode changes, and budgets. The second added two cases on reset length and
 on coupling from the top's wires. Rows N3 and N4 were found later by the
-project's checks of the routed design and its views, and rows N5 and N6 by
-sign-off's mutant check. Each row gives the failing case, its
+project's checks of the routed design and its views, rows N5 and N6 by
+sign-off's mutant check, and rows N7 to N9 by the project's checks of the
+1,200 MHz grade's first layouts (runs 12 and 13). Each row gives the failing case, its
 severity, the fix now in the specification, and the test, assertion or run
 that covers it. Bench runs are named by their plus-arguments.
 
@@ -169,3 +170,41 @@ that covers it. Bench runs are named by their plus-arguments.
        pin that a macro samples, from any common start state, with a reset
        at any time. ``make staging-proof-bad`` shows it failing on an AND in
        place of the term's OR.
+   * - N7
+     - The pins are placed by the flow from each netlist's connections. The
+       1,200 MHz grade's netlist put 473 of its pins elsewhere than the
+       1,000 MHz grade's, so a top could not swap one grade's abstract for
+       the other without moving its wires.
+     - serious
+     - Both grades place every signal pin from one pin table, written once
+       from the 1,000 MHz grade's floorplan (*Akagi-ZRC plan*, section
+       Speed grades). The 1,000 MHz grade's floorplan is the same byte for
+       byte.
+     - ``make GRADE=1200 check-abstract-grades``: size, origin and every
+       pin's layer and shapes against the 1,000 MHz grade's abstract;
+       ``check-abstract-grades-bad`` fails on a moved pin.
+   * - N8
+     - At 0.833 ns the port budgets leave 83.5 ps less inside the block for
+       ``rst_n`` and the scan inputs. Repair timed without the top's wires
+       left weak drivers on those long input nets (a two-fold buffer at
+       118 ps slew, a hold delay cell at 380 ps), and with the top's wires
+       beside them setup missed by 35 ps, and by 61 ps with the clock tree
+       split (run 12).
+     - serious
+     - The 1,200 MHz grade repairs to a setup margin over sign-off's bar and
+       holds data slew to 90 ps in every repair (*Akagi-ZRC plan*, section
+       Speed grades).
+     - ``make GRADE=1200 m7-coupling`` and ``m7-clock-split`` in the grade's
+       ``make signoff``.
+   * - N9
+     - The view writer leaves out the timing arc inside a full adder from its
+       carry output to its sum output, which the timer follows. Where a
+       port's fastest path passes a full adder's sum, the view's hold
+       requirement is too small: ``cmd_valid`` by 3.15 ps at SS and 3.88 ps
+       at TT in the 1,200 MHz grade's first closed layout (run 13), against a
+       tolerance of 2 ps.
+     - moderate
+     - The 1,200 MHz grade uses no full-adder cell, so no path of its views
+       meets that arc. The 1,000 MHz grade keeps them: no port's worst arc
+       there passes one, and its views meet the tolerance.
+     - ``make GRADE=1200 check-view-timing`` at SS, TT and FF.
