@@ -15,15 +15,15 @@ akagi_zrc,timed_endpoints,41220
 akagi_zrc,wire_length_um,221637
 akagi_zrc_1200,bench_cycles,23139
 akagi_zrc_1200,bench_cycles_per_tile,72
-akagi_zrc_1200,cell_area_um2,6168.2
+akagi_zrc_1200,cell_area_um2,6499.12
 akagi_zrc_1200,core_area_um2,25315.8
 akagi_zrc_1200,die_area_um2,26709.2
 akagi_zrc_1200,excepted_endpoints,0
 akagi_zrc_1200,exceptions,2
-akagi_zrc_1200,hold_slack_ns,0.007981
+akagi_zrc_1200,hold_slack_ns,0.008486
 akagi_zrc_1200,period_ns,0.833
-akagi_zrc_1200,power_mw,56.2999
-akagi_zrc_1200,setup_slack_ns,0.057165
-akagi_zrc_1200,synth_cells,25688
+akagi_zrc_1200,power_mw,56.5354
+akagi_zrc_1200,setup_slack_ns,0.074066
+akagi_zrc_1200,synth_cells,28463
 akagi_zrc_1200,timed_endpoints,41220
-akagi_zrc_1200,wire_length_um,225712
+akagi_zrc_1200,wire_length_um,226240
