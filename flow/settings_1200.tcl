@@ -19,3 +19,8 @@ set repair_max_slew 90
 # its sum output SN, which the timer follows, so a view whose hold paths pass a full adder's sum came out
 # up to 3.9 ps optimistic against flat timing at TT (cmd_valid)
 lappend dont_use_cells FAx1_ASAP7_75t_*
+
+# the outline is the 1,000 MHz grade's, fixed at RTL freeze from 48% starting utilization. This grade's
+# larger netlist fills it to what the floorplan check reports, which may be up to two points over that
+# target, as long as the routed layout passes sign-off's routing and placement checks
+set start_utilization_max 0.50
