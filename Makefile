@@ -593,6 +593,13 @@ m7-clock-split-bad: $(BUILD)/6_final.def
 	  tail -5 $(M7_CLOCK_SPLIT_BAD)/m7_clock_split.log; echo "m7-clock-split-bad: the check stopped before judging setup" >&2; exit 1; \
 	fi
 
+# a grade other than the reference also compares its abstract with the 1,000 MHz grade's; set before
+# the rules below, whose prerequisites make expands as it reads them
+ifneq ($(GRADE),1000)
+GRADE_CHECKS = check-abstract-grades
+GRADE_CHECKS_BAD = check-abstract-grades-bad
+endif
+
 checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling \
   m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof $(GRADE_CHECKS)
 
@@ -601,12 +608,6 @@ checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-ba
   m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad \
   staging-proof-bad $(GRADE_CHECKS_BAD)
 CHECKS = checks checks-bad
-
-# a grade other than the reference also compares its abstract with the 1,000 MHz grade's
-ifneq ($(GRADE),1000)
-GRADE_CHECKS = check-abstract-grades
-GRADE_CHECKS_BAD = check-abstract-grades-bad
-endif
 
 # the staging gate's reset term, which sign-off's mutant check leaves as a survivor: a proof by induction
 # that the frozen RTL and the mutant agree at the ports and the macro pins from any common start state,
@@ -665,9 +666,12 @@ CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan 
   ci-grade-1200
 
 # the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
-# flow through placement with the same bars, the early sign-off and the SLVT share
+# flow through placement with the same bars, equivalence of its placed netlist with the RTL and its bad
+# input, the early sign-off and the SLVT share
+.PHONY: ci-grade-1200 signoff-ci-grade
 ci-grade-1200:
-	$(MAKE) --no-print-directory GRADE=1200 signoff-ci-grade place place-checks check-floorplan signoff-early-ci check-slvt-placed
+	$(MAKE) --no-print-directory GRADE=1200 signoff-ci-grade place place-checks check-floorplan equivalence equivalence-bad \
+	  signoff-early-ci check-slvt-placed
 
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
