@@ -2,12 +2,16 @@ Akagi-ZRC integration notes
 ===========================
 
 Akagi-ZRC is one flat ASAP7 block of about 25,500 cells and six SRAM macros,
-closed at 1.0 GHz at SS (0.63 V, 100 C). Its die is 162.702 x 164.160 um. It
-has one clock, one synchronous reset and two modes, ``func`` and ``shift``.
-*Akagi-ZRC interface* defines the ports and their behaviour, and *Akagi-ZRC
-plan* the floorplan, power grid and clock tree. Every figure below comes from
-run 11, the release run of release 1.1 (tag ``v1.1``), unless another run
-is named. Its layout is that of run 09 (release 1.0).
+closed at SS (0.63 V, 100 C) in two speed grades, 1,000 MHz and 1,200 MHz.
+Its die is 162.702 x 164.160 um in both. It has one clock, one synchronous
+reset and two modes, ``func`` and ``shift``. *Akagi-ZRC interface* defines
+the ports and their behaviour, and *Akagi-ZRC plan* the floorplan, power grid,
+clock tree and the grades. The sections up to Estimates describe the
+1,000 MHz grade, with figures from run 17, its release run of release 1.2
+(commit fd333fd), unless another run is named; its layout is that of runs 09
+and 11, and every figure equals run 11's. Section The 1,200 MHz grade gives
+the second grade, from run 18 on the same commit, and what a top changes
+when it swaps grades.
 
 Views
 -----
@@ -44,7 +48,7 @@ TT view with the tracks empty.
 
 The views are checked against the layout that they stand for:
 
-- ``make check-liberty`` times the routed block flat at each corner, with the
+- ``make check-view-timing`` times the routed block flat at each corner, with the
   extraction that the view was written from, and compares every port arc of
   the view with it. The worst difference is 0.79 ps at SS, 0.58 ps at TT
   and 0.46 ps at FF, all at ``cmd_data[63]``, against a tolerance of 2 ps.
@@ -135,8 +139,13 @@ pins down, with the workload's power at TT and every macro drawing the 3 mW
 that the specification sets. The block reads 1.60% on VDD and 1.05% on VSS.
 These are estimates, because the macro power is the specification's figure
 and not a model's. The top's own drop to the block's pins adds to these, so
-the chip's budget must hold the top's share and the block's together. Power on
-the workload is 46.6 mW at TT, 35.3 mW of it in the macros.
+the chip's budget must hold the top's share and the block's together.
+
+Power on the workload is 46.6 mW at TT (sign-off's ``power_mw``). Of it,
+35.3 mW is sign-off's macro power (``macro_power_mw``): the six macros'
+Liberty power on the workload, about 17.3 mW, plus the 3 mW a macro, 18 mW
+in all, that the sign-off limits add for each macro at full access. The
+standard cells, clock tree included, take the other 11.3 mW.
 
 Clock
 -----
@@ -231,3 +240,81 @@ These figures rest on a model that is not the silicon's:
   outlines.
 - The coupling to the top's wires assumes minimum-width wires on every
   reserved track over the core, switching at the worst relative phase.
+
+The 1,200 MHz grade
+-------------------
+
+``make GRADE=1200 views`` builds the same views under ``build/akagi_zrc_1200``
+from the same RTL, constraints, outline and pins at a period of 0.833 ns, with
+the grade's flow settings (*Akagi-ZRC plan*, section Speed grades). Every
+figure here comes from run 18.
+
+What a top changes when it swaps grades:
+
+- Floorplan and wiring: nothing. ``make GRADE=1200 check-abstract-grades``
+  finds the two abstracts of one size and origin, with all 569 pins the same
+  in name, direction, layer and shape. Both grades place their pins from one
+  table, keep the same 848 reserved M7 tracks open, and have the same M9
+  supply straps. The abstracts' M7 obstructions follow each grade's own
+  routing and differ, but neither touches a reserved track.
+- Views: the grade's GDS, netlist, SPEF, SDC and Liberty at SS, TT and FF
+  replace the other's. They are made and checked as for the 1,000 MHz grade.
+  The worst differences from flat timing are 1.49 ps at SS, 0.80 ps at TT
+  and 0.63 ps at FF, against the tolerance of 2 ps. The grade uses no
+  full-adder cell, because the view writer leaves out a full adder's arc from
+  its inner carry to its sum (*Akagi-ZRC design review*, row N9).
+- Clock: the top's clock at the block's pin has a period of 0.833 ns, and
+  its tree balances to this grade's views, whose insertion delay differs
+  (table below).
+- Port budgets: the same share of the period as the 1,000 MHz grade's, so
+  every outside delay is smaller (table below).
+- Scan: the same 16 chains on the same ports and 614 or 615 flip-flops each,
+  but a different order of flip-flops in each chain, since the netlist
+  differs. The test program takes the grade's own ``scan_chains.txt``.
+  ``scan_en`` meets the shift mode as in the 1,000 MHz grade.
+- Power and drop: more power on the same straps (below).
+
+The clock tree from the project's report on the routed design
+(``5_route_clock_tree.txt``), reserved tracks empty:
+
+=======  ===============  =========  =========  ===============  ===============
+Corner   Registers (ps)   Mean (ps)  Skew (ps)  Macros (ps)      All sinks, skew
+=======  ===============  =========  =========  ===============  ===============
+SS       178.7 to 209.5   195.0      30.8       191.0 to 208.0   30.8 ps
+TT       132.7 to 160.0   145.5      27.3       144.7 to 153.2   27.3 ps
+FF       107.8 to 133.9   118.5      26.1       119.1 to 127.2   26.1 ps
+=======  ===============  =========  =========  ===============  ===============
+
+Port budgets in mode ``func``, from the mean clock arrival at the registers,
+rounded up to 0.1 ps (mode ``shift`` keeps 3,000 ps at every port):
+
+==================  ==========================  ======  ============
+Group               Ports                       Share   Outside (ps)
+==================  ==========================  ======  ============
+AXI4 read data      ``axi_r*``                  55%     458.2
+AXI4 read address   ``axi_ar*``                 50%     416.5
+command             ``cmd_*``                   35%     291.6
+metadata            ``meta_*``                  40%     333.2
+reset and test      ``rst_n``, ``scan_*``       50%     416.5
+==================  ==========================  ======  ============
+
+Timing with the top's wires on the reserved tracks, as for the 1,000 MHz
+grade:
+
+================================================  =========  =========
+Case                                              Setup, SS  Hold, FF
+================================================  =========  =========
+reserved tracks empty (sign-off)                  +74.1 ps    +8.5 ps
+top's wires, whole clock tree at factor 0 or 2    +60.19 ps   +5.43 ps
+top's wires, launch and capture branches split    +40.87 ps   +0.82 ps
+================================================  =========  =========
+
+Power on the workload at TT is 56.5 mW. Of it, 42.2 mW is sign-off's macro
+power: the macros' Liberty power on the workload at 1.2 GHz, about 20.6 mW,
+plus the 3.6 mW a macro (21.6 mW in all) that the grade's limits add, the
+specification's 3 mW scaled with the access rate. The standard cells, clock
+tree included, take the other 14.4 mW. The static drop, with the workload's
+power and every macro at 3.6 mW, is 2.99% on VDD, at the clock tree's
+buffers in the middle of the die, and 1.79% on VSS, against 3% on each rail.
+Both figures are estimates, and the VDD margin is thin: the chip's budget
+must hold the top's own drop to the block's pins beside it.

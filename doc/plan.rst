@@ -585,3 +585,68 @@ core            158.382 x 159.840 um
 The sign-off limits hold the outline as a goal of at most 26,710 um2 of die
 area. The outline does not follow later syntheses. A later RTL change needs a reason
 from a report, a review or a failing test.
+
+Speed grades
+------------
+
+The block has two speed grades from one RTL: the 1,000 MHz grade, which the
+sections above plan, and a 1,200 MHz grade at a period of 0.833 ns for the
+GPU's next part. ``make GRADE=1200`` builds the second into
+``build/akagi_zrc_1200`` and signs it off with its own configuration and
+limits. Both grades share:
+
+- the RTL, and so the function, the 12-cycle evaluation latency and the
+  72-cycle throughput;
+- the constraints of both modes. The functional constraints take the period
+  from one variable, and each port budget is the same share of the period
+  in both grades, rounded up to 0.1 ps; the shift constraints are the same;
+- the outline, the macro placement, the reserved M7 tracks, the power grid,
+  the scan ports and the 16 chains;
+- the pins. place_pins puts pins where a netlist's connections draw them,
+  and the 1,200 MHz netlist drew 473 of the 569 elsewhere (run 12). Both
+  grades therefore place every signal pin from the pin table
+  ``flow/pin_table.txt``, written by ``scripts/write_pin_table.py`` from the
+  1,000 MHz grade's floorplan, whose DEF is the same byte for byte. The
+  project's grade check compares the abstracts' size and pins
+  (``make GRADE=1200 check-abstract-grades``).
+
+The 1,200 MHz grade's flow settings (``flow/settings_1200.tcl``) differ in
+three points, each from a report of runs 12 and 13:
+
+=============================  ===================  =================================================
+Setting                        1,200 MHz grade      Reason
+=============================  ===================  =================================================
+clock period                   0.833 ns             the grade
+setup margin of timing repair  40 ps after the       the top's M7 wires took up to 90 ps from port
+                               tree, 70 ps after     paths with weak drivers, and the split clock tree
+                               global and detailed   up to 32 ps more on a path between units whose
+                               routing (0 at 1.0     branches part early; with margins of 30 and 50 ps
+                               GHz)                  the split bound still missed by 2.09 ps
+data slew in every repair      at most 90 ps         the same input nets ran at 118 and 380 ps slew
+                               (the libraries'       and lost most to the added coupling
+                               limit at 1.0 GHz)
+full-adder cells               not used              the view writer leaves out the adder's arc from
+                                                     its inner carry to its sum, which left the
+                                                     views' hold on ``cmd_valid`` 3.9 ps optimistic
+=============================  ===================  =================================================
+
+Synthesis at 0.833 ns builds the fitter's products and sums with wider carry
+networks than at 1.0 GHz, so the paths that set the 1,000 MHz grade's
+slack, the fitter's ripple products among them, no longer bind (run 12). No
+stage needed an RTL change. Without full adders synthesis builds the sums of
+other cells: 28,469 instances with the macros (run 14), against 25,694 with
+full adders (run 12).
+
+Port budgets at 0.833 ns, as outside delays (the inside time is the period
+less the outside delay and 30 ps of setup uncertainty):
+
+===================  ======  ============  ===========
+Group                Share   Outside (ps)  Inside (ps)
+===================  ======  ============  ===========
+AXI4 read data       55%     458.2         344.8
+AXI4 read address    50%     416.5         386.5
+command              35%     291.6         511.4
+metadata             40%     333.2         469.8
+reset and test       50%     416.5         386.5
+every port, shift    --      3,000         6,970
+===================  ======  ============  ===========

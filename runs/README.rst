@@ -22,7 +22,23 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 09     fe704f0  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
 10     6e5d1f9  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, clean
 11     453e1c1  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
+12     a71233c  route (1200)     +17.3     0         +10.1      0         --     --           rejected
+13     a429656  sign-off (1200)  +57.2     0         +8.0       0         0      6,168.2      PASS, two misses
+14     7d53f7f  sign-off (1200)  +74.1     0         +8.5       0         0      6,499.1      PASS, record
+15     e677c48  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, clean
+16     e677c48  make signoff     +74.1     0         +8.5       0         0      6,499.1      PASS, 1 left out
+17     fd333fd  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
+18     fd333fd  make signoff     +74.1     0         +8.5       0         0      6,499.1      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
+
+Runs 12 to 14, 16 and 18 are of the 1,200 MHz grade (``GRADE=1200``, period
+0.833 ns), the others of the 1,000 MHz grade. Run 12's slacks are the flow's
+own after routing, with the pins placed by the pin plan. Run 13 met
+sign-off but missed two of the project's targets (the view check, and
+broadcast loads at the limit). Runs 15 and 16 ran both grades from one clean
+checkout of e677c48; run 16's make file left the grade's abstract comparison
+out of its checks. Runs 17 and 18 are the release runs of release 1.2, from
+one clean checkout of fd333fd.
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
 (8b4c86e). Run 05 ran the flow with an uncommitted change to the clock's routing layers,
@@ -42,3 +58,8 @@ Records:
 - Run 09: release 1.0
 - Run 10: the staging proof among the checks
 - Run 11: release 1.1
+- Run 12: first layout of the 1,200 MHz grade (rejected)
+- Run 13: first closed layout of the 1,200 MHz grade
+- Run 14: the 1,200 MHz grade without full adders
+- Runs 15 and 16: both grades on commit e677c48
+- Runs 17 and 18: release 1.2, both grades
