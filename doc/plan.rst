@@ -630,10 +630,29 @@ full-adder cells               not used              the view writer leaves out 
                                                      views' hold on ``cmd_valid`` 3.9 ps optimistic
 =============================  ===================  =================================================
 
-Synthesis at 0.833 ns builds the fitter's products and sums with wider carry
-networks than at 1.0 GHz, so the paths that set the 1,000 MHz grade's
-slack, the fitter's ripple products among them, no longer bind (run 12). No
-stage needed an RTL change. Without full adders synthesis builds the sums of
+The slowest path classes of the 1,000 MHz grade were read at placement, with
+the ideal clock and the placer's wire estimate, in both grades' placed
+databases of the release runs (17 and 18). The 1,000 MHz netlist's slack
+less the 167 ps by which the period shrinks estimates that netlist at
+0.833 ns:
+
+==========================================  ==============  ===============  ==============
+Path class                                  1,000 MHz       the same less    1,200 MHz
+                                            netlist (ps)    167 ps           netlist (ps)
+==========================================  ==============  ===============  ==============
+``u_fitter.f2_factor_y`` to ``f3_product``  +74.4           -92.6            +26.9
+``u_fitter.f1_d0`` to ``f2_plane_valid``    +103.5          -63.5            +37.9
+``u_fitter.f3_product_x`` to ``f4_offset``  +66.1           -100.9           +29.5
+``u_row_base`` R4 to a lane's ``r5_equal``  +102.2          -64.8            +76.7
+``u_select.covered`` to ``partial``         +77.9           -89.1            +64.5
+==========================================  ==============  ===============  ==============
+
+The cause was the same in each class: at 1.0 GHz synthesis had time to build
+the sums and the products' carries from full-adder cells, whose carry takes
+27 to 49 ps a bit at SS (13 of them on the worst product path), in LVT. At 0.833 ns, and without full adders, it builds the carries from
+majority cells of about 28 ps a bit, mostly in SLVT, and balances the other
+classes the same way. Every class then meets at placement, and no stage
+needed an RTL change. Without full adders synthesis builds the sums of
 other cells: 28,469 instances with the macros (run 14), against 25,694 with
 full adders (run 12).
 
