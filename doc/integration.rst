@@ -271,7 +271,8 @@ What a top changes when it swaps grades:
 - Scan: the same 16 chains on the same ports and 614 or 615 flip-flops each,
   but a different order of flip-flops in each chain, since the netlist
   differs. The test program takes the grade's own ``scan_chains.txt``.
-  ``scan_en`` meets the shift mode as in the 1,000 MHz grade.
+  The project's check times ``scan_en`` in mode ``shift``: 6,050.2 ps of
+  setup slack at SS and 52.0 ps of hold slack at FF.
 - Power and drop: more power on the same straps (below).
 
 The clock tree from the project's report on the routed design
