@@ -17,6 +17,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# an ECO on a grade's released layout (ECO=eco1): the patches of eco/ECO go onto a copy of the sources
+# under the ECO's build folder, whose netlist the ECO stage brings into the grade's routed database. The
+# sources and the stages up to detailed routing stay those of the release
+ECO ?=
+ifneq ($(ECO),)
+BASE_BUILD := build/$(CONFIG)
+CONFIG := $(CONFIG)_$(ECO)
+endif
+
 BUILD = build/$(CONFIG)
 ifneq ($(LANES),16)
 BUILD = build/$(CONFIG)_lanes$(LANES)
@@ -24,10 +33,18 @@ endif
 STAMPS = $(BUILD)/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-include tools/tools.mk
+ifneq ($(ECO),)
+ECO_SOURCE = $(BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED = rtl tb model tests/cases design.json design_1200.json
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+endif
 
-.PHONY: all synth floorplan place cts route final views pictures pictures-final clock-tree-bad check-floorplan check-floorplan-routed check-floorplan-bad model sim signoff signoff-early clean FORCE
-all: final views
+include tools/tools.mk
+include tools/eco.mk
+
+.PHONY: all synth floorplan place cts route eco final views pictures pictures-final clock-tree-bad check-floorplan check-floorplan-routed check-floorplan-bad model sim signoff signoff-early clean FORCE
+all: final views $(if $(ECO),,handoff)
 
 # a stage that fails leaves no output behind for the next make to take as fresh
 .DELETE_ON_ERROR:
@@ -40,6 +57,22 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the ECO's patched copy of the sources
+ifneq ($(ECO),)
+.PHONY: eco-source
+$(STAMPS)/eco_source.sha: scripts/eco_source.py $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
+	$(content_stamp)
+
+$(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sha
+	python3 scripts/eco_source.py $(ECO_SOURCE) --copy $(ECO_COPIED) --patches $(ECO_PATCHES) --design design.json design_1200.json
+	@touch $@
+
+$(RTL_FILES): $(STAMPS)/eco_source.done
+	@test -f $@
+
+eco-source: $(STAMPS)/eco_source.done
+endif
+
 # synthesis
 $(STAMPS)/synth.sha: tools/synth.tcl $(GRADE_SETTINGS) tools/tools.mk constraints/func.sdc design.json $(RTL_FILES) FORCE
 	$(content_stamp)
@@ -50,6 +83,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 
 synth: $(BUILD)/1_synth.v
 
+ifeq ($(ECO),)
 # floorplan: outline, macros, reserved tracks, taps, power grid, pins, scan flip-flops
 FLOORPLAN_INPUTS = $(GRADE_SETTINGS) flow/libraries.tcl flow/floorplan.tcl flow/taps.tcl flow/power.tcl \
   flow/pins.tcl flow/pin_table.txt flow/scan_swap.tcl constraints/func.sdc tools/tools.mk $(BUILD)/1_synth.v
@@ -136,6 +170,89 @@ $(BUILD)/5_route.odb: $(STAMPS)/detail_route.sha
 	$(call pinned_layout,$(BUILD),flow/detail_route.tcl,$(BUILD)/5_route.log)
 
 route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
+
+else
+# the ECO stage, in place of the stages above: the release's routed database of this grade takes the
+# patched netlist's cones of the register pins whose next state changes
+ECO_PREFIX = $(ECO)_
+ECO_LEF = $(filter-out $(firstword $(KIT_LEF)),$(KIT_LEF))
+
+# the release's database, brought up to date by its own build
+.PHONY: eco-start
+eco-start:
+	$(MAKE) --no-print-directory ECO= final
+
+$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.v: eco-start
+	@test -f $@
+
+# the register pins whose next state the patch changes: the start netlist with the patched netlist's
+# cones of the pins found so far is proved against the patched netlist, until the two are equal
+$(STAMPS)/eco_registers.sha: tools/eco_registers.py scripts/eco_cone.py tools/tools.mk tools/eco.mk $(BASE_BUILD)/1_synth.v \
+  $(BUILD)/1_synth.v FORCE
+	$(content_stamp)
+
+$(BUILD)/eco_registers.txt: $(STAMPS)/eco_registers.sha
+	$(call eco_registers,$(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eco_registers,$(BASE_BUILD)/1_synth.v,$(BUILD)/1_synth.v,$(ECO_PREFIX),$@,$(BUILD)/eco_registers.log)
+
+# the edits: the new cones, their sources in the routed netlist, and the register pins they feed
+$(STAMPS)/eco_edits.sha: scripts/eco_cone.py $(BUILD)/eco_registers.txt $(BUILD)/1_synth.v $(BASE_BUILD)/6_final.v FORCE
+	$(content_stamp)
+
+$(BUILD)/eco_edits.txt: $(STAMPS)/eco_edits.sha
+	python3 scripts/eco_cone.py edits --patched $(BUILD)/1_synth.v --routed $(BASE_BUILD)/6_final.v \
+	  --changed $(BUILD)/eco_registers.txt --lef $(ECO_LEF) --prefix $(ECO_PREFIX) --output $@ > $(BUILD)/eco_edits.log
+	@cat $(BUILD)/eco_edits.log
+
+# the edits on the routed and filled database: fill out, new cells in, dead cells out, new cells placed
+# with every start cell locked, and the changed nets routed globally
+ECO_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl tools/layout_hooks.tcl flow/corners.tcl flow/eco.tcl constraints/func.sdc tools/tools.mk \
+  $(BUILD)/eco_edits.txt $(BASE_BUILD)/6_final.odb
+
+$(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/7_5_repaired.odb: $(STAMPS)/eco.sha
+	ECO_START_DB=$(BASE_BUILD)/6_final.odb ECO_EDITS=$(BUILD)/eco_edits.txt ECO_PREFIX=$(ECO_PREFIX) \
+	  $(call pinned_layout,$(BUILD),flow/eco.tcl,$(BUILD)/7_eco.log)
+
+# detailed route of the changed nets
+ECO_ROUTE_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl tools/layout_hooks.tcl flow/corners.tcl flow/eco_route.tcl flow/reports.tcl \
+  constraints/func.sdc tools/tools.mk $(BUILD)/7_5_repaired.odb
+
+$(STAMPS)/eco_route.sha: $(ECO_ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/5_route.odb: $(STAMPS)/eco_route.sha
+	ECO_PREFIX=$(ECO_PREFIX) $(call pinned_layout,$(BUILD),flow/eco_route.tcl,$(BUILD)/5_route.log)
+
+eco: $(BUILD)/5_route.odb
+route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
+
+# the [frozen] table of the ECO's sign-off configuration: the cells that the ECO removed, read from the
+# layouts and held to the stage's log; check-eco-frozen holds the committed table to this layout
+.PHONY: eco-frozen check-eco-frozen check-eco-frozen-bad
+ECO_FROZEN = signoff/$(CONFIG)_frozen.toml
+eco_frozen = python3 scripts/eco_frozen.py $(BASE_BUILD)/6_final.def $(BUILD)/6_final.def $(BUILD)/7_eco.log $(1)
+
+eco-frozen: $(BUILD)/6_final.def
+	$(call eco_frozen,$(ECO_FROZEN))
+
+check-eco-frozen: $(BUILD)/6_final.def
+	$(call eco_frozen,$(ECO_FROZEN) --check)
+
+# the same check on a copy of the table without its first removed cell must fail
+check-eco-frozen-bad: $(BUILD)/6_final.def
+	@mkdir -p $(BUILD)/bad
+	@awk '/^  "/ && !dropped {dropped = 1; next} {print}' $(ECO_FROZEN) > $(BUILD)/bad/frozen_one_short.toml
+	@if $(call eco_frozen,$(BUILD)/bad/frozen_one_short.toml --check) > $(BUILD)/bad/eco_frozen.log 2>&1; then \
+	  cat $(BUILD)/bad/eco_frozen.log; echo "check-eco-frozen-bad: a table without a removed cell passed" >&2; exit 1; \
+	elif grep -q '^MISS eco_frozen: 1 removed cells not listed, 0 listed' $(BUILD)/bad/eco_frozen.log; then \
+	  cat $(BUILD)/bad/eco_frozen.log; echo "check-eco-frozen-bad: the check failed on the short table, as it must"; \
+	else \
+	  cat $(BUILD)/bad/eco_frozen.log; echo "check-eco-frozen-bad: the check stopped before judging the table" >&2; exit 1; \
+	fi
+
+endif
 
 # fill, supplies, the routed DEF for sign-off, the database and the netlist
 FINAL_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
@@ -261,22 +378,30 @@ check-abstract-bad: $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.def
 	done
 
 # the abstract of this grade against the 1,000 MHz grade's: the same size and pins, so that a top takes
-# either without moving a wire. The 1,000 MHz grade's abstract is brought up to date first
-.PHONY: abstract check-abstract-grades check-abstract-grades-bad
+# either without moving a wire. An ECO's abstract is held to its own grade's abstract of the release.
+# The reference abstract is brought up to date first, once for both targets
+.PHONY: abstract reference-abstract check-abstract-grades check-abstract-grades-bad
 abstract: $(VIEWS)/$(DESIGN).lef
+ifeq ($(ECO),)
+REFERENCE_BUILD = GRADE=1000 LANES=16
 REFERENCE_LEF = build/$(DESIGN)/views/$(DESIGN).lef
+else
+REFERENCE_BUILD = ECO= LANES=16
+REFERENCE_LEF = $(BASE_BUILD)/views/$(DESIGN).lef
+endif
 ABSTRACT_GRADES_LINES = '^abstracts\|^size\|^pins\|^MISS\|^PASS\|^FAIL'
 
-check-abstract-grades: $(VIEWS)/$(DESIGN).lef
-	$(MAKE) --no-print-directory GRADE=1000 LANES=16 abstract
+reference-abstract:
+	$(MAKE) --no-print-directory $(REFERENCE_BUILD) abstract
+
+check-abstract-grades: $(VIEWS)/$(DESIGN).lef reference-abstract
 	@mkdir -p $(VIEW_CHECKS)
 	@python3 scripts/compare_abstracts.py $(REFERENCE_LEF) $(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/compare_abstracts.log 2>&1 ; \
 	  status=$$? ; grep $(ABSTRACT_GRADES_LINES) $(VIEW_CHECKS)/compare_abstracts.log ; test $$status = 0
 
 # the same comparison with this grade's pin cmd_valid moved along its edge (the abstract check's bad input)
 # must fail on that pin alone
-check-abstract-grades-bad: check-abstract-bad
-	$(MAKE) --no-print-directory GRADE=1000 LANES=16 abstract
+check-abstract-grades-bad: check-abstract-bad reference-abstract
 	@log=$(VIEW_CHECKS)/bad/compare_abstracts.log ; \
 	if python3 scripts/compare_abstracts.py $(REFERENCE_LEF) $(VIEW_CHECKS)/bad/moved_pin.lef > $$log 2>&1; then \
 	  grep $(ABSTRACT_GRADES_LINES) $$log; echo "check-abstract-grades-bad: a moved pin passed" >&2; exit 1; \
@@ -338,7 +463,15 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/5
 	@rm -f $(BUILD)/signoff_failed
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k $(CHECKS) VERIFY_NETLIST=$(BUILD)/6_final.v || touch $(BUILD)/signoff_failed)
+	$(if $(ECO),,$(foreach eco,$(RELEASE_ECOS),$(MAKE) --no-print-directory ECO=$(eco) signoff || touch $(BUILD)/signoff_failed ;))
 	@test ! -f $(BUILD)/signoff_failed
+
+# the ECOs of the release, applied in this order over the release's layout of each grade; the hand-off
+# views come from the last one's database
+RELEASE_ECOS = eco1
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory ECO=$(lastword $(RELEASE_ECOS)) final views
 
 clean:
 	rm -rf $(BUILD)
@@ -346,6 +479,9 @@ clean:
 # verification of the last netlist of the flow: the placed one now; the routed one later takes
 # VERIFY_NETLIST and VERIFY_CHAINS, with the same scripts
 VERIFY = $(BUILD)/verif
+ifneq ($(ECO),)
+VERIFY_NETLIST ?= $(BUILD)/6_final.v
+endif
 VERIFY_NETLIST ?= $(BUILD)/3_place.v
 VERIFY_CHAINS ?= $(BUILD)/scan_chains.txt
 PROJECT_MODELS := $(wildcard tb/models/*.v)
@@ -353,8 +489,10 @@ PROJECT_MODELS := $(wildcard tb/models/*.v)
 .PHONY: scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad equivalence equivalence-synth equivalence-bad
 
 # the placed netlist and the chain list are written with the placed database
+ifeq ($(ECO),)
 $(BUILD)/3_place.v $(BUILD)/3_place.def $(BUILD)/scan_chains.txt: $(BUILD)/3_place.odb
 	@test -f $@
+endif
 
 # cell models in every threshold flavour, with the project's clock gate and memory models
 $(VERIFY)/models/models.f: scripts/gate_models.py $(PROJECT_MODELS)
@@ -608,6 +746,36 @@ checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-ba
   m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad \
   staging-proof-bad $(GRADE_CHECKS_BAD)
 CHECKS = checks checks-bad
+
+# an ECO's checks: those of the routed layout, its abstract against the release's of its grade, and its
+# [frozen] table; the placed design's checks and the staging proof belong to the release, whose placement
+# and RTL of the staging gate the ECO keeps
+ifneq ($(ECO),)
+.PHONY: eco-checks eco-checks-bad check-floorplan-routed-bad
+eco-checks: check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling m7-clock-split \
+  check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract check-abstract-grades check-eco-frozen
+
+eco-checks-bad: check-floorplan-routed-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad \
+  m7-coupling-bad m7-clock-split-bad scan-sim-bad reset-x-sim-bad check-scan-enable-bad check-view-timing-bad \
+  check-abstract-bad check-abstract-grades-bad check-eco-frozen-bad
+CHECKS = eco-checks eco-checks-bad
+
+# no flip-flop is added, so the chains are the release's
+$(BUILD)/scan_chains.txt: $(BASE_BUILD)/6_final.odb
+	cp $(BASE_BUILD)/scan_chains.txt $@
+
+# the floorplan check on a broken copy of the routed layout must fail
+check-floorplan-routed-bad: $(BUILD)/6_final.def $(BUILD)/scan_chains.txt
+	@mkdir -p $(BUILD)/bad
+	GOOD_DIR=$(BUILD) GOOD_DEF=$(BUILD)/6_final.def $(call layout,$(BUILD)/bad,scripts/check_floorplan_bad.tcl,$(BUILD)/bad/make_bad.log)
+	@if $(call layout,$(BUILD)/bad,scripts/check_floorplan.tcl,$(BUILD)/bad/check_floorplan.log); then \
+	  cat $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-routed-bad: the check passed a broken layout" >&2; exit 1; \
+	elif grep -q '^check_floorplan: [0-9]* items missed' $(BUILD)/bad/check_floorplan.log; then \
+	  grep '^MISS\|^check_floorplan' $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-routed-bad: the check failed on the broken layout, as it must"; \
+	else \
+	  tail -5 $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-routed-bad: the check stopped before judging the broken layout" >&2; exit 1; \
+	fi
+endif
 
 # the staging gate's reset term, which sign-off's mutant check leaves as a survivor: a proof by induction
 # that the frozen RTL and the mutant agree at the ports and the macro pins from any common start state,

@@ -1,14 +1,15 @@
 source flow/settings.tcl
 
-# a broken copy of the placed design: each change must turn one item of the check into a miss
+# a broken copy of the placed design, or of GOOD_DEF: each change must turn one item of the check into a miss
 set good_dir $::env(GOOD_DIR)
+set good_def [expr {[info exists ::env(GOOD_DEF)] ? $::env(GOOD_DEF) : "$good_dir/3_place.def"}]
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
-read_def $good_dir/3_place.def
+read_def $good_def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
