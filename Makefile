@@ -764,6 +764,8 @@ CHECKS = eco-checks eco-checks-bad
 $(BUILD)/scan_chains.txt: $(BASE_BUILD)/6_final.odb
 	cp $(BASE_BUILD)/scan_chains.txt $@
 
+check-floorplan-routed: $(BUILD)/scan_chains.txt
+
 # the floorplan check on a broken copy of the routed layout must fail
 check-floorplan-routed-bad: $(BUILD)/6_final.def $(BUILD)/scan_chains.txt
 	@mkdir -p $(BUILD)/bad
@@ -831,7 +833,7 @@ check-slvt-placed-bad: $(BUILD)/3_place.def
 CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
   equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
-  ci-grade-1200
+  ci-grade-1200 ci-eco1
 
 # the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
 # flow through placement with the same bars, equivalence of its placed netlist with the RTL and its bad
@@ -843,5 +845,11 @@ ci-grade-1200:
 
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
+
+# ECO 1 in continuous integration, on the 1,000 MHz grade's patched copy: the lock, the design, the
+# bench, coverage and mutants, and equivalence of the patched RTL's netlist of synthesis with that RTL
+.PHONY: ci-eco1
+ci-eco1:
+	$(MAKE) --no-print-directory ECO=eco1 signoff-ci equivalence-synth
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

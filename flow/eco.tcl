@@ -288,8 +288,13 @@ foreach net_name $eco_nets {
     unset_dont_touch [get_nets $net_name]
   }
 }
+
+# cells are sized before any net is buffered, since each buffer is a cell more. Hold is left to the
+# extracted wires, as in the release's global route stage: global routes read the clock's skew 20 to
+# 25 ps above extraction, so the hold margin here is the release's route_hold_limit
+repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $route_hold_limit -skip_buffering
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $route_hold_limit
 set repaired {}
 foreach inst [$block getInsts] {
   if {![dict exists $held $inst]} {
