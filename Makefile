@@ -125,18 +125,6 @@ $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/4_cts.log)
 
-# skew and insertion delay over every register and macro clock pin, at each corner
-CLOCK_REPORT_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
-
-$(STAMPS)/%_clock_tree.sha: $(CLOCK_REPORT_INPUTS) $(BUILD)/%.odb FORCE
-	$(content_stamp)
-
-$(BUILD)/%_clock_tree.txt: $(STAMPS)/%_clock_tree.sha
-	STAGE=$* $(call layout,$(BUILD),scripts/report_clock_tree.tcl,$(BUILD)/$*_clock_tree.log)
-
-# the stamps of pattern rules stay, or make takes them for intermediate files and reruns the report
-.PRECIOUS: $(STAMPS)/%_clock_tree.sha
-
 cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_clock_tree.txt
 
 # the same report on the placed design, which has no tree, must fail
@@ -240,6 +228,12 @@ eco-frozen: $(BUILD)/6_final.def
 check-eco-frozen: $(BUILD)/6_final.def
 	$(call eco_frozen,$(ECO_FROZEN) --check)
 
+# a picture of the routed layout with the cells that the ECO added highlighted
+.PHONY: eco-pictures
+eco-pictures: $(BUILD)/6_final.def
+	$(call eco_frozen,$(BUILD)/eco_frozen_table.toml --added $(BUILD)/eco_cells.txt)
+	$(call picture,$(BUILD),flow/eco_pictures.tcl,$(BUILD)/eco_pictures.log)
+
 # the same check on a copy of the table without its first removed cell must fail
 check-eco-frozen-bad: $(BUILD)/6_final.def
 	@mkdir -p $(BUILD)/bad
@@ -253,6 +247,18 @@ check-eco-frozen-bad: $(BUILD)/6_final.def
 	fi
 
 endif
+
+# skew and insertion delay over every register and macro clock pin, at each corner
+CLOCK_REPORT_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
+
+$(STAMPS)/%_clock_tree.sha: $(CLOCK_REPORT_INPUTS) $(BUILD)/%.odb FORCE
+	$(content_stamp)
+
+$(BUILD)/%_clock_tree.txt: $(STAMPS)/%_clock_tree.sha
+	STAGE=$* $(call layout,$(BUILD),scripts/report_clock_tree.tcl,$(BUILD)/$*_clock_tree.log)
+
+# the stamps of pattern rules stay, or make takes them for intermediate files and reruns the report
+.PRECIOUS: $(STAMPS)/%_clock_tree.sha
 
 # fill, supplies, the routed DEF for sign-off, the database and the netlist
 FINAL_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
@@ -851,5 +857,11 @@ signoff-ci-grade:
 .PHONY: ci-eco1
 ci-eco1:
 	$(MAKE) --no-print-directory ECO=eco1 signoff-ci equivalence-synth
+
+# an ECO's sign-off reads the patched copy
+ifneq ($(ECO),)
+signoff-ci signoff-ci-grade: $(STAMPS)/eco_source.done
+endif
+
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

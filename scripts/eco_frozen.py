@@ -59,7 +59,15 @@ def main():
     parser.add_argument("log", help="the ECO stage's log")
     parser.add_argument("table", type=Path, help="the table written, or compared with --check")
     parser.add_argument("--check", action="store_true", help="compare the table with the one generated, and write nothing")
+    parser.add_argument("--added", type=Path, help="also write the names of the cells that the ECO added, one a line")
     options = parser.parse_args()
+
+    if options.added:
+        before = components(options.start)
+        added = sorted(name for name, master in components(options.final).items()
+                       if name not in before and not PHYSICAL.match(master))
+        options.added.write_text("".join(f"{name}\n" for name in added))
+        print(f"eco_frozen: {len(added)} added cells written to {options.added}")
 
     text, count = frozen_table(options.start, options.final, options.log, options.start)
     if options.check:
