@@ -14,6 +14,11 @@ stage balance, derives the sizes. Both grades have the same RTL, and so the
 same registers and copies; their loads differ because synthesis builds the
 arithmetic behind them differently at each period.
 
+ECO 1 of release 1.3 changes only the packer's output logic. On its layouts
+(runs 19 and 20) every broadcast register has the same loads as below, and
+every stage's worst path is the same path with the same delay; the slacks of
+R4 and R7 move by 0.1 ps, as the stage tables give.
+
 Cloning
 -------
 
@@ -61,16 +66,17 @@ Stage balance
 
 The lane arithmetic runs in five register stages, R3 to R7. Each row is
 listed with its endpoint count, its worst path and the slack of that path at
-SS with the parasitics that sign-off extracted (``make check-lane-stages``):
+SS with the parasitics that sign-off extracted (``make check-lane-stages``),
+slacks from run 19:
 
 =====  =========  =================  ==========  ============================================================
 Stage  Endpoints  Worst path (ps)    Slack (ps)  Worst path
 =====  =========  =================  ==========  ============================================================
 R3     666        751.9              102.9       ``bc_sy[2]`` to ``u_row_base.g_pairs.r3_odd[15]``
-R4     642        708.4              86.7        ``r3_even[1]`` to ``u_row_base.g_pairs.r4_even[32]``
+R4     642        708.4              86.8        ``r3_even[1]`` to ``u_row_base.g_pairs.r4_even[32]``
 R5     700        690.7              75.8        ``r4_even[3]`` to ``g_lane[5].u_lane.r5_equal``
 R6     334        635.2              168.4       ``g_lane[12]`` carry of R5 to ``g_lane[12].u_lane.r6_equal``
-R7     16         704.9              112.4       ``g_lane[7]`` carry of R6 to ``g_lane[7].u_lane.r7_match``
+R7     16         704.9              112.5       ``g_lane[7]`` carry of R6 to ``g_lane[7].u_lane.r7_match``
 =====  =========  =================  ==========  ============================================================
 
 The worst paths lie between 635.2 and 751.9 ps, a spread of 116.7 ps against
@@ -104,16 +110,16 @@ loads at most there). slope_y has one load less than the limit; it feeds only
 the row base and is not cloned.
 
 The lane arithmetic stages at SS with the parasitics that sign-off extracted
-(``make GRADE=1200 check-lane-stages``):
+(``make GRADE=1200 check-lane-stages``), slacks from run 20:
 
 =====  =========  =================  ==========  ================================================================
 Stage  Endpoints  Worst path (ps)    Slack (ps)  Worst path
 =====  =========  =================  ==========  ================================================================
 R3     666        619.9              110.6       ``bc_sy[1]`` to ``u_row_base.g_pairs.r3_odd[24]``
-R4     642        571.8              118.5       ``r3_offset[1]`` to ``u_row_base.g_pairs.r4_odd[28]``
+R4     642        571.8              118.4       ``r3_offset[1]`` to ``u_row_base.g_pairs.r4_odd[28]``
 R5     700        591.3              106.4       ``r4_even[22]`` to ``g_lane[5].u_lane.g_product.r5_high[10]``
 R6     334        525.0              134.4       ``g_lane[11]`` carry of R5 to ``g_lane[11].u_lane.r6_equal``
-R7     16         520.5              133.5       ``g_lane[14]`` carry of R6 to ``g_lane[14].u_lane.r7_match``
+R7     16         520.5              133.6       ``g_lane[14]`` carry of R6 to ``g_lane[14].u_lane.r7_match``
 =====  =========  =================  ==========  ================================================================
 
 The worst paths lie between 520.5 and 619.9 ps, a spread of 99.4 ps against

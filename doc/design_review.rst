@@ -7,7 +7,10 @@ and mode changes, and budgets. The second added two cases on reset length and
 on coupling from the top's wires. Rows N3 and N4 were found later by the
 project's checks of the routed design and its views, rows N5 and N6 by
 sign-off's mutant check, and rows N7 to N9 by the project's checks of the
-1,200 MHz grade's first layouts (runs 12 and 13). Each row gives the failing case, its
+1,200 MHz grade's first layouts (runs 12 and 13). Rows E1 to E6 are the
+hazards of ECO 1, the constant record of release 1.3 (*Akagi-ZRC plan*,
+section ECO 1), each covered by a directed sequence of the ECO's bench, and
+row E7 was found by sign-off's mutant check of the ECO. Each row gives the failing case, its
 severity, the fix now in the specification, and the test, assertion or run
 that covers it. Bench runs are named by their plus-arguments.
 
@@ -208,3 +211,74 @@ that covers it. Bench runs are named by their plus-arguments.
        meets that arc. The 1,000 MHz grade keeps them: no port's worst arc
        there passes one, and its views meet the tolerance.
      - ``make GRADE=1200 check-view-timing`` at SS, TT and FF.
+   * - E1
+     - A constant tile whose read has an error response, an early or late
+       ``axi_rlast`` or a missing one on any beat. Its data still fits one
+       flat plane, and a test that checks the slopes before the error bit
+       sends status 3 with a depth read in error.
+     - serious
+     - Status 2 overrides every other outcome, constant data included
+       (*Akagi-ZRC interface*, section Metadata records). The packer tests
+       the error bit first.
+     - ``+test=constant``, sequence ``constant_read_errors``: codes 1 to 3 on
+       each of the eight beats, every beat in error, ``axi_rlast`` early on
+       beats 0 to 6, missing, and one beat late (which marks the next tile).
+   * - E2
+     - A one-beat constant record follows a four-beat record, or the reverse,
+       while ``meta_ready`` is low. The beat counter, ``meta_last`` and the
+       end of the record must change length from one record to the next
+       without a lost, repeated or extra beat.
+     - serious
+     - A constant record ends on its first beat and the beat counter is back
+       at 0 for the next record; ``meta_data`` and ``meta_last`` hold while
+       ``meta_ready`` is low.
+     - ``+test=constant``, sequence ``constant_record_order``: four rounds of a
+       mixed order behind a low ``meta_ready``, with waits of 1, 2 and 5
+       cycles on each beat and a random ``meta_ready`` in the last round.
+   * - E3
+     - A near-constant tile, one pixel one depth unit off, or a tile whose
+       single plane has one slope zero and the other not, is taken for
+       constant.
+     - serious
+     - Status 3 needs both slopes zero and a count of 1 with full cover.
+     - ``+test=constant``, sequences ``near_constant_tiles`` (plus and minus one
+       at 12 pixels, limits 1 and 4, wraps at depths 0 and 0xFFFFFF) and
+       ``single_slope_planes``.
+   * - E4
+     - The depth field is cut from the wrong bits of the offset, or a depth of
+       0 or 0xFFFFFF is handled as a special case.
+     - moderate
+     - The depth is bits 29:6 of plane 0's offset, which is exactly 64 times
+       the depth.
+     - ``+test=constant``, sequence ``constant_depths``: 0, 0xFFFFFF, 0 with
+       the stencil byte set, and each depth bit set and cleared alone.
+   * - E5
+     - A reset arrives in the cycle in which a constant beat is valid, or the
+       first tile after a reset is constant. A beat counter or status left
+       from before the reset sends a stale or four-beat record.
+     - serious
+     - The packer's sequence registers reset as before; the first record
+       after a reset starts at beat 0.
+     - ``+test=constant``, sequence ``constant_resets``: a constant tile first
+       after power-up, then four resets of 1 and 3 edges while a constant
+       beat is valid, voided or waiting, each followed by a constant tile
+       whose command is taken in the first cycle.
+   * - E6
+     - A constant tile under a plane limit of 1 to 4, where a limit test
+       placed before the constant test could turn it uncompressed.
+     - moderate
+     - One plane always suffices and PLANE_LIMIT is 1 to 4, so the limit
+       never changes the outcome.
+     - ``+test=constant``, sequence ``constant_plane_limits``: limits 1 to 4,
+       with junk upper bits, then an ignored write, with constant tiles at
+       0, a middle depth and 0xFFFFFF.
+   * - E7
+     - The status 3 term repeats the limit comparison, ``res_count <= limit``,
+       which the count of 1 already meets for every limit that the register
+       can hold. Sign-off's mutant ``limit[2]`` stuck at 1 there changes no
+       output under any input and survives.
+     - minor
+     - None: the term is redundant, and the design is not changed to remove
+       a mutant. The survivor is listed.
+     - Sign-off's mutant check of the ECO configuration (survivor 4, with 28
+       of 30 caught).

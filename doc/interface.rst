@@ -159,29 +159,47 @@ The tile is compressed when the chosen planes cover all 64 pixels and the
 tile has no read error. Each pixel is then assigned the first chosen plane, in
 the order of choice, that covers it.
 
+From release 1.3, a tile that would be compressed with a single plane whose
+slope_x and slope_y are both zero is constant instead. All its pixels then
+hold one depth, which is exactly the plane's offset divided by 64. The plane
+limit never changes this outcome, because one plane always suffices and
+PLANE_LIMIT is at least 1.
+
 Metadata records
 ----------------
 
 Each descriptor gives exactly one record, and records leave in descriptor
 order. A beat is transferred at every rising edge at which ``meta_valid`` and
 ``meta_ready`` are both high. While ``meta_valid`` is high and ``meta_ready``
-low, ``meta_data`` and ``meta_last`` hold. A compressed tile sends four beats,
-and any other tile sends one beat. ``meta_last`` is high on the last beat of
-a record.
+low, ``meta_data`` and ``meta_last`` hold. ``meta_last`` is high on the last
+beat of a record.
+
+======  ============  =====  ========
+Status  Outcome       Beats  Release
+======  ============  =====  ========
+0       compressed    4      1.0
+1       uncompressed  1      1.0
+2       read error    1      1.0
+3       constant      1      1.3
+======  ============  =====  ========
 
 The record is a 512-bit word R, sent as beat b = R[128b+127:128b]. A one-beat
-record is R[127:0].
+record is R[127:0]. A status 1 or 2 record holds only the tag and the status,
+and a constant record holds the depth in place of the pixel map.
 
 ==========  ==========  ============================================================
 Bits of R   Field       Contents
 ==========  ==========  ============================================================
 15:0        tag         the descriptor's tag
-17:16       status      0 compressed, 1 uncompressed, 2 read error
-20:18       count       planes chosen (1 to 4) in a compressed record, else 0
+17:16       status      0 compressed, 1 uncompressed, 2 read error, 3 constant
+20:18       count       planes chosen (1 to 4) in a compressed record, 1 in a constant
+                        record, else 0
 31:21       reserved    0
+55:32       depth       the tile's 24-bit depth in a constant record
+127:56      reserved    0 in a constant record
 159:32      pixel map   2 bits a pixel, pixel (x, y) at bits 2(8y+x)+33:2(8y+x)+32,
-                        holding the choice index (0 to 3) of its plane; 0 in a
-                        one-beat record
+                        holding the choice index (0 to 3) of its plane; compressed
+                        records only
 243:160     plane 0     offset at bits 191:160, slope_x at 217:192, slope_y at 243:218
 327:244     plane 1     the same layout, 84 bits above plane 0
 411:328     plane 2
@@ -191,7 +209,7 @@ Bits of R   Field       Contents
 
 Planes are listed in the order of choice. A plane slot beyond the count is
 zero. Status 2 (read error) overrides every other outcome, however well the
-data fits.
+data fits, constant data included.
 
 Requests on one resource
 ------------------------

@@ -231,6 +231,14 @@ status is read error if the error bit is set, else compressed if the cover is
 full and the count is at most the plane limit, else uncompressed. The record
 is sent from an output register at the west pins.
 
+From release 1.3 (section ECO 1) a compressed outcome with a count of 1 is
+constant when bits 83:32 of plane entry 0, its two slopes, are zero. The
+constant record is one beat, with status 3, count 1 and the depth, bits 29:6
+of the entry's offset, at bits 55:32. The test reads the plane register that
+the four entry reads have already loaded, so the packer's sequence and its
+cycles are those of a four-beat record up to the first beat, and the record
+then ends after that beat.
+
 Reset
 -----
 
@@ -669,3 +677,100 @@ metadata             40%     333.2         469.8
 reset and test       50%     416.5         386.5
 every port, shift    --      3,000         6,970
 ===================  ======  ============  ===========
+
+ECO 1: constant tiles
+---------------------
+
+Release 1.3 sends a constant tile as a one-beat record of status 3
+(*Akagi-ZRC interface*, section Metadata records). The change came after
+both grades were signed off, so it is made as an ECO on each grade's routed
+database of release 1.2. The RTL, testbench, model, test cases, constraints
+and the flow's stages of release 1.2 stay as they are, and ``make`` still
+rebuilds that release's databases. The changes to the RTL, the model, the
+testbench, the bench vectors and the design files are patches in
+``eco/eco1``. ``make ECO=eco1`` (with ``GRADE=1200`` for the second grade)
+applies them to a copy of the sources in the ECO's build folder,
+``build/akagi_zrc_eco1`` or ``build/akagi_zrc_1200_eco1``, and each grade
+has its own sign-off configuration for the ECO.
+
+Release 1.2 has no spare cells, so the ECO is a base-layer change. New cells
+go into free sites, and no cell of the release moves. No flip-flop is added,
+so the scan chains are the release's.
+
+The ECO stage runs these steps, each saving its result:
+
+====  ============================  ===================================================================
+Step  Result                        Work
+====  ============================  ===================================================================
+1     ``1_synth.v``                 synthesis of the patched copy with the grade's own settings
+2     ``eco_registers.txt``         the register pins whose next state changes: the release's netlist of
+                                    synthesis with the patched netlist's cones of the pins found so far
+                                    is proved against the patched netlist, register by register, and
+                                    the pins that still differ are added until the two are equivalent
+3     ``eco_edits.txt``             the patched netlist's combinational cells behind those pins, and
+                                    where each source of them lies in the routed netlist (a register's
+                                    or macro's own output net, or an input port behind its buffer)
+4     ``7_1_unfilled.odb``          the fill taken out of the routed and filled database
+5     ``7_2_netlist.odb``           new cells and nets in, the changed pins moved onto the new cones, and
+                                    the cells that then drive nothing removed, and what fed only them
+6     ``7_3_placed.odb``            each new cell put at the mean place of its loads, then moved twelve
+                                    times to the mean place of its drivers and loads, and legalized
+                                    with every start cell locked
+7     ``7_4_global.odb``            the wires of every net whose pins changed destroyed, and those nets
+                                    routed again by incremental global routing
+8     ``7_5_repaired.odb``          repair of the new cells and their nets alone: every other cell and
+                                    net is held, and the start cells stay locked. Cells are sized
+                                    before any net is buffered, and hold is left to the extracted
+                                    wires, as in the release's global route stage
+9     ``5_route.odb``               detailed routing of the changed nets
+10    ``6_final.def``               the release's final stage: fill, supplies, the routed DEF
+====  ============================  ===================================================================
+
+The views, pictures and checks are the release's stages, run on the ECO's
+database.
+
+Step 2 took three rounds in both grades and found 133 register pins: the 128
+bits of ``meta_data``, ``meta_last``, ``res_ready``, ``sending`` and the two
+bits of ``beat``, all in ``zrc_pack``. The cones behind them, from the step 3
+report of each grade:
+
+===================================================  ===========  ===========
+Figure                                               1,000 MHz    1,200 MHz
+===================================================  ===========  ===========
+changed register pins                                133          133
+cells of the patched netlist's cones                 416          414
+cells of the routed netlist that then drive nothing  395          454
+nets whose pins change (new, gaining or losing)      926          995
+===================================================  ===========  ===========
+
+The routed netlist loses more cells than the new cones bring at 1,200 MHz,
+because its cones carry the buffers that repair added for the grade's 90 ps
+slew limit.
+
+ECO 1 targets
+~~~~~~~~~~~~~
+
+The ECO's own targets come from the figures above alone. They were written
+before any ECO layout was judged against them, have not changed since, and
+are goals of each ECO configuration:
+
+=================  ======================  ======================  ==============================================
+Figure             1,000 MHz               1,200 MHz               Derivation
+=================  ======================  ======================  ==============================================
+cells_moved        0                       0                       no start cell moves
+cells_added        416 to 458              414 to 456              the cones' cells, and up to a tenth more for
+                                                                   repair of the new nets
+cells_removed      376 to 415              432 to 476              the cells that drive nothing, within 5%
+nets_rerouted      at most 1,852           at most 1,990           twice the nets whose pins change, for the
+                                                                   removed nets and the neighbours that the
+                                                                   router rips up
+=================  ======================  ======================  ==============================================
+
+The ``[frozen]`` table of each configuration starts from the grade's routed
+DEF of release 1.2 and keeps the ports, pins, pin order, outline, clock tree
+and placement, and the supply layers M8 and M9 with the vias V7 and V8. It
+excepts only the cells that the ECO removed. ``scripts/eco_frozen.py`` writes
+that list from the two DEFs and holds it to the ECO stage's log, and
+``make ECO=eco1 check-eco-frozen`` holds the committed table to the layout.
+Fill cells are taken out and put back by the ECO, and the sign-off's frozen
+check does not compare them.

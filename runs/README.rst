@@ -29,16 +29,23 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 16     e677c48  make signoff     +74.1     0         +8.5       0         0      6,499.1      PASS, 1 left out
 17     fd333fd  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
 18     fd333fd  make signoff     +74.1     0         +8.5       0         0      6,499.1      PASS, release
+19     454a0f6  make signoff     +76.1     0         +8.8       0         0      5,594.7      PASS, release
+20     454a0f6  make signoff     +73.8     0         +8.5       0         0      6,502.3      OPEN, 1 goal
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
-Runs 12 to 14, 16 and 18 are of the 1,200 MHz grade (``GRADE=1200``, period
+Runs 12 to 14, 16, 18 and 20 are of the 1,200 MHz grade (``GRADE=1200``, period
 0.833 ns), the others of the 1,000 MHz grade. Run 12's slacks are the flow's
 own after routing, with the pins placed by the pin plan. Run 13 met
 sign-off but missed two of the project's targets (the view check, and
 broadcast loads at the limit). Runs 15 and 16 ran both grades from one clean
 checkout of e677c48; run 16's make file left the grade's abstract comparison
 out of its checks. Runs 17 and 18 are the release runs of release 1.2, from
-one clean checkout of fd333fd.
+one clean checkout of fd333fd. Runs 19 and 20 are the release runs of
+release 1.3, from one clean checkout of 454a0f6: each rebuilt and signed off
+release 1.2's database of its grade again, then applied ECO 1 to it and
+signed that off; their figures are the ECO's, and run 20 is of the
+1,200 MHz grade, whose ECO left one of its own goals open. Their overflow is
+that of the ECO's incremental global route.
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
 (8b4c86e). Run 05 ran the flow with an uncommitted change to the clock's routing layers,
@@ -63,3 +70,5 @@ Records:
 - Run 14: the 1,200 MHz grade without full adders
 - Runs 15 and 16: both grades on commit e677c48
 - Runs 17 and 18: release 1.2, both grades
+- Run 19: release 1.3, the 1,000 MHz grade with ECO 1
+- Run 20: release 1.3, the 1,200 MHz grade with ECO 1
