@@ -275,8 +275,9 @@ that covers it. Bench runs are named by their plus-arguments.
    * - E7
      - The status 3 term repeats the limit comparison, ``res_count <= limit``,
        which the count of 1 already meets for every limit that the register
-       can hold. Sign-off's mutant ``limit[2]`` stuck at 1 there changes no
-       output under any input and survives.
+       can hold (1 to 4). Sign-off's mutant ``limit[2]`` stuck at 1 there
+       survives: it differs only at a limit of 0, which no input reaches. This
+       rests on reading the RTL, not on a proof.
      - minor
      - None: the term is redundant, and the design is not changed to remove
        a mutant. The survivor is listed.
