@@ -118,6 +118,13 @@ whole, and no hold padding on global routes
 The third is the stage as committed. 44 slew buffers remain, against the 42
 that the bound allows, and the item stays open with 459.
 
+After the release commit a fourth idea was tried on an uncommitted copy of
+the stage: the dead cones' buffers stayed where they stood and each drove a
+group of up to 24 loads of the new select nets. It reused 27 of them, which
+leaves 427 cells removed, below that goal's own bound of 432, so the idea
+cannot meet both goals at once and was dropped. That trial also stopped on a
+fault of its own script after this step, so its added count was not reached.
+
 What failed on the way
 ----------------------
 
