@@ -434,10 +434,17 @@ check-floorplan-routed: $(BUILD)/6_final.def
 	CHECK_DEF=$(BUILD)/6_final.def $(call layout,$(BUILD),scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_routed.log) ; \
 	  status=$$? ; cat $(BUILD)/check_floorplan_routed.log ; exit $$status
 
-# the same check on a broken copy of the placed design must fail
-check-floorplan-bad: $(BUILD)/3_place.odb
+# the same check on a broken copy of the placed design must fail; an ECO, which has no placement stage
+# of its own, breaks a copy of its routed layout instead
+ifeq ($(ECO),)
+FLOORPLAN_BAD_START = $(BUILD)/3_place.def
+else
+FLOORPLAN_BAD_START = $(BUILD)/6_final.def
+endif
+
+check-floorplan-bad: $(FLOORPLAN_BAD_START) $(BUILD)/scan_chains.txt
 	@mkdir -p $(BUILD)/bad
-	GOOD_DIR=$(BUILD) $(call layout,$(BUILD)/bad,scripts/check_floorplan_bad.tcl,$(BUILD)/bad/make_bad.log)
+	GOOD_DIR=$(BUILD) GOOD_DEF=$(FLOORPLAN_BAD_START) $(call layout,$(BUILD)/bad,scripts/check_floorplan_bad.tcl,$(BUILD)/bad/make_bad.log)
 	@if $(call layout,$(BUILD)/bad,scripts/check_floorplan.tcl,$(BUILD)/bad/check_floorplan.log); then \
 	  cat $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-bad: the check passed a broken layout" >&2; exit 1; \
 	elif grep -q '^check_floorplan: [0-9]* items missed' $(BUILD)/bad/check_floorplan.log; then \
@@ -757,11 +764,11 @@ CHECKS = checks checks-bad
 # [frozen] table; the placed design's checks and the staging proof belong to the release, whose placement
 # and RTL of the staging gate the ECO keeps
 ifneq ($(ECO),)
-.PHONY: eco-checks eco-checks-bad check-floorplan-routed-bad
+.PHONY: eco-checks eco-checks-bad
 eco-checks: check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling m7-clock-split \
   check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract check-abstract-grades check-eco-frozen
 
-eco-checks-bad: check-floorplan-routed-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad \
+eco-checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad \
   m7-coupling-bad m7-clock-split-bad scan-sim-bad reset-x-sim-bad check-scan-enable-bad check-view-timing-bad \
   check-abstract-bad check-abstract-grades-bad check-eco-frozen-bad
 CHECKS = eco-checks eco-checks-bad
@@ -771,18 +778,6 @@ $(BUILD)/scan_chains.txt: $(BASE_BUILD)/6_final.odb
 	cp $(BASE_BUILD)/scan_chains.txt $@
 
 check-floorplan-routed: $(BUILD)/scan_chains.txt
-
-# the floorplan check on a broken copy of the routed layout must fail
-check-floorplan-routed-bad: $(BUILD)/6_final.def $(BUILD)/scan_chains.txt
-	@mkdir -p $(BUILD)/bad
-	GOOD_DIR=$(BUILD) GOOD_DEF=$(BUILD)/6_final.def $(call layout,$(BUILD)/bad,scripts/check_floorplan_bad.tcl,$(BUILD)/bad/make_bad.log)
-	@if $(call layout,$(BUILD)/bad,scripts/check_floorplan.tcl,$(BUILD)/bad/check_floorplan.log); then \
-	  cat $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-routed-bad: the check passed a broken layout" >&2; exit 1; \
-	elif grep -q '^check_floorplan: [0-9]* items missed' $(BUILD)/bad/check_floorplan.log; then \
-	  grep '^MISS\|^check_floorplan' $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-routed-bad: the check failed on the broken layout, as it must"; \
-	else \
-	  tail -5 $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-routed-bad: the check stopped before judging the broken layout" >&2; exit 1; \
-	fi
 endif
 
 # the staging gate's reset term, which sign-off's mutant check leaves as a survivor: a proof by induction

@@ -8,7 +8,6 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
-set start_cells [llength [$block getInsts]]
 
 # fill out of the rows, so that new cells find free sites; the final stage fills again
 set fill_removed 0
