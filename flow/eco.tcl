@@ -288,11 +288,15 @@ foreach net_name $eco_nets {
   }
 }
 
-# cells are sized before any net is buffered, since each buffer is a cell more. Hold is left to the
-# extracted wires, as in the release's global route stage: global routes read the clock's skew 20 to
-# 25 ps above extraction, so the hold margin here is the release's route_hold_limit
+# cells are sized before any net is buffered, since each buffer is a cell more, and nets are buffered
+# with the larger buffers alone, each of which takes more loads within the slew limit; the setup repair
+# after it may size them down again. Hold is left to the extracted wires, as in the release's global
+# route stage: global routes read the clock's skew 20 to 25 ps above extraction, so the hold margin
+# here is the release's route_hold_limit
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $route_hold_limit -skip_buffering
+set_dont_use $eco_repair_dont_use
 repair_design
+unset_dont_use $eco_repair_dont_use
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $route_hold_limit
 set repaired {}
 foreach inst [$block getInsts] {
