@@ -17,7 +17,10 @@ arithmetic behind them differently at each period.
 ECO 1 of release 1.3 changes only the packer's output logic. On its layouts
 (runs 19 and 20) every broadcast register has the same loads as below, and
 every stage's worst path is the same path with the same delay; the slacks of
-R4 and R7 move by 0.1 ps, as the stage tables give.
+R4 and R7 move by 0.1 ps, as the stage tables give. On release 1.3.1's
+layouts (runs 23 and 24) the loads of every broadcast register are again
+those below, and each stage's worst path, delay and slack are those of the
+stage tables, which come from runs 19 and 20.
 
 Cloning
 -------

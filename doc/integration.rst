@@ -6,27 +6,33 @@ closed at SS (0.63 V, 100 C) in two speed grades, 1,000 MHz and 1,200 MHz.
 Its die is 162.702 x 164.160 um in both. It has one clock, one synchronous
 reset and two modes, ``func`` and ``shift``. *Akagi-ZRC interface* defines
 the ports and their behaviour, and *Akagi-ZRC plan* the floorplan, power grid,
-clock tree, the grades and ECO 1. Release 1.3 is release 1.2's layout of each
-grade with ECO 1 applied, and section Release 1.3 says what a top and the
-metadata cache change for it. The sections from Views to Estimates describe
+clock tree, the grades and ECO 1. Release 1.3.1 is release 1.2's layout of
+each grade with ECO 1 applied, and section Release 1.3.1 says what a top and
+the metadata cache change for it. The sections from Views to Estimates describe
 the 1,000 MHz grade, with figures from run 17, its release run of release 1.2
 (commit fd333fd), unless another run is named; its layout is that of runs 09
 and 11, and every figure equals run 11's. Section The 1,200 MHz grade gives
 the second grade, from run 18 on the same commit, and what a top changes
 when it swaps grades. The ECO moves none of those figures by more than the
-amounts that section Release 1.3 gives.
+amounts that section Release 1.3.1 gives.
 
-Release 1.3
------------
+Release 1.3.1
+-------------
 
-Release 1.3 sends a constant tile, one that a single plane with both slopes
+Release 1.3 brought ECO 1, and release 1.3.1 is the same change with the ECO
+stage's repair buffers changed (*Akagi-ZRC plan*, section ECO 1 repair
+buffers); its 1,200 MHz grade is the first of that grade with ECO 1 that is
+signed off. A top takes release 1.3.1's views in place of release 1.3's.
+The behaviour at the ports is the same in both.
+
+Release 1.3.1 sends a constant tile, one that a single plane with both slopes
 zero covers in full, as a one-beat record of status 3 with a count of 1 and
 the tile's 24-bit depth at bits 55:32 (*Akagi-ZRC interface*, section
 Metadata records). Every other record is as in release 1.2, and a read error
 still gives status 2. The compression-metadata cache must accept status 3 as
 a record of one beat, with ``meta_last`` high on it, and the depth backend
 then treats the tile as cleared to that depth. Status 3 is new, so a cache
-built for release 1.2 needs that change before it takes release 1.3.
+built for release 1.2 needs that change before it takes release 1.3.1.
 
 What a top changes from release 1.2, in either grade:
 
@@ -40,30 +46,34 @@ What a top changes from release 1.2, in either grade:
   ``build/akagi_zrc_1200_eco1/views`` (``make handoff``): the GDS, the LEF
   abstract, the netlist, the SPEF, the SDC of both modes, which are the
   release's constraints, and Liberty at SS, TT and FF. The views differ
-  from flat timing by at most 0.79, 0.58 and 0.46 ps at 1,000 MHz and 1.49,
-  0.80 and 0.63 ps at 1,200 MHz (runs 19 and 20).
+  from flat timing by at most 0.79, 0.58 and 0.47 ps at 1,000 MHz and 1.49,
+  0.80 and 0.63 ps at 1,200 MHz (runs 23 and 24). Each corner's view is
+  written in a run of its own.
 - Clock: the tree's cells, places and sinks are release 1.2's (sign-off's
-  frozen check). The router moved some clock wires near the ECO's cells, and
-  the project's report of the routed tree moves by 0.1 ps at most, and by
-  0.4 ps at the mask macro of the 1,200 MHz grade, so the clock tables of
-  this document stand.
+  frozen check). The router moved some clock wires near the ECO's cells.
+  The project's report of the routed tree gives the registers' insertion
+  delays and skews of release 1.2 unchanged, and moves the macros' by
+  0.2 ps at most at 1,000 MHz and 0.3 ps at 1,200 MHz, both at the mask
+  macro (runs 23 and 24), so the clock tables of this document stand.
 - Scan: no flip-flop is added, and the chains and ``scan_chains.txt`` are
   release 1.2's. The shift simulation passes all 16 chains on the ECO's
   netlists.
 - Timing with the top's wires on the reserved tracks:
 
   =========================================  ===================  ===================
-  Case                                       1,000 MHz (run 19)   1,200 MHz (run 20)
+  Case                                       1,000 MHz (run 23)   1,200 MHz (run 24)
   =========================================  ===================  ===================
-  reserved tracks empty (sign-off)           +76.1 / +8.8 ps      +73.8 / +8.5 ps
-  top's wires, whole clock tree at 0 or 2    +47.92 / +5.54 ps    +59.27 / +5.43 ps
-  top's wires, clock tree split              +26.04 / +1.01 ps    +39.88 / +0.83 ps
+  reserved tracks empty (sign-off)           +76.1 / +8.4 ps      +73.8 / +8.5 ps
+  top's wires, whole clock tree at 0 or 2    +47.92 / +5.54 ps    +60.14 / +5.43 ps
+  top's wires, clock tree split              +26.04 / +1.02 ps    +40.82 / +0.83 ps
   =========================================  ===================  ===================
 
-  Each pair is setup at SS and hold at FF. The 1,200 MHz grade's worst
-  split setup bound now ends at a register of the ECO's cone
-  (``u_pack.meta_data[36]``); every other figure is within 1 ps of
-  release 1.2's.
+  Each pair is setup at SS and hold at FF, and every figure is within 1 ps
+  of release 1.2's. In release 1.3 the 1,200 MHz grade's worst split setup
+  bound ended at a register of the ECO's cone (``u_pack.meta_data[36]``,
+  +39.88 ps); in release 1.3.1 it ends at a register of ``zrc_fetch``, as
+  in release 1.2. The 1,000 MHz grade's hold at FF, 8.4 ps, is a scan path
+  into the packer from a register output that gained loads of the ECO.
 - Power and drop: 46.6 mW and 56.5 mW on the workload at TT, and static drops
   of 1.60% and 1.05% (1,000 MHz) and 2.99% and 1.79% (1,200 MHz) on VDD and
   VSS, each within 0.01 of release 1.2's. They are estimates, for the reasons

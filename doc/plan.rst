@@ -720,8 +720,9 @@ Step  Result                        Work
                                     routed again by incremental global routing
 8     ``7_5_repaired.odb``          repair of the new cells and their nets alone: every other cell and
                                     net is held, and the start cells stay locked. Cells are sized
-                                    before any net is buffered, and hold is left to the extracted
-                                    wires, as in the release's global route stage
+                                    before any net is buffered, nets are buffered with BUFx6f and
+                                    larger buffers alone (from release 1.3.1), and hold is left to
+                                    the extracted wires, as in the release's global route stage
 9     ``5_route.odb``               detailed routing of the changed nets
 10    ``6_final.def``               the release's final stage: fill, supplies, the routed DEF
 ====  ============================  ===================================================================
@@ -774,3 +775,22 @@ that list from the two DEFs and holds it to the ECO stage's log, and
 ``make ECO=eco1 check-eco-frozen`` holds the committed table to the layout.
 Fill cells are taken out and put back by the ECO, and the sign-off's frozen
 check does not compare them.
+
+ECO 1 repair buffers
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 (run 20) the 1,200 MHz grade's ECO added 459 cells against
+its bound of 456: the cones' 414, one hold cell, and 44 buffers that the
+repair of the new nets inserted for the grade's 90 ps data slew limit.
+Thirty of those buffers stood on the five select nets of the new cones,
+which drive up to 128 of the packer's output multiplexers each, and most of
+them were BUFx2 to BUFx5, each taking 10 to 24 loads (counted on a rebuild
+of release 1.3's ECO layout, described in the record of run 24). The goal counts cells,
+not area, so from release 1.3.1 the stage keeps BUFx2, BUFx3, BUFx4, BUFx4f
+and BUFx5 from the repair of the new nets (``eco_repair_dont_use`` in
+``flow/settings_eco.tcl``); the setup repair after it may still size a
+buffer down. The select nets then take 20 buffers from BUFx6f to BUFx16f,
+with 16 to 45 loads each, the register nets that gained loads take 16 in
+place of 14, and the grade's ECO adds 451 cells: the cones' 414, 36
+buffers and the hold cell (run 24). The 1,000 MHz grade's ECO adds
+423 cells in place of 424 (run 23). The goals above did not change.

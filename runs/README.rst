@@ -30,10 +30,14 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 17     fd333fd  make signoff     +76.1     0         +8.8       0         0      5,590.6      PASS, release
 18     fd333fd  make signoff     +74.1     0         +8.5       0         0      6,499.1      PASS, release
 19     454a0f6  make signoff     +76.1     0         +8.8       0         0      5,594.7      PASS, release
-20     454a0f6  make signoff     +73.8     0         +8.5       0         0      6,502.3      OPEN, 1 goal
+20     454a0f6  make signoff     +73.8     0         +8.5       0         0      6,502.3      FAIL, 1 goal
+21     924bb22  make signoff     +76.1     0         +8.4       0         0      5,594.8      PASS, superseded
+22     924bb22  make signoff     +73.8     0         +8.5       0         0      6,502.9      PASS, superseded
+23     b8dcc52  make signoff     +76.1     0         +8.4       0         0      5,594.8      PASS, release
+24     b8dcc52  make signoff     +73.8     0         +8.5       0         0      6,502.9      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
-Runs 12 to 14, 16, 18 and 20 are of the 1,200 MHz grade (``GRADE=1200``, period
+Runs 12 to 14, 16, 18, 20, 22 and 24 are of the 1,200 MHz grade (``GRADE=1200``, period
 0.833 ns), the others of the 1,000 MHz grade. Run 12's slacks are the flow's
 own after routing, with the pins placed by the pin plan. Run 13 met
 sign-off but missed two of the project's targets (the view check, and
@@ -44,8 +48,12 @@ one clean checkout of fd333fd. Runs 19 and 20 are the release runs of
 release 1.3, from one clean checkout of 454a0f6: each rebuilt and signed off
 release 1.2's database of its grade again, then applied ECO 1 to it and
 signed that off; their figures are the ECO's, and run 20 is of the
-1,200 MHz grade, whose ECO left one of its own goals open. Their overflow is
-that of the ECO's incremental global route.
+1,200 MHz grade, whose ECO missed one of its own goals, an open item that
+fails at the release bars. Runs 21 and 22 did the same on 924bb22, whose
+ECO stage buffers the new nets with larger buffers, and passed; that commit
+also changed the release's constraints and stages, so it was undone, and
+runs 23 and 24 on b8dcc52 are the release runs of release 1.3.1. The
+overflow of runs 19 to 24 is that of the ECO's incremental global route.
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
 (8b4c86e). Run 05 ran the flow with an uncommitted change to the clock's routing layers,
@@ -72,3 +80,6 @@ Records:
 - Runs 17 and 18: release 1.2, both grades
 - Run 19: release 1.3, the 1,000 MHz grade with ECO 1
 - Run 20: release 1.3, the 1,200 MHz grade with ECO 1
+- Runs 21 and 22: both grades with ECO 1 on commit 924bb22
+- Run 23: release 1.3.1, the 1,000 MHz grade with ECO 1
+- Run 24: release 1.3.1, the 1,200 MHz grade with ECO 1
