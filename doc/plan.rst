@@ -785,11 +785,11 @@ repair of the new nets inserted for the grade's 90 ps data slew limit.
 Thirty of those buffers stood on the five select nets of the new cones,
 which drive up to 128 of the packer's output multiplexers each, and most of
 them were BUFx2 to BUFx5, each taking 10 to 24 loads (counted on a rebuild
-of release 1.3's ECO layout, described in the record of run 24). The goal counts cells,
-not area, so from release 1.3.1 the stage keeps BUFx2, BUFx3, BUFx4, BUFx4f
-and BUFx5 from the repair of the new nets (``eco_repair_dont_use`` in
-``flow/settings_eco.tcl``); the setup repair after it may still size a
-buffer down. The select nets then take 20 buffers from BUFx6f to BUFx16f,
+of release 1.3's ECO layout, described in the record of run 24). The goal
+counts cells, not area, so from release 1.3.1 the stage keeps BUFx2, BUFx3,
+BUFx4, BUFx4f and BUFx5 from the repair of the new nets
+(``eco_repair_dont_use`` in ``flow/settings_eco.tcl``); the setup repair
+after it may still size a buffer down. The select nets then take 20 buffers from BUFx6f to BUFx16f,
 with 16 to 45 loads each, the register nets that gained loads take 16 in
 place of 14, and the grade's ECO adds 451 cells: the cones' 414, 36
 buffers and the hold cell (run 24). The 1,000 MHz grade's ECO adds

@@ -81,9 +81,10 @@ outputs of ``zrc_select`` and ``zrc_pack`` and on ``reset_copy_n``, whose
 nets gained loads of the new logic; eight of those stand as BUFx2 and one
 as BUFx3, sized down after the buffering, which the stage allows. The hold
 cell, a BUFx2, stands on a register output of ``zrc_pack`` too.
-The commit message of the change (7d19300) counted 21 buffers on the select
-nets, from the repair's log line of 36 buffers in 21 nets; the count from
-the layout is 20.
+
+The commit message of the change (7d19300) gives 21 buffers on the select
+nets; the count from the layout is 20. The repair's log gives 36 buffers
+in 21 nets.
 
 For the comparison, release 1.3's commit (454a0f6) was built again beside
 run 22 with ``make ECO=eco1 GRADE=1200 final``. Its ECO stage added 45
