@@ -48,8 +48,8 @@
       "+test=errors +seed=4",
       "+test=reset +seed=5",
       "+test=backpressure +seed=6",
-      "+test=vectors",
-      "+test=random +seed=7",
+      "+test=vectors +cases=tests/cases",
+      "+test=constant +seed=7",
       "+test=reset +seed=8",
       "+test=errors +seed=9",
       "+test=config +seed=10",

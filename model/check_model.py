@@ -54,18 +54,16 @@ for candidate in range(16):
     expected_span = 1 if kind == 3 else 1 << kind
     check(f"candidate {candidate} span size", abs(span_x) == expected_span and abs(span_y) == expected_span)
 
-# constant tile: sixteen tied candidates, candidate 0 taken
+# constant tile: sixteen tied candidates, candidate 0 taken, sent as one beat
 
 tile = tile_from(lambda x, y: 0x123456)
 record, status = record_of(tile, tag=0xBEEF)
-expected = 0xBEEF | 1 << 18 | (0x123456 * 64) << 160
+expected = 0xBEEF | 3 << 16 | 1 << 18 | 0x123456 << 32
 check("constant tile record", record == expected, hex(record))
-check("constant tile status", status == model.STATUS_COMPRESSED)
+check("constant tile status", status == model.STATUS_CONSTANT)
 beats = model.record_beats(record, status)
-check("constant tile beat count", len(beats) == 4)
-check("constant tile beat 0", beats[0] == 0xBEEF | 1 << 18, hex(beats[0]))
-check("constant tile beat 1", beats[1] == 0x48D1580 << 32, hex(beats[1]))
-check("constant tile beats 2 and 3", beats[2] == 0 and beats[3] == 0)
+check("constant tile one beat", beats == [expected], [hex(beat) for beat in beats])
+check("constant tile reserved zero", field(record, 21, 11) == 0 and record >> 56 == 0, hex(record))
 
 # garbage in bits 31 to 24 is ignored
 
@@ -81,11 +79,44 @@ check("integer plane count", field(record, 18, 3) == 1)
 check("integer plane fields", plane_fields(record, 0) == (6400, 192, 320), plane_fields(record, 0))
 check("integer plane unused slots zero", field(record, 244, 268) == 0)
 
-# depths 0 and 2^24 - 1
+# depths 0 and 2^24 - 1, and each depth bit alone
 
-for value in (0, model.DEPTH_MASK):
-    record, status = record_of(tile_from(lambda x, y: value))
-    check(f"constant depth {value:#x}", status == 0 and plane_fields(record, 0) == (value * 64, 0, 0))
+values = [0, model.DEPTH_MASK] + [1 << bit for bit in range(24)] + [model.DEPTH_MASK ^ 1 << bit for bit in range(24)]
+for value in values:
+    record, status = record_of(tile_from(lambda x, y: value), tag=0x0F0F)
+    check(f"constant depth {value:#x}", status == 3 and record == 0x0F0F | 0x7 << 16 | value << 32, hex(record))
+
+# the plane limit never changes a constant tile
+
+for limit in range(1, 5):
+    record, status = record_of(tile_from(lambda x, y: 0xABCDEF), tag=limit, plane_limit=limit)
+    check(f"constant tile at limit {limit}", status == 3 and record == limit | 0x7 << 16 | 0xABCDEF << 32)
+
+# one plane with a single zero slope stays a four-beat record
+
+for name, function, fields in [
+    ("rows", lambda x, y: 100 + y, (6400, 0, 64)),
+    ("columns", lambda x, y: 100 - x, (6400, -64, 0)),
+    ("rows at slope 16", lambda x, y: 100 + (y + 2) // 4, (6400, 0, 16)),
+    ("columns at slope 16", lambda x, y: 100 + (x + 2) // 4, (6400, 16, 0)),
+]:
+    record, status = record_of(tile_from(function))
+    check(f"single slope {name}", status == 0 and field(record, 18, 3) == 1 and plane_fields(record, 0) == fields,
+          (status, plane_fields(record, 0)))
+
+# one pixel a unit off a constant tile is never constant
+
+for (x, y), delta in [((0, 0), 1), ((7, 7), -1), ((3, 3), 1), ((4, 4), -1), ((2, 0), 1), ((0, 4), -1),
+                      ((1, 1), 1), ((6, 5), -1)]:
+    tile = tile_from(lambda px, py: 0x400000 + (delta if (px, py) == (x, y) else 0))
+    record, status = record_of(tile)
+    check(f"pixel ({x}, {y}) {delta:+d} not constant", status != 3, status)
+    record, status = record_of(tile, plane_limit=1)
+    check(f"pixel ({x}, {y}) {delta:+d} at limit 1 uncompressed", status == 1, status)
+record, status = record_of(tile_from(lambda x, y: 500 + ((x, y) == (7, 0))))
+check("odd candidate pixel takes a second plane", status == 0 and field(record, 18, 3) == 2, (status, hex(record)))
+record, status = record_of(tile_from(lambda x, y: 500 + ((x, y) == (1, 1))))
+check("odd pixel that no candidate reads is uncompressed", status == 1 and record == 1 << 16, (status, hex(record)))
 
 # rounding and the signed shift
 
@@ -189,10 +220,14 @@ offsets = [plane_fields(record, place)[0] for place in range(4)]
 check("quadrant tile choices", offsets == [level * 64 for level in levels], offsets)
 check("quadrant tile reserved zero", field(record, 496, 16) == 0 and field(record, 21, 11) == 0)
 
-# read error overrides a perfect fit
+# read error overrides a perfect fit, constant data included
 
 record, status = record_of(tile_from(lambda x, y: 0), tag=0x55AA, read_error=True)
 check("read error record", record == 0x55AA | 2 << 16 and status == model.STATUS_READ_ERROR)
+for value in (0x123456, model.DEPTH_MASK):
+    record, status = record_of(tile_from(lambda x, y: value), tag=0x55AA, read_error=True)
+    check(f"read error on constant {value:#x}", record == 0x55AA | 2 << 16 and status == model.STATUS_READ_ERROR)
+    check(f"read error on constant {value:#x} one beat", model.record_beats(record, status) == [record])
 
 # commands and settings
 
@@ -243,14 +278,14 @@ events = [("command", model.config_command(1, 0x321)), ("command", model.descrip
 events += tile_beats(flat) + tile_beats(tile, lasts=[0] * 8)
 block.run(events)
 check("stream requests", [r["qos"] for r in block.requests] == [3, 3] and block.requests[1]["address"] == 0x500)
-check("stream records", [status for _, status in block.records] == [0, 2])
+check("stream records", [status for _, status in block.records] == [3, 2])
 check("stream first record", block.records[0][0] == record_of(flat, tag=1)[0])
 
 block = Block()
 events = [("command", model.descriptor_command(1, tag)) for tag in range(3)] + [("read",)] * 3
 events += tile_beats(flat, lasts=[0] * 8) + tile_beats(flat, lasts=[1] + [0] * 7) + tile_beats(flat)
 block.run(events)
-check("late rlast marks both tiles", [status for _, status in block.records] == [2, 2, 0])
+check("late rlast marks both tiles", [status for _, status in block.records] == [2, 2, 3])
 
 block = Block()
 events = [("command", model.descriptor_command(1, tag)) for tag in range(3)] + [("read",)] * 3
@@ -263,7 +298,7 @@ block = Block()
 events = [("beat", 0, 0, 1), ("command", model.descriptor_command(1, 9)), ("read",)] + tile_beats(flat)
 events += [("beat", 0, 2, 0)]
 block.run(events)
-check("beats with no read dropped", [status for _, status in block.records] == [0])
+check("beats with no read dropped", [status for _, status in block.records] == [3])
 
 block = Block()
 events = [("command", model.config_command(0, 1)), ("command", model.config_command(1, 0xFFF)),
@@ -309,6 +344,22 @@ for trial in range(3000):
         misses["repeated choice"] += 1
 for name, count in misses.items():
     check(f"random tiles {name}", count == 0, count)
+
+# constant exactly when every depth is equal
+
+generator = random.Random(2)
+misses = 0
+for trial in range(2000):
+    value = generator.randrange(1 << 24)
+    tile = [value | generator.randrange(256) << 24 for _ in range(64)]
+    if trial % 2:
+        pixel = generator.randrange(64)
+        tile[pixel] = (value + generator.choice([1, -1, generator.randrange(1, 1 << 24)])) & model.DEPTH_MASK
+    record, status = record_of(tile, tag=trial, plane_limit=1 + trial % 4)
+    flat = len({pixel & model.DEPTH_MASK for pixel in tile}) == 1
+    if (status == 3) != flat or (flat and record != (trial | 0x7 << 16 | value << 32)):
+        misses += 1
+check("random tiles constant exactly when flat", misses == 0, misses)
 
 # committed vectors are the generator's
 
