@@ -17,9 +17,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-# an ECO on a grade's released layout (ECO=eco1): the patches of eco/ECO go onto a copy of the sources
-# under the ECO's build folder, whose netlist the ECO stage brings into the grade's routed database. The
-# sources and the stages up to detailed routing stay those of the release
+# a base-layer ECO on a grade's released layout (ECO=NAME): the patches of eco/NAME go onto a copy of the
+# sources under the ECO's build folder, whose netlist the ECO stage brings into the grade's routed database,
+# and signoff/CONFIG_NAME.toml signs it off. The sources and the stages up to detailed routing stay those
+# of the release
 ECO ?=
 ifneq ($(ECO),)
 BASE_BUILD := build/$(CONFIG)
@@ -480,11 +481,11 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/5
 	@test ! -f $(BUILD)/signoff_failed
 
 # the ECOs of the release, applied in this order over the release's layout of each grade; the hand-off
-# views come from the last one's database
-RELEASE_ECOS = eco1
+# views come from the last one's database, or from the release's own with none
+RELEASE_ECOS =
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory ECO=$(lastword $(RELEASE_ECOS)) final views
+	$(MAKE) --no-print-directory $(if $(RELEASE_ECOS),ECO=$(lastword $(RELEASE_ECOS))) final views
 
 clean:
 	rm -rf $(BUILD)
@@ -834,7 +835,7 @@ check-slvt-placed-bad: $(BUILD)/3_place.def
 CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
   equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
-  ci-grade-1200 ci-eco1
+  ci-grade-1200
 
 # the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
 # flow through placement with the same bars, equivalence of its placed netlist with the RTL and its bad
@@ -846,12 +847,6 @@ ci-grade-1200:
 
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
-
-# ECO 1 in continuous integration, on the 1,000 MHz grade's patched copy: the lock, the design, the
-# bench, coverage and mutants, and equivalence of the patched RTL's netlist of synthesis with that RTL
-.PHONY: ci-eco1
-ci-eco1:
-	$(MAKE) --no-print-directory ECO=eco1 signoff-ci equivalence-synth
 
 # an ECO's sign-off reads the patched copy
 ifneq ($(ECO),)

@@ -1,37 +1,0 @@
-# ECO 1 on the 1,000 MHz grade's routed layout of release 1.2: constant tiles as one-beat records. The
-# design file, bench and RTL are make's patched copy under the ECO's build folder (make ECO=eco1)
-include = ["signoff/akagi_zrc.limits.toml", "signoff/akagi_zrc_common.toml", "signoff/akagi_zrc_eco1_frozen.toml"]
-design = "build/akagi_zrc_eco1/src/design.json"
-
-[files]
-synth = "build/akagi_zrc_eco1/1_synth.v"
-def = "build/akagi_zrc_eco1/6_final.def"
-gds = "build/akagi_zrc_eco1/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# the ECO's own targets, from the patch's cone: 133 register pins, 416 new cells, 395 cells that then
-# drive nothing and 926 nets whose pins change (the plan, section ECO 1)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-min = 416
-max = 458
-
-[[goal]]
-figure = "cells_removed"
-min = 376
-max = 415
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1852
