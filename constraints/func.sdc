@@ -92,3 +92,10 @@ set_input_delay {*}$outside -max $budget_50 $other_inputs
 set_input_delay {*}$outside -min $input_hold_min $other_inputs
 set_output_delay {*}$outside -max $budget_50 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# the layout flow sets ::repair_slew_limit for its repairs from the clock tree on: a grade may ask them
+# for a data slew below the libraries' limits, in ps (repair_max_slew of the flow's settings), and an
+# empty value leaves those limits. Sign-off, synthesis and the views leave it unset
+if {[info exists ::repair_slew_limit] && $::repair_slew_limit ne ""} {
+  set_max_transition $::repair_slew_limit [current_design]
+}

@@ -138,10 +138,8 @@ detailed_placement
 estimate_parasitics -placement
 set ::scan_enable_free 1
 set ::input_hold_extra $repair_input_hold_extra
+set ::repair_slew_limit $repair_max_slew
 read_sdc constraints/func.sdc
-if {$repair_max_slew ne ""} {
-  set_max_transition $repair_max_slew [current_design]
-}
 report_worst_slack -max
 report_worst_slack -min
 

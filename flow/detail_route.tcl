@@ -9,10 +9,8 @@ set_dont_touch [get_cells scan_enable_*]
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 set ::input_hold_extra $repair_input_hold_extra
+set ::repair_slew_limit $repair_max_slew
 read_sdc constraints/func.sdc
-if {$repair_max_slew ne ""} {
-  set_max_transition $repair_max_slew [current_design]
-}
 
 # detailed route on M2 to M7 along the global routes; M1 carries the rails alone
 detailed_route \
@@ -27,9 +25,6 @@ set rules_file $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $rules_file
 extract_for_timing $rules_file
 read_sdc constraints/func.sdc
-if {$repair_max_slew ne ""} {
-  set_max_transition $repair_max_slew [current_design]
-}
 report_worst_slack -max
 report_worst_slack -min
 unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -266,10 +266,8 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 set ::input_hold_extra $repair_input_hold_extra
+set ::repair_slew_limit $repair_max_slew
 read_sdc constraints/func.sdc
-if {$repair_max_slew ne ""} {
-  set_max_transition $repair_max_slew [current_design]
-}
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -format full_clock_expanded \

@@ -73,7 +73,8 @@ set macro_feed_candidates 12
 
 # timing repair after the tree
 # a grade may ask the repairs for a data slew below the libraries' limits, in ps, so that long nets get
-# drivers stiff enough for the top's M7 wires beside them; empty leaves the libraries' limits
+# drivers stiff enough for the top's M7 wires beside them; empty leaves the libraries' limits. The stages
+# from the tree on hand it to the constraints as ::repair_slew_limit
 set repair_max_slew ""
 set cts_setup_margin 0
 set cts_hold_margin 5
