@@ -25,8 +25,17 @@ buffer_ports
 repair_design
 write_db $results_dir/3_4_repair.odb
 
+# spare cell clusters over the units' regions, legalized with the rest and then held in place
+source flow/spares.tcl
+write_db $results_dir/3_5_spares.odb
+
 detailed_placement
 check_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 report_design_area
 
 # scan flip-flops, scan-enable and port buffers came in after the grid's connections

@@ -62,6 +62,46 @@ set port_sides {
 set scan_chain_count 16
 set scan_chain_file $results_dir/scan_chains.txt
 
+# spare cells, placed in clusters after global placement (the plan, section Spare cells). A cluster holds
+# the functions of the constant record's cones and a general set, all RVT; the low tie takes the inputs
+# of the first half of the gates and the high tie those of the rest
+set spare_prefix spare_
+set spare_cluster {
+  INVx1_ASAP7_75t_R 4
+  INVx3_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+  BUFx4_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1
+  NAND3x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  NOR3x1_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  OA331x1_ASAP7_75t_R 4
+  OA22x2_ASAP7_75t_R 3
+  OA332x1_ASAP7_75t_R 2
+  AND3x1_ASAP7_75t_R 1
+  AND4x1_ASAP7_75t_R 1
+  AND5x1_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  AO221x1_ASAP7_75t_R 1
+  AO32x1_ASAP7_75t_R 1
+  OR3x1_ASAP7_75t_R 1
+  OA222x2_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+# clusters stand about this far apart over each unit's region, in um; every register of a control unit
+# has a cluster within the reach (Manhattan, um) and three within twice the reach
+set spare_pitch 30.0
+set spare_reach 30.0
+set spare_clusters_in_reach 3
+set spare_control_units {u_cmd u_fetch u_eval_seq u_select u_mask_acc u_pack}
+
 # clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
