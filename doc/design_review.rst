@@ -8,11 +8,17 @@ on coupling from the top's wires. Rows N3 and N4 were found later by the
 project's checks of the routed design and its views, rows N5 and N6 by
 sign-off's mutant check, and rows N7 to N9 by the project's checks of the
 1,200 MHz grade's first layouts (runs 12 and 13). Rows E1 to E6 are the
-hazards of ECO 1, the constant record of release 1.3 (*Akagi-ZRC plan*,
-section ECO 1), each covered by a directed sequence of the ECO's bench, and
-row E7 was found by sign-off's mutant check of the ECO. Each row gives the failing case, its
-severity, the fix now in the specification, and the test, assertion or run
-that covers it. Bench runs are named by their plus-arguments.
+hazards of the constant record (status 3), which release 1.3 added as ECO 1
+(*Akagi-ZRC plan*, section ECO flow), and row E7 was found by sign-off's
+mutant check of that ECO. Each row gives the failing case, its severity,
+the fix now in the specification, and the test, assertion or run that
+covers it. Bench runs are named by their plus-arguments, and the sequences
+of ``test=constant`` (seed 7) by their task names in the testbench. The
+model's checks are those of ``make model``, and the vectors those of
+``tests/cases``, which ``test=vectors`` runs. The tests of rows E1 to E6
+are part of the sources, and sign-off's bench check ran them in runs 23
+and 24 on the patched copy of release 1.3.1, whose files the sources now
+equal.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +224,13 @@ that covers it. Bench runs are named by their plus-arguments.
        sends status 3 with a depth read in error.
      - serious
      - Status 2 overrides every other outcome, constant data included
-       (*Akagi-ZRC interface*, section Metadata records). The packer tests
-       the error bit first.
-     - ``+test=constant``, sequence ``constant_read_errors``: codes 1 to 3 on
-       each of the eight beats, every beat in error, ``axi_rlast`` early on
-       beats 0 to 6, missing, and one beat late (which marks the next tile).
+       (*Akagi-ZRC interface*, section Outcomes). The packer tests the error
+       bit first.
+     - Bench run ``test=constant``, sequence ``constant_read_errors``: codes
+       1 to 3 on each of the eight beats, every beat in error, ``axi_rlast``
+       early on beats 0 to 6, missing, and one beat late (which marks the
+       next tile). The model's checks of a read error on constant data at two
+       depths.
    * - E2
      - A one-beat constant record follows a four-beat record, or the reverse,
        while ``meta_ready`` is low. The beat counter, ``meta_last`` and the
@@ -232,46 +240,56 @@ that covers it. Bench runs are named by their plus-arguments.
      - A constant record ends on its first beat and the beat counter is back
        at 0 for the next record; ``meta_data`` and ``meta_last`` hold while
        ``meta_ready`` is low.
-     - ``+test=constant``, sequence ``constant_record_order``: four rounds of a
-       mixed order behind a low ``meta_ready``, with waits of 1, 2 and 5
-       cycles on each beat and a random ``meta_ready`` in the last round.
+     - Bench run ``test=constant``, sequence ``constant_record_order``: four
+       rounds of a mixed order behind a low ``meta_ready``, with waits of 1,
+       2 and 5 cycles on each beat and a random ``meta_ready`` in the last
+       round. Constant tiles also mix with others in ``test=workload``,
+       which fails without one, and in ``test=random``.
    * - E3
      - A near-constant tile, one pixel one depth unit off, or a tile whose
        single plane has one slope zero and the other not, is taken for
        constant.
      - serious
      - Status 3 needs both slopes zero and a count of 1 with full cover.
-     - ``+test=constant``, sequences ``near_constant_tiles`` (plus and minus one
-       at 12 pixels, limits 1 and 4, wraps at depths 0 and 0xFFFFFF) and
-       ``single_slope_planes``.
+     - Bench run ``test=constant``, sequences ``near_constant_tiles`` (plus
+       and minus one at 12 pixels, limits 1 and 4, wraps at depths 0 and
+       0xFFFFFF) and ``single_slope_planes``. The model's checks of one
+       pixel off at eight places, of four single-slope planes, and of 2,000
+       random tiles, constant exactly when flat. Six near-constant and two
+       single-slope tiles under each plane limit in the vectors.
    * - E4
      - The depth field is cut from the wrong bits of the offset, or a depth of
        0 or 0xFFFFFF is handled as a special case.
      - moderate
      - The depth is bits 29:6 of plane 0's offset, which is exactly 64 times
        the depth.
-     - ``+test=constant``, sequence ``constant_depths``: 0, 0xFFFFFF, 0 with
-       the stencil byte set, and each depth bit set and cleared alone.
+     - Bench run ``test=constant``, sequence ``constant_depths``: 0,
+       0xFFFFFF, 0 with the stencil byte set, and each depth bit set and
+       cleared alone. The model's checks of depths 0 and 0xFFFFFF and of
+       each depth bit set and cleared alone. Constant tiles at 0, 0xFFFFFF
+       and a random depth in the vectors.
    * - E5
      - A reset arrives in the cycle in which a constant beat is valid, or the
        first tile after a reset is constant. A beat counter or status left
        from before the reset sends a stale or four-beat record.
      - serious
-     - The packer's sequence registers reset as before; the first record
-       after a reset starts at beat 0.
-     - ``+test=constant``, sequence ``constant_resets``: a constant tile first
-       after power-up, then four resets of 1 and 3 edges while a constant
-       beat is valid, voided or waiting, each followed by a constant tile
-       whose command is taken in the first cycle.
+     - The packer's sequence registers reset with every other control
+       register, so the first record after a reset starts at beat 0.
+     - Bench run ``test=constant``, sequence ``constant_resets``: a constant
+       tile first after power-up, then four resets of 1 and 3 edges while a
+       constant beat is valid, voided or waiting, each followed by a
+       constant tile whose command is taken in the first cycle.
    * - E6
      - A constant tile under a plane limit of 1 to 4, where a limit test
        placed before the constant test could turn it uncompressed.
      - moderate
      - One plane always suffices and PLANE_LIMIT is 1 to 4, so the limit
        never changes the outcome.
-     - ``+test=constant``, sequence ``constant_plane_limits``: limits 1 to 4,
-       with junk upper bits, then an ignored write, with constant tiles at
-       0, a middle depth and 0xFFFFFF.
+     - Bench run ``test=constant``, sequence ``constant_plane_limits``:
+       limits 1 to 4, with junk upper bits, then an ignored write, with
+       constant tiles at 0, a middle depth and 0xFFFFFF. The model's checks
+       of a constant tile at limits 1 to 4. The vectors' constant tiles
+       under each plane limit.
    * - E7
      - The status 3 term repeats the limit comparison, ``res_count <= limit``,
        which the count of 1 already meets for every limit that the register
@@ -281,5 +299,8 @@ that covers it. Bench runs are named by their plus-arguments.
      - minor
      - None: the term is redundant, and the design is not changed to remove
        a mutant. The survivor is listed.
-     - Sign-off's mutant check of the ECO configuration (survivor 4, with 28
-       of 30 caught).
+     - Sign-off's mutant check of the ECO configurations of release 1.3.1
+       (runs 23 and 24: survivor 4, with 28 of 30 caught). On the merged
+       sources the term is judged by the mutant check of each grade's own
+       configuration (``make ci`` runs it for the 1,000 MHz grade), of which
+       no run is recorded yet.

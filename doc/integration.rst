@@ -6,58 +6,48 @@ closed at SS (0.63 V, 100 C) in two speed grades, 1,000 MHz and 1,200 MHz.
 Its die is 162.702 x 164.160 um in both. It has one clock, one synchronous
 reset and two modes, ``func`` and ``shift``. *Akagi-ZRC interface* defines
 the ports and their behaviour, and *Akagi-ZRC plan* the floorplan, power grid,
-clock tree, the grades and ECO 1. Release 1.3.1 is release 1.2's layout of
-each grade with ECO 1 applied, and section Release 1.3.1 says what a top and
-the metadata cache change for it. The sections from Views to Estimates describe
-the 1,000 MHz grade, with figures from run 17, its release run of release 1.2
-(commit fd333fd), unless another run is named; its layout is that of runs 09
-and 11, and every figure equals run 11's. Section The 1,200 MHz grade gives
-the second grade, from run 18 on the same commit, and what a top changes
-when it swaps grades. The ECO moves none of those figures by more than the
-amounts that section Release 1.3.1 gives.
+clock tree, the grades and the ECO flow. The sections from Views to Estimates
+describe the 1,000 MHz grade, with figures from run 17, its release run of
+release 1.2 (commit fd333fd), unless another run is named; its layout is that
+of runs 09 and 11, and every figure equals run 11's. Section The 1,200 MHz
+grade gives the second grade, from run 18 on the same commit, and what a top
+changes when it swaps grades. Release 1.3.1's layouts move none of those
+figures by more than the amounts that section Release 1.3.1 gives.
 
 Release 1.3.1
 -------------
 
-Release 1.3 brought ECO 1, and release 1.3.1 is the same change with the ECO
-stage's repair buffers changed (*Akagi-ZRC plan*, section ECO 1 repair
-buffers); its 1,200 MHz grade is the first of that grade with ECO 1 that is
-signed off. A top takes release 1.3.1's views in place of release 1.3's.
-The behaviour at the ports is the same in both.
-
-Release 1.3.1 sends a constant tile, one that a single plane with both slopes
-zero covers in full, as a one-beat record of status 3 with a count of 1 and
-the tile's 24-bit depth at bits 55:32 (*Akagi-ZRC interface*, section
-Metadata records). Every other record is as in release 1.2, and a read error
-still gives status 2. The compression-metadata cache must accept status 3 as
-a record of one beat, with ``meta_last`` high on it, and the depth backend
-then treats the tile as cleared to that depth. Status 3 is new, so a cache
-built for release 1.2 needs that change before it takes release 1.3.1.
+Release 1.3.1 is the block as *Akagi-ZRC interface* defines it, the
+constant record included (section Metadata records). Its layouts are
+release 1.2's of each grade with the packer's new logic added in the base
+layers (runs 23 and 24; *Akagi-ZRC plan*, section ECO flow). Release 1.3
+has the same behaviour at the ports and was made the same way, with smaller
+repair buffers on the new nets, and its 1,200 MHz grade was not signed off
+(run 20). A top takes release 1.3.1's views in place of release 1.3's.
 
 What a top changes from release 1.2, in either grade:
 
-- Floorplan and wiring: nothing. ``make ECO=eco1 check-abstract-grades``
-  (with ``GRADE=1200`` for the second grade) finds each ECO abstract of the
-  same size and origin as release 1.2's of its grade, with all 569 pins the
-  same in name, direction, layer and shape, and the same 848 reserved M7
-  tracks open. The M7 obstructions follow the ECO's routing.
-- Views: every hand-off view is delivered again, built from the ECO's
-  database under ``build/akagi_zrc_eco1/views`` and
-  ``build/akagi_zrc_1200_eco1/views`` (``make handoff``): the GDS, the LEF
-  abstract, the netlist, the SPEF, the SDC of both modes, which are the
-  release's constraints, and Liberty at SS, TT and FF. The views differ
-  from flat timing by at most 0.79, 0.58 and 0.47 ps at 1,000 MHz and 1.49,
-  0.80 and 0.63 ps at 1,200 MHz (runs 23 and 24). Each corner's view is
-  written in a run of its own.
+- Floorplan and wiring: nothing. The abstract check of runs 23 and 24
+  (``check-abstract-grades`` on each grade's layout of release 1.3.1) finds
+  each abstract of the same size and origin as release 1.2's of its grade,
+  with all 569 pins the same in name, direction, layer and shape, and the
+  same 848 reserved M7 tracks open. The M7 obstructions follow the new
+  routing.
+- Views: every hand-off view is delivered again, built by ``make handoff``
+  at commit b8dcc52: the GDS, the LEF abstract, the netlist, the SPEF, the
+  SDC of both modes, which are release 1.2's constraints, and Liberty at SS,
+  TT and FF. The views differ from flat timing by at most 0.79, 0.58 and
+  0.47 ps at 1,000 MHz and 1.49, 0.80 and 0.63 ps at 1,200 MHz (runs 23 and
+  24). Each corner's view is written in a run of its own.
 - Clock: the tree's cells, places and sinks are release 1.2's (sign-off's
-  frozen check). The router moved some clock wires near the ECO's cells.
+  frozen check). The router moved some clock wires near the new cells.
   The project's report of the routed tree gives the registers' insertion
   delays and skews of release 1.2 unchanged, and moves the macros' by
   0.2 ps at most at 1,000 MHz and 0.3 ps at 1,200 MHz, both at the mask
   macro (runs 23 and 24), so the clock tables of this document stand.
 - Scan: no flip-flop is added, and the chains and ``scan_chains.txt`` are
-  release 1.2's. The shift simulation passes all 16 chains on the ECO's
-  netlists.
+  release 1.2's. The shift simulation passes all 16 chains on release
+  1.3.1's netlists (runs 23 and 24).
 - Timing with the top's wires on the reserved tracks:
 
   =========================================  ===================  ===================
@@ -70,10 +60,11 @@ What a top changes from release 1.2, in either grade:
 
   Each pair is setup at SS and hold at FF, and every figure is within 1 ps
   of release 1.2's. In release 1.3 the 1,200 MHz grade's worst split setup
-  bound ended at a register of the ECO's cone (``u_pack.meta_data[36]``,
-  +39.88 ps); in release 1.3.1 it ends at a register of ``zrc_fetch``, as
-  in release 1.2. The 1,000 MHz grade's hold at FF, 8.4 ps, is a scan path
-  into the packer from a register output that gained loads of the ECO.
+  bound ended at a register of the packer's new logic
+  (``u_pack.meta_data[36]``, +39.88 ps, run 20); in release 1.3.1 it ends
+  at a register of ``zrc_fetch``, as in release 1.2. The 1,000 MHz grade's
+  hold at FF, 8.4 ps, is a scan path into the packer from a register output
+  that gained loads of the new logic.
 - Power and drop: 46.6 mW and 56.5 mW on the workload at TT, and static drops
   of 1.60% and 1.05% (1,000 MHz) and 2.99% and 1.79% (1,200 MHz) on VDD and
   VSS, each within 0.01 of release 1.2's. They are estimates, for the reasons
@@ -235,6 +226,21 @@ The Liberty views are made with the propagated tree, so their arcs from
 ``clk`` already hold the insertion delay, and the top must not add it again as
 a source latency. The macros' figures rest on their typical-only timing view
 at every corner and are estimates.
+
+Metadata records
+----------------
+
+The block sends one record a tile on the metadata port, in descriptor
+order (*Akagi-ZRC interface*, sections Outcomes and Metadata records). A
+compressed tile leaves as four beats. A constant tile, one that a single
+plane with both slopes zero covers in full, leaves as one beat of status 3
+with a count of 1 and the tile's 24-bit depth at bits 55:32. Uncompressed
+and read-error tiles leave as one beat, and a read error gives status 2
+whatever the data. The compression-metadata cache must accept status 3 as a
+record of one beat, with ``meta_last`` high on it, and the depth backend
+then treats the tile as cleared to that depth. Releases 1.0 to 1.2 send no
+status 3, so a cache built for them must accept it before it takes a later
+release.
 
 Reset
 -----

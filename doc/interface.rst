@@ -155,15 +155,29 @@ set. It stops after PLANE_LIMIT rounds (the value that travelled with the
 descriptor), when all 64 pixels are covered, or when no candidate adds a
 pixel. A round that adds no pixel takes no plane.
 
-The tile is compressed when the chosen planes cover all 64 pixels and the
-tile has no read error. Each pixel is then assigned the first chosen plane, in
-the order of choice, that covers it.
+Outcomes
+--------
 
-From release 1.3, a tile that would be compressed with a single plane whose
-slope_x and slope_y are both zero is constant instead. All its pixels then
-hold one depth, which is exactly the plane's offset divided by 64. The plane
-limit never changes this outcome, because one plane always suffices and
-PLANE_LIMIT is at least 1.
+Each tile has exactly one outcome, the first in this table whose condition
+holds:
+
+======  ============  =================================================  =====
+Status  Outcome       Condition                                          Beats
+======  ============  =================================================  =====
+2       read error    the tile's read is marked as a read error          1
+                      (section AXI4 reads), however well the data fits
+3       constant      the chosen planes are a single plane with          1
+                      slope_x and slope_y both zero, covering all 64
+                      pixels
+0       compressed    the chosen planes cover all 64 pixels              4
+1       uncompressed  any other tile                                     1
+======  ============  =================================================  =====
+
+A tile without a read error is constant exactly when its 64 depths are
+equal, and its depth is then exactly the plane's offset divided by 64. The
+plane limit never turns a constant tile into another outcome, because one
+plane always suffices and PLANE_LIMIT is at least 1. In a compressed tile each pixel is assigned
+the first chosen plane, in the order of choice, that covers it.
 
 Metadata records
 ----------------
@@ -171,17 +185,10 @@ Metadata records
 Each descriptor gives exactly one record, and records leave in descriptor
 order. A beat is transferred at every rising edge at which ``meta_valid`` and
 ``meta_ready`` are both high. While ``meta_valid`` is high and ``meta_ready``
-low, ``meta_data`` and ``meta_last`` hold. ``meta_last`` is high on the last
-beat of a record.
-
-======  ============  =====  ========
-Status  Outcome       Beats  Release
-======  ============  =====  ========
-0       compressed    4      1.0
-1       uncompressed  1      1.0
-2       read error    1      1.0
-3       constant      1      1.3
-======  ============  =====  ========
+low, ``meta_data`` and ``meta_last`` hold. A record has the number of beats
+that section Outcomes gives for its status, and ``meta_last`` is high on its
+last beat. The length may change from one record to the next, and no beat is
+lost, repeated or added where it does.
 
 The record is a 512-bit word R, sent as beat b = R[128b+127:128b]. A one-beat
 record is R[127:0]. A status 1 or 2 record holds only the tag and the status,
@@ -208,8 +215,7 @@ Bits of R   Field       Contents
 ==========  ==========  ============================================================
 
 Planes are listed in the order of choice. A plane slot beyond the count is
-zero. Status 2 (read error) overrides every other outcome, however well the
-data fits, constant data included.
+zero.
 
 Requests on one resource
 ------------------------

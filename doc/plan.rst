@@ -3,8 +3,9 @@ Akagi-ZRC plan
 
 Akagi-ZRC is the depth-tile plane recompressor of one raster partition. It
 reads decompressed 8x8 tiles of 24-bit depth from the L2 slice, fits up to
-four planes to each tile, and writes a compressed or uncompressed record to
-the compression-metadata cache. It is one flat block in ASAP7, closed at
+four planes to each tile, and writes one record a tile to the
+compression-metadata cache: compressed, constant, uncompressed or read
+error. It is one flat block in ASAP7, closed at
 1.0 GHz at the SS corner (0.63 V, 100 C) with hold also checked at FF. The
 ports, commands, arithmetic and records are defined in *Akagi-ZRC
 interface*.
@@ -226,18 +227,22 @@ Packer
 
 The packer takes the selector's result (chosen indices, count, full cover,
 pixel map), reads the four entries {search slot, chosen index} (index 0 for
-unused places) from the candidate macro, and frees the search slot. The
-status is read error if the error bit is set, else compressed if the cover is
-full and the count is at most the plane limit, else uncompressed. The record
-is sent from an output register at the west pins.
+unused places) from the candidate macro into its four plane registers, and
+frees the search slot. The read of entry 0 also loads the tag, the plane
+limit and the error bit. The status is then decided in the order of
+*Akagi-ZRC interface*, section Outcomes: read error if the error bit is set,
+else constant if the cover is full, the count is 1 and bits 83:32 of plane
+entry 0 (its two slopes) are zero, else compressed if the cover is full and
+the count is at most the plane limit, else uncompressed. The constant term
+in the RTL also repeats the limit comparison, which a count of 1 always
+meets. A constant record carries bits 29:6 of plane entry 0's offset, which
+is the tile's depth.
 
-From release 1.3 (section ECO 1) a compressed outcome with a count of 1 is
-constant when bits 83:32 of plane entry 0, its two slopes, are zero. The
-constant record is one beat, with status 3, count 1 and the depth, bits 29:6
-of the entry's offset, at bits 55:32. The test reads the plane register that
-the four entry reads have already loaded, so the packer's sequence and its
-cycles are those of a four-beat record up to the first beat, and the record
-then ends after that beat.
+Every record waits for the four entry reads, so the packer's sequence and
+its cycles up to the first beat are the same for every status. A
+compressed record then sends four beats and every other record one, and the
+beat counter is back at 0 for the next record. Records are sent from an
+output register at the west pins.
 
 Reset
 -----
@@ -576,11 +581,61 @@ with its compare, and no stage is much deeper than another.
 register and the worst path of each stage on the routed database of the
 release run.
 
+Verification
+------------
+
+The reference model (``model/zrc_model.py``) computes each tile's record
+from the commands and read data as *Akagi-ZRC interface* defines them.
+``make model`` runs its own checks (``model/check_model.py``):
+
+- worked tiles with known records, among them constant tiles at depths 0
+  and 2^24 - 1 and with each depth bit set and cleared alone, under each
+  plane limit and with a read error
+- tiles one pixel a unit off a constant depth, and single planes with one
+  slope zero, none of which may be constant
+- 2,000 random tiles, half of them flat, each of which must be constant
+  exactly when its 64 depths are equal
+- the committed vectors against the generator
+
+``model/gen_vectors.py`` writes the vectors in ``tests/cases`` from the
+model: 320 random tiles (seed 2024), then, under each plane limit, eleven
+tiles around the constant record (constant at a random depth, at 0 and at
+2^24 - 1, six tiles one pixel a unit off it and two single-slope tiles),
+364 tiles in all.
+
+The testbench (``tb/akagi_zrc_tb.sv``) checks every request and every
+record beat against its own computation of the record
+(``tb/akagi_zrc_tb_pkg.sv``), the port rules of *Akagi-ZRC interface*
+(held payloads, ``axi_rready`` outside reset, the handshakes in and after
+reset) and, in the vectors run, the model's records. Its twelve runs are
+listed with their plus-arguments in the design file, and the 1,200 MHz
+grade's design file adds ``+period_ns=0.833`` to each:
+
+=======================  ======  ==============================================================
+Run                      Seeds   Stimulus
+=======================  ======  ==============================================================
+``test=workload``        --      sustained traffic of mixed tiles; fails above 72 cycles a tile
+                                 between two marker tiles, or with no constant tile
+``test=random``          2       300 tiles of random kinds with configuration writes, read
+                                 errors and random handshakes
+``test=config``          3, 10   configuration writes between descriptors while
+                                 ``axi_arready`` is held low
+``test=errors``          4, 9    error responses and misplaced ``axi_rlast`` on 200 tiles, and
+                                 beats with no read outstanding
+``test=reset``           5, 8    resets at each cycle of a lone tile's work, inside each unit's
+                                 work, at each port and in heavy traffic
+``test=backpressure``    6, 11   a ``meta_ready`` stall that fills every slot, then stalls of
+                                 every port
+``test=vectors``         --      the vectors of ``tests/cases``
+``test=constant``        7       seven directed sequences of constant tiles (*Akagi-ZRC design
+                                 review*, rows E1 to E6)
+=======================  ======  ==============================================================
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4d641db, its last change. Run 03 synthesized that
-RTL unchanged, and its outline is fixed with the freeze:
+The RTL was frozen at commit 4d641db. Run 03 synthesized that RTL unchanged,
+and its outline is fixed with the freeze:
 
 ==============  =========================
 Item            Figure
@@ -591,8 +646,11 @@ core            158.382 x 159.840 um
 ==============  =========================
 
 The sign-off limits hold the outline as a goal of at most 26,710 um2 of die
-area. The outline does not follow later syntheses. A later RTL change needs a reason
-from a report, a review or a failing test.
+area. The outline does not follow later syntheses. A later RTL change needs a
+reason from a report, a review or a failing test. The only RTL change since
+the freeze is the constant record in ``zrc_pack`` (commit aaae909), which
+releases 1.3 and 1.3.1 made as ECO 1 on the routed layouts of release 1.2
+(section ECO flow).
 
 Speed grades
 ------------
@@ -678,119 +736,140 @@ reset and test       50%     416.5         386.5
 every port, shift    --      3,000         6,970
 ===================  ======  ============  ===========
 
-ECO 1: constant tiles
----------------------
+ECO flow
+--------
 
-Release 1.3 sends a constant tile as a one-beat record of status 3
-(*Akagi-ZRC interface*, section Metadata records). The change came after
-both grades were signed off, so it is made as an ECO on each grade's routed
-database of release 1.2. The RTL, testbench, model, test cases, constraints
-and the flow's stages of release 1.2 stay as they are, and ``make`` still
-rebuilds that release's databases. The changes to the RTL, the model, the
-testbench, the bench vectors and the design files are patches in
-``eco/eco1``. ``make ECO=eco1`` (with ``GRADE=1200`` for the second grade)
-applies them to a copy of the sources in the ECO's build folder,
-``build/akagi_zrc_eco1`` or ``build/akagi_zrc_1200_eco1``, and each grade
-has its own sign-off configuration for the ECO.
+A change asked for after a release is signed off is made as an ECO on each
+grade's routed database of that release. The release's RTL, testbench,
+model, test cases, constraints and flow stages stay as they are, so ``make``
+still rebuilds the release's databases. The ECO's changes to the sources
+are patches in ``eco/NAME``. ``make ECO=NAME`` (with ``GRADE=1200`` for the
+second grade) applies them to a copy of the sources in the ECO's build
+folder (``build/akagi_zrc_NAME`` or ``build/akagi_zrc_1200_NAME``) and
+builds the ECO from that copy. Each grade has a sign-off configuration of
+its own for the ECO, ``signoff/akagi_zrc_NAME.toml`` or
+``signoff/akagi_zrc_1200_NAME.toml``, with the grade's limits, a
+``[frozen]`` table and the ECO's own targets as goals. The make file lists
+the ECOs of a release in ``RELEASE_ECOS``: ``make signoff`` then signs off
+each of them after the release's own database, and ``make handoff`` builds
+the hand-off views from the last one's database. The head lists none.
 
-Release 1.2 has no spare cells, so the ECO is a base-layer change. New cells
-go into free sites, and no cell of the release moves. No flip-flop is added,
-so the scan chains are the release's.
+The block has no spare cells, so the ECO is a base-layer change. New cells
+go into free sites, and no cell of the release moves. The stage brings in
+combinational logic only: every source of a new cone must be a register,
+macro or input port that the routed database already has, and no flip-flop
+is added, so the scan chains stay the release's.
 
-The ECO stage runs these steps, each saving its result:
+The stage runs these steps, each saving its result in the ECO's build
+folder:
 
 ====  ============================  ===================================================================
 Step  Result                        Work
 ====  ============================  ===================================================================
-1     ``1_synth.v``                 synthesis of the patched copy with the grade's own settings
-2     ``eco_registers.txt``         the register pins whose next state changes: the release's netlist of
+1     ``src/``                      the patched copy, for which ``scripts/eco_source.py`` copies the
+                                    RTL, testbench, model, test cases and design files and applies
+                                    the patches. The ECO's sign-off reads its bench and vectors there
+2     ``1_synth.v``                 synthesis of the patched copy with the grade's own settings
+3     ``eco_registers.txt``         the register pins whose next state changes: the release's netlist of
                                     synthesis with the patched netlist's cones of the pins found so far
                                     is proved against the patched netlist, register by register, and
-                                    the pins that still differ are added until the two are equivalent
-3     ``eco_edits.txt``             the patched netlist's combinational cells behind those pins, and
-                                    where each source of them lies in the routed netlist (a register's
-                                    or macro's own output net, or an input port behind its buffer)
-4     ``7_1_unfilled.odb``          the fill taken out of the routed and filled database
-5     ``7_2_netlist.odb``           new cells and nets in, the changed pins moved onto the new cones, and
-                                    the cells that then drive nothing removed, and what fed only them
-6     ``7_3_placed.odb``            each new cell put at the mean place of its loads, then moved twelve
+                                    the pins that still differ are added in rounds until the two are
+                                    equivalent
+4     ``eco_edits.txt``             the edits (``scripts/eco_cone.py``): the patched netlist's
+                                    combinational cells behind those pins, and where each source of
+                                    them lies in the routed netlist (a register's or macro's own output
+                                    net, or an input port behind its buffer). Its report counts the
+                                    cells of the routed netlist that then drive nothing and the nets
+                                    whose pins change
+5     ``7_1_unfilled.odb``          every fill cell taken out of the routed and filled database, so
+                                    that new cells find free sites
+6     ``7_2_netlist.odb``           new cells and nets in, the changed pins moved onto the new cones, and
+                                    the cells that then drive nothing removed, with what fed only them
+7     ``7_3_placed.odb``            each new cell put at the mean place of its loads, then moved twelve
                                     times to the mean place of its drivers and loads, and legalized
                                     with every start cell locked
-7     ``7_4_global.odb``            the wires of every net whose pins changed destroyed, and those nets
+8     ``7_4_global.odb``            the wires of every net whose pins changed destroyed, and those nets
                                     routed again by incremental global routing
-8     ``7_5_repaired.odb``          repair of the new cells and their nets alone: every other cell and
-                                    net is held, and the start cells stay locked. Cells are sized
-                                    before any net is buffered, nets are buffered with BUFx6f and
-                                    larger buffers alone (from release 1.3.1), and hold is left to
-                                    the extracted wires, as in the release's global route stage
-9     ``5_route.odb``               detailed routing of the changed nets
-10    ``6_final.def``               the release's final stage: fill, supplies, the routed DEF
+9     ``7_5_repaired.odb``          repair of the new cells and their nets alone: every other cell and
+                                    net is held, and the start cells stay locked
+10    ``5_route.odb``               detailed routing of the changed nets
+11    ``6_final.def``               the release's final stage: fill, supplies, the routed DEF and the
+                                    merged GDS
 ====  ============================  ===================================================================
 
-The views, pictures and checks are the release's stages, run on the ECO's
-database.
+The repair of step 9 sizes cells before it buffers any net, because each
+buffer is a cell that the ECO's ``cells_added`` goal counts. It buffers nets with BUFx6f and larger buffers
+alone (``eco_repair_dont_use`` in ``flow/settings_eco.tcl``), which take
+more loads each within the slew limit, and the setup repair after it may
+still size a buffer down. Hold is left to the extracted wires, as in the
+release's global route stage.
 
-Step 2 took three rounds in both grades and found 133 register pins: the 128
+The release's final, view and picture stages then run on the ECO's
+database. The ECO's checks are those of the routed layout, its abstract
+against the release's abstract of its grade (``check-abstract-grades``),
+and ``check-eco-frozen``, each with its bad input. The placed design's
+checks and the staging proof belong to the release, whose placement and
+staging gate the ECO keeps. ``make ECO=NAME eco-pictures`` draws the layout
+with the ECO's cells highlighted, and ``make ECO=NAME signoff`` runs the
+whole sign-off of the ECO configuration at the release bars, then these
+checks.
+
+The ``[frozen]`` table of each ECO configuration starts from the grade's
+routed DEF of the release and keeps the ports, pins, pin order, outline,
+clock tree and placement, and the supply layers M8 and M9 with the vias V7
+and V8. It excepts only the cells that the ECO removed.
+``scripts/eco_frozen.py`` writes that list from the two DEFs and holds it to
+the ECO stage's log (``make ECO=NAME eco-frozen``), and ``make ECO=NAME
+check-eco-frozen`` holds the committed table to the layout. Fill cells are
+taken out and put back by the ECO, and sign-off's frozen check does not
+compare them.
+
+This stage takes every fill cell out and fills again (57,027 fill cells in
+the 1,200 MHz grade's ECO layout of release 1.3.1, run 24), and its new
+cells need base layers, so it can't serve a metal-only change. A later
+metal-only ECO, which must keep the base layers and the fill, gets a stage
+of its own beside these.
+
+ECO targets
+~~~~~~~~~~~
+
+An ECO's own targets are derived from the report of step 4 alone, and are
+written before any ECO layout is judged against them:
+
+=================  ==============================================================
+Figure             Derivation
+=================  ==============================================================
+cells_moved        0, since no start cell moves
+cells_added        the cones' cells, and up to a tenth more for repair of the new
+                   nets
+cells_removed      the cells that then drive nothing, within 5%
+nets_rerouted      at most twice the nets whose pins change, for the removed nets
+                   and the neighbours that the router rips up
+=================  ==============================================================
+
+ECO 1
+~~~~~
+
+Releases 1.3 and 1.3.1 made the constant record as ECO 1 on release 1.2's
+routed layout of each grade (runs 19 and 20, then 23 and 24). Step 3 found
+133 register pins of ``zrc_pack`` in three rounds in both grades: the 128
 bits of ``meta_data``, ``meta_last``, ``res_ready``, ``sending`` and the two
-bits of ``beat``, all in ``zrc_pack``. The cones behind them, from the step 3
-report of each grade:
+bits of ``beat``. The cones held 416 cells at 1,000 MHz and 414 at
+1,200 MHz, and 395 and 454 cells of the routed netlists then drove nothing,
+with 926 and 995 nets whose pins change. The 1,200 MHz grade lost more
+cells than it gained because its old cones carried buffers for its 90 ps
+slew limit. The targets were therefore 416 to 458 and 414 to 456 cells
+added, 376 to 415 and 432 to 476 removed, at most 1,852 and 1,990 nets
+rerouted, and no cell moved.
 
-===================================================  ===========  ===========
-Figure                                               1,000 MHz    1,200 MHz
-===================================================  ===========  ===========
-changed register pins                                133          133
-cells of the patched netlist's cones                 416          414
-cells of the routed netlist that then drive nothing  395          454
-nets whose pins change (new, gaining or losing)      926          995
-===================================================  ===========  ===========
-
-The routed netlist loses more cells than the new cones bring at 1,200 MHz,
-because its cones carry the buffers that repair added for the grade's 90 ps
-slew limit.
-
-ECO 1 targets
-~~~~~~~~~~~~~
-
-The ECO's own targets come from the figures above alone. They were written
-before any ECO layout was judged against them, have not changed since, and
-are goals of each ECO configuration:
-
-=================  ======================  ======================  ==============================================
-Figure             1,000 MHz               1,200 MHz               Derivation
-=================  ======================  ======================  ==============================================
-cells_moved        0                       0                       no start cell moves
-cells_added        416 to 458              414 to 456              the cones' cells, and up to a tenth more for
-                                                                   repair of the new nets
-cells_removed      376 to 415              432 to 476              the cells that drive nothing, within 5%
-nets_rerouted      at most 1,852           at most 1,990           twice the nets whose pins change, for the
-                                                                   removed nets and the neighbours that the
-                                                                   router rips up
-=================  ======================  ======================  ==============================================
-
-The ``[frozen]`` table of each configuration starts from the grade's routed
-DEF of release 1.2 and keeps the ports, pins, pin order, outline, clock tree
-and placement, and the supply layers M8 and M9 with the vias V7 and V8. It
-excepts only the cells that the ECO removed. ``scripts/eco_frozen.py`` writes
-that list from the two DEFs and holds it to the ECO stage's log, and
-``make ECO=eco1 check-eco-frozen`` holds the committed table to the layout.
-Fill cells are taken out and put back by the ECO, and the sign-off's frozen
-check does not compare them.
-
-ECO 1 repair buffers
-~~~~~~~~~~~~~~~~~~~~
-
-In release 1.3 (run 20) the 1,200 MHz grade's ECO added 459 cells against
-its bound of 456: the cones' 414, one hold cell, and 44 buffers that the
-repair of the new nets inserted for the grade's 90 ps data slew limit.
-Thirty of those buffers stood on the five select nets of the new cones,
-which drive up to 128 of the packer's output multiplexers each, and most of
-them were BUFx2 to BUFx5, each taking 10 to 24 loads (counted on a rebuild
-of release 1.3's ECO layout, described in the record of run 24). The goal
-counts cells, not area, so from release 1.3.1 the stage keeps BUFx2, BUFx3,
-BUFx4, BUFx4f and BUFx5 from the repair of the new nets
-(``eco_repair_dont_use`` in ``flow/settings_eco.tcl``); the setup repair
-after it may still size a buffer down. The select nets then take 20 buffers from BUFx6f to BUFx16f,
-with 16 to 45 loads each, the register nets that gained loads take 16 in
-place of 14, and the grade's ECO adds 451 cells: the cones' 414, 36
-buffers and the hold cell (run 24). The 1,000 MHz grade's ECO adds
-423 cells in place of 424 (run 23). The goals above did not change.
+In release 1.3 the 1,200 MHz grade's ECO added 459 cells (run 20), because
+the repair put 44 buffers on the new nets, 30 of them on the five select
+nets of the new cones, which drive up to 128 of the packer's output
+multiplexers each. Most of those 30 were BUFx2 to BUFx5 with 10 to 24 loads
+each. Release 1.3.1 took BUFx2 to BUFx5 out of that repair. The select nets
+then took 20 buffers from BUFx6f to BUFx16f with 16 to 45 loads each, and
+the grade's ECO added 451 cells, the cones' 414, 36 buffers and one hold
+cell (run 24). The 1,000 MHz grade's ECO added 423 cells in place of run
+19's 424 (run 23). Both removed the cells listed above, rerouted 1,354 and 1,510 nets
+and moved none (runs 23 and 24), within goals that did not change. The
+sources now hold the patched copy of those runs, file for file.
