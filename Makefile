@@ -454,6 +454,30 @@ check-floorplan-bad: $(FLOORPLAN_BAD_START) $(BUILD)/scan_chains.txt
 	  tail -5 $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-bad: the check stopped before judging the broken layout" >&2; exit 1; \
 	fi
 
+# the 1,200 MHz grade's design file is design.json with the grade's period and settings, made by
+# scripts/grade_design.py (make design-grades) and held to it in CI
+GRADE_DESIGN = python3 scripts/grade_design.py design.json design_1200.json --period-ns 0.833 --settings flow/settings_1200.tcl
+.PHONY: design-grades check-design-grades check-design-grades-bad
+design-grades:
+	$(GRADE_DESIGN)
+
+check-design-grades:
+	$(GRADE_DESIGN) --check
+
+# the same check on a copy of design.json without its last RTL file must fail
+check-design-grades-bad:
+	@mkdir -p build/design_grades_bad
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["files"].pop(); \
+	  open(sys.argv[1], "w").write(json.dumps(design, indent=2) + "\n")' build/design_grades_bad/design.json
+	@if python3 scripts/grade_design.py build/design_grades_bad/design.json design_1200.json --period-ns 0.833 \
+	  --settings flow/settings_1200.tcl --check > build/design_grades_bad/check.log 2>&1; then \
+	  cat build/design_grades_bad/check.log; echo "check-design-grades-bad: a design file without an RTL file passed" >&2; exit 1; \
+	elif grep -q '^FAIL grade_design: design_1200.json differs' build/design_grades_bad/check.log; then \
+	  grep '^MISS\|^FAIL' build/design_grades_bad/check.log; echo "check-design-grades-bad: the check failed on the short file list, as it must"; \
+	else \
+	  cat build/design_grades_bad/check.log; echo "check-design-grades-bad: the check stopped before judging" >&2; exit 1; \
+	fi
+
 # reference model self-check
 model:
 	python3 model/check_model.py
@@ -832,7 +856,7 @@ check-slvt-placed: $(BUILD)/3_place.def
 check-slvt-placed-bad: $(BUILD)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-bad CHECK_DEF=$(BUILD)/3_place.def
 
-CI_STEPS = model signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
+CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
   equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
   ci-grade-1200
