@@ -312,6 +312,13 @@ dict for {inst status} $held {
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set_dont_touch [get_cells scan_enable_*]
+
+# spare cells and their tie nets stay untouched, for a later change in metal
+set spares [get_cells -quiet $spare_prefix*]
+if {[llength $spares] > 0} {
+  set_dont_touch $spares
+  set_dont_touch [get_nets $spare_prefix*]
+}
 global_route -end_incremental -verbose -congestion_report_file $results_dir/7_5_congestion.rpt
 puts "eco: [expr {[llength $repaired] - [llength $new_cells]}] cells added by repair"
 puts "FIGURE eco_cells_added [llength $repaired]"
