@@ -216,7 +216,8 @@ foreach site $sites {
     set tie [odb::dbInst_create $block $master ${cluster}_tie_$kind]
     $tie setLocation [expr {$left - [$master getWidth]}] [expr {$bottom + ($kind eq "low" ? 0 : $row_height)}]
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${cluster}_tie_$kind]
+    # the net is named by its value, since a netlist may not give a net and an instance one name
+    set net [odb::dbNet_create $block ${cluster}_[expr {$kind eq "low" ? "zero" : "one"}]]
     foreach iterm [$tie getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
         $iterm connect $net
