@@ -24,3 +24,6 @@ lappend dont_use_cells FAx1_ASAP7_75t_*
 # larger netlist fills it to what the floorplan check reports, which may be up to two points over that
 # target, as long as the routed layout passes sign-off's routing and placement checks
 set start_utilization_max 0.50
+
+# spare clusters that the placement derives for this grade's netlist
+set spare_clusters 27

@@ -28,9 +28,10 @@ def tokens(text):
         yield match.group(0)
 
 
-def parse_liberty(path):
-    with open(path) as handle:
-        text = handle.read()
+def parse_liberty(path, text=None):
+    if text is None:
+        with open(path) as handle:
+            text = handle.read()
     stream = list(tokens(text))
     position = 0
 
