@@ -478,6 +478,40 @@ check-design-grades-bad:
 	  cat build/design_grades_bad/check.log; echo "check-design-grades-bad: the check stopped before judging" >&2; exit 1; \
 	fi
 
+# spare cells against the plan in the settings: kinds and count, placement clear of the macros, every input
+# on its own cluster's tie, no output loaded, and a cluster near every register of the control units. The
+# routed layout must also keep every spare of the placed one where it stood
+.PHONY: check-spares check-spares-placed check-spares-bad
+TT_LIBS = --lib '$(PLATFORM_DIR)/lib/NLDM/*_TT_nldm_*.lib.gz'
+check_spares = python3 scripts/check_spares.py $(1) --lef $(KIT_LEF) --settings $(GRADE_SETTINGS) $(TT_LIBS) > $(2) 2>&1
+
+check-spares: $(BUILD)/6_final.def $(BUILD)/3_place.def
+	@$(call check_spares,$(BUILD)/6_final.def --reference $(BUILD)/3_place.def,$(BUILD)/check_spares.log) ; \
+	  status=$$? ; cat $(BUILD)/check_spares.log ; test $$status = 0
+
+check-spares-placed: $(BUILD)/3_place.def
+	@$(call check_spares,$(BUILD)/3_place.def,$(BUILD)/check_spares_placed.log) ; \
+	  status=$$? ; cat $(BUILD)/check_spares_placed.log ; test $$status = 0
+
+# the same check on copies of the placed layout, one without cluster c05 and one with an input of its
+# NAND2 off the tie, must fail
+SPARES_BAD = $(BUILD)/bad_spares
+check-spares-bad: $(BUILD)/3_place.def
+	@mkdir -p $(SPARES_BAD)
+	python3 scripts/check_spares_bad.py $(BUILD)/3_place.def --cluster spare_c05 --removed-cluster $(SPARES_BAD)/cluster_removed.def \
+	  --open-pin spare_c05_g07_nand2x1 B --open-input $(SPARES_BAD)/input_open.def
+	@for case in "cluster_removed|^MISS clusters: [0-9]* in the layout, [0-9]* planned" \
+	  "input_open|^MISS tied: spare_c05_g07_nand2x1 input B is open"; do \
+	  name=$${case%%|*} ; pattern=$${case#*|} ; log=$(SPARES_BAD)/$$name.log ; \
+	  if $(call check_spares,$(SPARES_BAD)/$$name.def,$$log); then \
+	    grep '^clusters\|^tied\|^PASS' $$log; echo "check-spares-bad: the check passed $$name" >&2; exit 1; \
+	  elif grep -q "$$pattern" $$log; then \
+	    grep '^MISS\|^FAIL' $$log; echo "check-spares-bad: the check failed on $$name, as it must"; \
+	  else \
+	    tail -5 $$log; echo "check-spares-bad: the check stopped before judging $$name" >&2; exit 1; \
+	  fi; \
+	done
+
 # reference model self-check
 model:
 	python3 model/check_model.py
@@ -776,11 +810,11 @@ GRADE_CHECKS = check-abstract-grades
 GRADE_CHECKS_BAD = check-abstract-grades-bad
 endif
 
-checks: check-floorplan check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling \
+checks: check-floorplan check-floorplan-routed check-spares check-latency check-slvt check-fanout check-lane-stages m7-coupling \
   m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof $(GRADE_CHECKS)
 
 # each check of the routed design on its bad input, which must fail
-checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
+checks-bad: check-floorplan-bad check-spares-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
   m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad \
   staging-proof-bad $(GRADE_CHECKS_BAD)
 CHECKS = checks checks-bad
@@ -856,18 +890,19 @@ check-slvt-placed: $(BUILD)/3_place.def
 check-slvt-placed-bad: $(BUILD)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-bad CHECK_DEF=$(BUILD)/3_place.def
 
-CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci place place-checks place-checks-bad check-floorplan check-floorplan-bad clock-tree-bad \
-  equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
+CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci place place-checks place-checks-bad check-floorplan \
+  check-spares-placed check-spares-bad check-floorplan-bad clock-tree-bad equivalence equivalence-bad signoff-early-ci \
+  scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
   ci-grade-1200
 
 # the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
-# flow through placement with the same bars, equivalence of its placed netlist with the RTL and its bad
-# input, the early sign-off and the SLVT share
+# flow through placement with the same bars and its spare cells, equivalence of its placed netlist with the RTL
+# and its bad input, the early sign-off and the SLVT share
 .PHONY: ci-grade-1200 signoff-ci-grade
 ci-grade-1200:
-	$(MAKE) --no-print-directory GRADE=1200 signoff-ci-grade place place-checks check-floorplan equivalence equivalence-bad \
-	  signoff-early-ci check-slvt-placed
+	$(MAKE) --no-print-directory GRADE=1200 signoff-ci-grade place place-checks check-floorplan check-spares-placed equivalence \
+	  equivalence-bad signoff-early-ci check-slvt-placed
 
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
