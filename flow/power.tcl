@@ -7,8 +7,57 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# rail ends at a halo
+# a row that stops at a macro's halo can run up to a whole pitch past its last M5 strap, which also
+# stops at the halo, so a pair of M5 straps stands two sites inside the row ends beside every macro
+# where the last regular pair is more than a micron short of them. The grid builder drops a strap
+# within 72 nm of a halo without a message, and a row end lies up to a site from it
+set m5_pair_width [expr {2 * $m5_width + 0.072}]
+set site [expr {round($site_width * $dbu)}]
+set rail_end_offsets [dict create]
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set halo_left [expr {[$box xMin] - round($macro_halo_x * $dbu)}]
+  set halo_right [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+  set halo_bottom [expr {[$box yMin] - round($macro_halo_y * $dbu)}]
+  set halo_top [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $halo_bottom || [$row_box yMin] >= $halo_top} {
+      continue
+    }
+    if {[$row_box xMax] <= $halo_left && [$row_box xMax] > $halo_left - $site} {
+      set row_end [expr {double([$row_box xMax]) / $dbu - $core_left}]
+      set pair_left [expr {$row_end - 2 * $site_width - $m5_pair_width}]
+      set last_pair [expr {floor(($row_end - $m5_pair_width - $m5_offset + $m5_width / 2) / $m5_pitch)}]
+      set overhang [expr {$row_end - ($last_pair * $m5_pitch + $m5_offset - $m5_width / 2 + $m5_pair_width)}]
+    } elseif {[$row_box xMin] >= $halo_right && [$row_box xMin] < $halo_right + $site} {
+      set row_end [expr {double([$row_box xMin]) / $dbu - $core_left}]
+      set pair_left [expr {$row_end + 2 * $site_width}]
+      set first_pair [expr {ceil(($row_end - $m5_offset + $m5_width / 2) / $m5_pitch)}]
+      set overhang [expr {$first_pair * $m5_pitch + $m5_offset - $m5_width / 2 - $row_end}]
+    } else {
+      continue
+    }
+    if {$overhang > 1.0} {
+      dict set rail_end_offsets [format %.3f [expr {$pair_left + $m5_width / 2}]] [list [$macro getName] $overhang]
+    }
+  }
+}
+dict for {offset end} $rail_end_offsets {
+  puts [format "power: M5 pair at %.3f um for rail ends %.2f um past the last strap beside %s" \
+    [expr {$core_left + $offset}] [lindex $end 1] [lindex $end 0]]
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $offset -number_of_straps 1
+}
 
 # M7 straps stand alone in the middle of the gap between two reserved tracks, so that no supply
 # shape or via reaches a track of the top. The grid builder keeps 48 nm from an obstruction and drops
