@@ -25,5 +25,3 @@ lappend dont_use_cells FAx1_ASAP7_75t_*
 # target, as long as the routed layout passes sign-off's routing and placement checks
 set start_utilization_max 0.50
 
-# spare clusters that the placement derives for this grade's netlist
-set spare_clusters 27

@@ -2,7 +2,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round($spare_pitch * $dbu)}]
-set reach [expr {round($spare_reach * $dbu)}]
+# sites aim 0.5 um inside the reach, since the spare check measures from each cluster's legalized cells
+set reach [expr {round(($spare_reach - 0.5) * $dbu)}]
 set core [$block getCoreArea]
 
 proc spare_center {inst} {
