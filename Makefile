@@ -426,6 +426,11 @@ pictures: $(BUILD)/3_place.odb $(BUILD)/3_place_reports.txt
 pictures-final: $(BUILD)/6_final.def
 	$(call picture,$(BUILD),flow/final_pictures.tcl,$(BUILD)/final_pictures.log)
 
+# the routed layout with the spare cells highlighted
+.PHONY: pictures-spares
+pictures-spares: $(BUILD)/6_final.def
+	PICTURE_STAGE=6_final $(call picture,$(BUILD),flow/spare_pictures.tcl,$(BUILD)/spare_pictures.log)
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_place.odb
 	$(call layout,$(BUILD),scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log) ; status=$$? ; cat $(BUILD)/check_floorplan.log ; exit $$status
