@@ -33,12 +33,12 @@ finish_routes
 check_placement
 
 # the technology has no antenna rules, so this count must stay zero
-set antenna_violations [check_antennas -report_file $results_dir/5_route_antenna.rpt]
+set antenna_violations [check_antennas -report_file $results_dir/5_2_route_antenna.rpt]
 puts "route: $antenna_violations antenna violations"
-puts "route: [router_violations $results_dir/5_route_drc.rpt] router violations"
+puts "route: [router_violations $results_dir/5_2_route_drc.rpt] router violations"
 puts "route: [wiring_faults] wiring faults"
-write_db $results_dir/5_route.odb
+write_db $results_dir/5_2_route.odb
 
 extract_for_timing $rules_file
-set stage 5_route
+set stage 5_2_route
 source flow/reports.tcl

@@ -1,0 +1,106 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+source flow/corners.tcl
+read_db $results_dir/5_2_route.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_touch [get_cells scan_enable_*]
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+set ::input_hold_extra $repair_input_hold_extra
+set ::repair_slew_limit $repair_max_slew
+set rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules_file
+extract_for_timing $rules_file
+read_sdc constraints/func.sdc
+
+# the clock's uncertainties, which a capture pin's own figures below replace
+set channel [open constraints/func.sdc]
+set constraints [read $channel]
+close $channel
+foreach side {setup hold} {
+  if {![regexp -line "^set_clock_uncertainty -$side (\[0-9.\]+) \\\[get_clocks clk\\\]" $constraints -> uncertainty]} {
+    error "split eco: no $side uncertainty of clk in constraints/func.sdc"
+  }
+  dict set clock_uncertainty $side $uncertainty
+}
+
+# bounds with the clock tree split, from the split check on this database. An endpoint short of its
+# side's target gets, at its capture clock pin, the uncertainty that makes the repair below raise its
+# slack by the shortfall; the rest of the design is left as it is
+set bounds_file $results_dir/5_3_split/m7_clock_split.txt
+if {![file readable $bounds_file]} {
+  error "split eco: cannot read $bounds_file"
+}
+set targets [dict create setup $split_setup_target hold $split_hold_target]
+set margins [dict create setup $routed_setup_margin hold $routed_hold_margin]
+set channel [open $bounds_file]
+set extras [dict create setup {} hold {}]
+set bounds 0
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(setup|hold)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\S+\s+(\S+)\s+(rise|fall)} $line -> side bound slack endpoint edge]} {
+    continue
+  }
+  incr bounds
+  if {$bound >= [dict get $targets $side]} {
+    continue
+  }
+  if {[string first / $endpoint] < 0} {
+    puts "split eco: port $endpoint is [format %.2f $bound] ps on $side, which a capture pin can't take"
+    continue
+  }
+  set cell [get_cells -of_objects [get_pins $endpoint]]
+  set master [get_property $cell ref_name]
+  if {[string match SDF* $master] || [string match ICG* $master]} {
+    set clock_pin [get_full_name $cell]/CLK
+  } elseif {[string match fakeram* $master]} {
+    set clock_pin [get_full_name $cell]/clk
+  } else {
+    error "split eco: no clock pin known for $endpoint ($master)"
+  }
+  # the bound moves with the slack that this session reads at the endpoint, without the top's wires
+  set session_slack [get_property [get_pins $endpoint] slack_[expr {$side eq "setup" ? "max" : "min"}]_$edge]
+  set extra [expr {$session_slack - $bound + [dict get $targets $side] - [dict get $margins $side]}]
+  set side_extras [dict get $extras $side]
+  if {$extra > 0 && (![dict exists $side_extras $clock_pin] || [dict get $side_extras $clock_pin] < $extra)} {
+    dict set extras $side $clock_pin $extra
+  }
+}
+close $channel
+if {$bounds == 0} {
+  error "split eco: no bound read from $bounds_file"
+}
+dict for {side side_extras} $extras {
+  puts "split eco: [dict size $side_extras] capture pins short of the $side target of [dict get $targets $side] ps"
+  dict for {name extra} $side_extras {
+    puts [format "split eco: %-5s %-60s %+.2f ps" $side $name $extra]
+    set_clock_uncertainty -$side [expr {[dict get $clock_uncertainty $side] + $extra}] [get_pins $name]
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# repair of the ends that now miss, then the changed nets routed and extracted again
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer
+finish_routes
+check_placement
+report_worst_slack -max
+report_worst_slack -min
+dict for {side side_extras} $extras {
+  dict for {name extra} $side_extras {
+    unset_clock_uncertainty -$side [get_pins $name]
+  }
+}
+
+# the technology has no antenna rules, so this count must stay zero
+set antenna_violations [check_antennas -report_file $results_dir/5_route_antenna.rpt]
+puts "split eco: $antenna_violations antenna violations"
+puts "split eco: [router_violations $results_dir/5_route_drc.rpt] router violations"
+puts "split eco: [wiring_faults] wiring faults"
+write_db $results_dir/5_route.odb
+
+extract_for_timing $rules_file
+set stage 5_route
+source flow/reports.tcl
