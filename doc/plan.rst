@@ -401,6 +401,8 @@ M8          horizontal straps    1.6         21.6        distribute from the pin
 M9          vertical straps      1.6         21.6        block supply pins
 M5 (macro)  straps over a macro  0.12        2.16        cross each macro's M4 rails
                                                          and join the core's M6
+M5 (ends)   pairs at rail ends   0.12        one each    feed rows that end at a
+                                                         macro's halo
 ==========  ===================  ==========  ==========  ===========================
 
 Each M7 strap is a minimum-width wire in the middle of the gap between two
@@ -416,6 +418,38 @@ cut pitch of 0.078 um and the V8 arrays (M8 to M9) 0.114 um, which keeps them
 within the deck's via spacing. Rows stop a halo short of every macro, and tap
 cells stand every 25 um. The static drop is held to 3% on each rail, with
 every macro drawing 3 mW at full access.
+
+The regular M5 straps stop at the halos too, so a row that ends beside a
+macro could run up to a whole pitch past its last strap, and the cells there
+were fed along 2 to 5 um of M1 and M2 rail. The grid script finds every row
+end against a halo by query and adds a VDD and VSS pair of M5 straps two
+sites inside that end, wherever the nearest regular pair inside the row is
+more than 1 um short of it. That gives nine pairs in both grades. The pairs
+run the height of the core and are cut at every halo like the regular
+straps. They stand two sites in because the grid builder drops a strap
+within 72 nm of a halo without a message, and a row end can lie up to a site
+from it. The M6 to M9 straps and the top's M7 tracks are unchanged.
+
+=========  ====  ==================  ==================  ==================
+Grade      Rail  Release 1.3.1       Before the pairs    With the pairs
+=========  ====  ==================  ==================  ==================
+1,000 MHz  VDD   1.60% (run 23)      1.599%              1.564%
+1,000 MHz  VSS   1.05% (run 23)      1.037%              1.013%
+1,200 MHz  VDD   2.985% (run 24)     1.906%              1.864%
+1,200 MHz  VSS   1.79% (run 24)      1.236%              1.207%
+=========  ====  ==================  ==================  ==================
+
+The middle and right columns are sign-off's ``ir`` check alone on layouts of
+the merged sources without spare cells, before and after the pairs (built
+from commit 86353ce and with the pairs of 989f11e). The 1,200 MHz grade's
+2.985% of release 1.3.1 stood at a trunk buffer of the clock tree at a rail
+end below depth macro 2; with the merged sources the tree builder places
+that buffer mid-row, and the grade reads 1.906% before any change. The pairs
+take the worst standard cell of that grade from 1.58% (at the east end of
+the rows between depth macros 2 and 3) to 1.37%. The worst spot of every
+rail stays at the mask macro (10.52, 23.33 um), which is fed through its own
+macro grid and not through the rails. The release figures are in the
+records of runs 27 and 28.
 
 Clock tree and scan
 -------------------
@@ -463,6 +497,93 @@ BUFx4 buffers, each serving at most 24 pins close to it, 547 buffers on 4
 levels in run 03. Timing repair may size and buffer that tree but not take
 it apart. Chains shift at 100 MHz in mode ``shift``, in which every clock
 gate is open and every macro's chip enable is held low.
+
+Spare cells
+-----------
+
+Spare gates stand in clusters over the whole core, so that a later change
+of a few tens of gates can be made in metal alone. Such a change keeps every
+base layer, the fill included, so the spares are placed with the design and
+never moved.
+
+Each cluster holds the functions that the constant record's cones used when
+it was first built as a change on the routed layouts of release 1.2 (runs 23
+and 24), and a general set. Of the 416 and 414 cells of those cones, 140 and
+139 were inverters, 97 and 96 OA331, 73 OA22, 51 and 34 OA332, 17 OA222 (at
+1,200 MHz only), and the rest AND3 to AND5, AO21, AO221, AO32, OR2, OR3 and
+OAI22, three or fewer of each. A change of a tenth of that cone, about 42
+gates of the same mix, needs 14 inverters, 10 OA331, 8 OA22, 6 OA332, 2
+OA222 and one or two of each other function. The plan provides it from three
+clusters, so a cluster holds:
+
+==============================================  =======  ======================
+Cells                                           Count    Reason
+==============================================  =======  ======================
+INVx1, INVx3                                    4, 1     inverters of two
+                                                         strengths
+BUFx2, BUFx4                                    1, 1     buffers of two
+                                                         strengths
+NAND2x1, NAND3x1, NOR2x1, NOR3x1                1 each   general set
+AOI21x1, AOI22x1, OAI21x1, OAI22x1              1 each   general set
+XOR2x1, XNOR2x1                                 1 each   general set
+OA331x1, OA22x2, OA332x1                        4, 3, 2  the cones' main
+                                                         functions
+AND3x1, AND4x1, AND5x1, AO21x1, AO221x1,        1 each   the cones' other
+AO32x1, OR3x1, OA222x2                                   functions
+TIELOx1, TIEHIx1                                1 each   ties of the cluster
+==============================================  =======  ======================
+
+That is 34 gates and two ties, 36 cells of 4.14 um2, all RVT, since a spare
+only leaks until it is used. The low tie takes every input of the first 17
+gates and the high tie those of the other 17, so that neither drives more
+than about 35 inputs. Outputs stay open. Three clusters give 15 inverters,
+12 OA331, 9 OA22, 6 OA332 and 3 of each other function.
+
+A cluster's site is a point of a grid of 30 um over each unit's region. The
+region is found from the unit's placed instances: registers and named cells
+carry the unit's name (``u_select``, or ``g_lane[N]`` for one lane), and the
+region is the span of the middle 90% of their centres in each direction.
+Sites closer than half a pitch are merged, and a site inside a macro's halo
+moves to the nearest free point. The lanes' regions lie in the two channels
+between the depth macros, which therefore get clusters of their own. Every
+register of the control units (``zrc_cmd``, ``zrc_fetch``,
+``zrc_eval_seq``, ``zrc_select``, ``zrc_mask_acc`` and ``zrc_pack``) must
+then have a cluster within 30 um, Manhattan, and three within 60 um. A
+register short of either gets a further site, the free point within reach
+furthest from the other sites and at least 10 um from each. Sites aim
+0.5 um inside the reach, since the check measures from each cluster's
+legalized cells. A new wire of a metal-only change is therefore at most
+60 um long within a control unit's region.
+
+Both grades derive 27 clusters, 972 cells and 111.8 um2 (runs 27 and 28),
+19 and 23 of them from the regions' grids. That is 3.2% and 2.9% of the
+standard cells after routing (``check-spares`` gives the count and area).
+The clusters join after the timing-driven global placement and its repair
+and before legalization, so the starting utilization stays the synthesized
+netlist's. Gates, ties and tie nets carry ``dont_touch``, and the cells are
+``FIRM`` after legalization, so that the clock tree, the repairs and the
+router move none of them. Every name begins with ``spare_`` (cells
+``spare_cNN_gMM_FUNCTION`` and ``spare_cNN_tie_low`` or ``_high``, nets
+``spare_cNN_zero`` and ``spare_cNN_one``), so that scripts and a
+``[frozen]`` table's except list can find them.
+
+Spares include no flip-flop. The one change made so far added no state,
+and a spare flop would be a clock sink: on the tree it loads a branch that
+a later change would then unbalance, and off it, with its clock tied, it
+stands outside the scan chains, so that the register it becomes is neither
+timed on the tree's latency nor tested. A change that needs a new register
+is made as a base-layer ECO (section ECO flow).
+
+A metal-only change reaches the spares by cutting an input from its tie and
+wiring it to the new source, and by wiring the output to its loads. The
+cluster's ties then take fewer inputs. The change keeps the base layers, so
+it can't take out fill to make room, resize a cell or change its threshold
+voltage, which is why every function comes in the strengths above and the
+clusters already stand in the rows. The project's spare check
+(``check-spares``) holds the routed layout to this plan: every cluster of
+the planned kinds and count, placed clear of the halos, every input on its
+own cluster's tie, no output loaded, the reach above for every control
+register, and every spare where placement put it.
 
 Timing budgets
 --------------
@@ -550,6 +671,22 @@ FF      290.7        9.1
 With the top's wires on the reserved M7 tracks, their coupling doubled on
 late paths and removed on early ones, setup at SS keeps 48.65 ps and hold at
 FF 6.58 ps (run 06).
+
+The project's split check (``make m7-clock-split``) goes further: it takes
+the common part of the clock tree, the launch branch and the capture branch
+each at either coupling factor. Paths whose launch and capture clocks part
+at the root can then lose up to 22 ps of hold at FF and 41 ps of setup at SS,
+more than the routed repair's margins of 10 ps and 0 ps cover. The flow
+therefore runs that check on the routed database before fill, and a split
+ECO (``flow/split_eco.tcl``) gives every endpoint whose bound falls short of
+10 ps of setup or 4 ps of hold the shortfall as clock uncertainty at its
+capture clock pin. The routed repair then raises exactly those endpoints'
+slack, reroutes the changed nets and leaves the rest. In the release runs
+it pads 10 endpoints at 1,000 MHz and 61 at 1,200 MHz with 11 and 83 hold
+buffers, and swaps one cell of the 1,000 MHz grade's fitter to a faster
+threshold. The split bounds after the final stage are then setup +11.57 ps
+and hold +4.30 ps at 1,000 MHz, and +27.14 and +4.02 ps at 1,200 MHz (runs
+27 and 28).
 
 The evaluation pipeline takes exactly 12 cycles from a candidate's last depth
 read to its mask write, the specification's limit, and the mask port's
@@ -754,8 +891,9 @@ the ECOs of a release in ``RELEASE_ECOS``: ``make signoff`` then signs off
 each of them after the release's own database, and ``make handoff`` builds
 the hand-off views from the last one's database. The head lists none.
 
-The block has no spare cells, so the ECO is a base-layer change. New cells
-go into free sites, and no cell of the release moves. The stage brings in
+This ECO is a base-layer change. New cells go into free sites, no cell of
+the release moves, and the spare cells (section Spare cells) stay where
+they stand, with their ``dont_touch`` set again after the repair of step 9. The stage brings in
 combinational logic only: every source of a new cone must be a register,
 macro or input port that the routed database already has, and no flip-flop
 is added, so the scan chains stay the release's.
