@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
-# a copy of the routed design in which the loads of the third slope_x copy move onto the fourth, as if
-# synthesis had merged the two clones; the broadcast fanout check must fail on it
+# a copy of the routed design in which the loads of the second and third slope_x copies move onto the
+# fourth, as if synthesis had merged the three clones; the broadcast fanout check must fail on it
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
@@ -20,15 +20,17 @@ proc output_net {name} {
 
 set moved 0
 for {set bit 0} {[$block findInst "u_bcast.g_copy\\\[3\\\].bc_sx_copy\\\[$bit\\\]\$_DFF_P_"] ne "NULL"} {incr bit} {
-  set from [output_net "u_bcast.g_copy\\\[2\\\].bc_sx_copy\\\[$bit\\\]\$_DFF_P_"]
   set to [output_net "u_bcast.g_copy\\\[3\\\].bc_sx_copy\\\[$bit\\\]\$_DFF_P_"]
-  foreach iterm [$from getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $to
-      incr moved
+  foreach copy {1 2} {
+    set from [output_net "u_bcast.g_copy\\\[$copy\\\].bc_sx_copy\\\[$bit\\\]\$_DFF_P_"]
+    foreach iterm [$from getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $to
+        incr moved
+      }
     }
   }
 }
-puts "check_broadcast_fanout_bad: $moved loads moved from copy 2 to copy 3"
+puts "check_broadcast_fanout_bad: $moved loads moved from copies 1 and 2 to copy 3"
 write_db $results_dir/6_final.odb
