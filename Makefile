@@ -532,9 +532,9 @@ SPARES_BAD = $(BUILD)/bad_spares
 check-spares-bad: $(BUILD)/3_place.def
 	@mkdir -p $(SPARES_BAD)
 	python3 scripts/check_spares_bad.py $(BUILD)/3_place.def --cluster spare_c05 --removed-cluster $(SPARES_BAD)/cluster_removed.def \
-	  --open-pin spare_c05_g07_nand2x1 B --open-input $(SPARES_BAD)/input_open.def
+	  --open-pin spare_c05_g08_nand2x1 B --open-input $(SPARES_BAD)/input_open.def
 	@for case in "cluster_removed|^MISS clusters: [0-9]* in the layout, [0-9]* planned" \
-	  "input_open|^MISS tied: spare_c05_g07_nand2x1 input B is open"; do \
+	  "input_open|^MISS tied: spare_c05_g08_nand2x1 input B is open"; do \
 	  name=$${case%%|*} ; pattern=$${case#*|} ; log=$(SPARES_BAD)/$$name.log ; \
 	  if $(call check_spares,$(SPARES_BAD)/$$name.def,$$log); then \
 	    grep '^clusters\|^tied\|^PASS' $$log; echo "check-spares-bad: the check passed $$name" >&2; exit 1; \

@@ -63,14 +63,14 @@ set scan_chain_count 16
 set scan_chain_file $results_dir/scan_chains.txt
 
 # spare cells, placed in clusters after global placement (the plan, section Spare cells). A cluster holds
-# the functions of the constant record's cones and a general set, all RVT; the low tie takes the inputs
-# of the first half of the gates and the high tie those of the rest
+# the functions of the constant record's cones and a general set, all RVT, with x2 copies of the main
+# functions and BUFx8 for nets past 30 um; each input goes to whichever of the two ties has fewer so far
 set spare_prefix spare_
 set spare_cluster {
   INVx1_ASAP7_75t_R 4
   INVx3_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 1
-  BUFx4_ASAP7_75t_R 1
+  BUFx8_ASAP7_75t_R 2
   NAND2x1_ASAP7_75t_R 1
   NAND3x1_ASAP7_75t_R 1
   NOR2x1_ASAP7_75t_R 1
@@ -81,9 +81,11 @@ set spare_cluster {
   OAI22x1_ASAP7_75t_R 1
   XOR2x1_ASAP7_75t_R 1
   XNOR2x1_ASAP7_75t_R 1
-  OA331x1_ASAP7_75t_R 4
+  OA331x1_ASAP7_75t_R 2
+  OA331x2_ASAP7_75t_R 2
   OA22x2_ASAP7_75t_R 3
-  OA332x1_ASAP7_75t_R 2
+  OA332x1_ASAP7_75t_R 1
+  OA332x2_ASAP7_75t_R 1
   AND3x1_ASAP7_75t_R 1
   AND4x1_ASAP7_75t_R 1
   AND5x1_ASAP7_75t_R 1

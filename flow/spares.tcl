@@ -199,7 +199,6 @@ foreach master $cluster_masters {
   incr cluster_width [$master getWidth]
 }
 set row_width [expr {$cluster_width / 4 + 1}]
-set gate_count [llength $cluster_masters]
 set tie_low_master [$db findMaster $spare_tie_low]
 set tie_high_master [$db findMaster $spare_tie_high]
 
@@ -231,6 +230,7 @@ foreach site $sites {
   }
 
   # gates, inputs tied, outputs open
+  set tie_loads [dict create low 0 high 0]
   set x $left
   set row 0
   set index 0
@@ -242,11 +242,12 @@ foreach site $sites {
     set gate [odb::dbInst_create $block $master [format "%s_g%02d_%s" $cluster $index [string tolower [lindex [split [$master getName] _] 0]]]]
     $gate setLocation $x [expr {$bottom + $row * $row_height}]
     $gate setPlacementStatus PLACED
-    set tie_net [dict get $ties [expr {$index < $gate_count / 2 ? "low" : "high"}]]
     foreach iterm [$gate getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-        $iterm connect $tie_net
+        set kind [expr {[dict get $tie_loads low] <= [dict get $tie_loads high] ? "low" : "high"}]
+        $iterm connect [dict get $ties $kind]
+        dict incr tie_loads $kind
       }
     }
     $gate setDoNotTouch 1

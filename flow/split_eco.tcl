@@ -35,42 +35,73 @@ if {![file readable $bounds_file]} {
 }
 set targets [dict create setup $split_setup_target hold $split_hold_target]
 set margins [dict create setup $routed_setup_margin hold $routed_hold_margin]
-set channel [open $bounds_file]
-set extras [dict create setup {} hold {}]
-set bounds 0
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^(setup|hold)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\S+\s+(\S+)\s+(rise|fall)} $line -> side bound slack endpoint edge]} {
-    continue
-  }
-  incr bounds
-  if {$bound >= [dict get $targets $side]} {
-    continue
-  }
-  if {[string first / $endpoint] < 0} {
-    puts "split eco: port $endpoint is [format %.2f $bound] ps on $side, which a capture pin can't take"
-    continue
-  }
+proc clock_pin_of {endpoint} {
   set cell [get_cells -of_objects [get_pins $endpoint]]
   set master [get_property $cell ref_name]
   if {[string match SDF* $master] || [string match ICG* $master]} {
-    set clock_pin [get_full_name $cell]/CLK
+    return [get_full_name $cell]/CLK
   } elseif {[string match fakeram* $master]} {
-    set clock_pin [get_full_name $cell]/clk
-  } else {
-    error "split eco: no clock pin known for $endpoint ($master)"
+    return [get_full_name $cell]/clk
   }
-  # the bound moves with the slack that this session reads at the endpoint, without the top's wires
+  error "split eco: no clock pin known for $endpoint ($master)"
+}
+
+# the uncertainty that makes the repair keep or raise an endpoint's bound to the target: the bound moves
+# with the slack that this session reads at the endpoint, without the top's wires
+proc split_extra {side bound endpoint edge} {
+  upvar #0 targets targets margins margins
   set session_slack [get_property [get_pins $endpoint] slack_[expr {$side eq "setup" ? "max" : "min"}]_$edge]
-  set extra [expr {$session_slack - $bound + [dict get $targets $side] - [dict get $margins $side]}]
+  expr {$session_slack - $bound + [dict get $targets $side] - [dict get $margins $side]}
+}
+
+proc add_extra {side clock_pin extra} {
+  upvar #0 extras extras
   set side_extras [dict get $extras $side]
   if {$extra > 0 && (![dict exists $side_extras $clock_pin] || [dict get $side_extras $clock_pin] < $extra)} {
     dict set extras $side $clock_pin $extra
   }
 }
+
+set channel [open $bounds_file]
+set lines {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(setup|hold)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\S+\s+(\S+)\s+(rise|fall)} $line -> side bound slack endpoint edge]} {
+    lappend lines [list $side $bound $endpoint $edge]
+  }
+}
 close $channel
-if {$bounds == 0} {
+if {[llength $lines] == 0} {
   error "split eco: no bound read from $bounds_file"
 }
+
+# endpoints short of a target; a port can't take a capture pin's uncertainty, so one short stops the stage
+set extras [dict create setup {} hold {}]
+foreach entry $lines {
+  lassign $entry side bound endpoint edge
+  if {$bound >= [dict get $targets $side]} {
+    continue
+  }
+  if {[string first / $endpoint] < 0} {
+    error "split eco: port $endpoint is [format %.2f $bound] ps on $side, short of the target"
+  }
+  add_extra $side [clock_pin_of $endpoint] [split_extra $side $bound $endpoint $edge]
+}
+
+# hold padding delays the data, so each padded register keeps its setup bound at the target as well
+set padded [dict get $extras hold]
+set guarded 0
+foreach entry $lines {
+  lassign $entry side bound endpoint edge
+  if {$side ne "setup" || [string first / $endpoint] < 0} {
+    continue
+  }
+  set clock_pin [clock_pin_of $endpoint]
+  if {[dict exists $padded $clock_pin]} {
+    add_extra setup $clock_pin [split_extra setup $bound $endpoint $edge]
+    incr guarded
+  }
+}
+puts "split eco: [llength $lines] bounds read, $guarded setup bounds of padded registers held at the target"
 dict for {side side_extras} $extras {
   puts "split eco: [dict size $side_extras] capture pins short of the $side target of [dict get $targets $side] ps"
   dict for {name extra} $side_extras {
