@@ -508,36 +508,49 @@ never moved.
 
 Each cluster holds the functions that the constant record's cones used when
 it was first built as a change on the routed layouts of release 1.2 (runs 23
-and 24), and a general set. Of the 416 and 414 cells of those cones, 140 and
-139 were inverters, 97 and 96 OA331, 73 OA22, 51 and 34 OA332, 17 OA222 (at
-1,200 MHz only), and the rest AND3 to AND5, AO21, AO221, AO32, OR2, OR3 and
-OAI22, three or fewer of each. A change of a tenth of that cone, about 42
-gates of the same mix, needs 14 inverters, 10 OA331, 8 OA22, 6 OA332, 2
-OA222 and one or two of each other function. The plan provides it from three
-clusters, so a cluster holds:
+and 24), and a general set. Those cones held 416 and 414 cells: 144 and 142
+inverters, 97 and 96 OA331, 73 OA22, 51 and 34 OA332, 17 OA222 (1,200 MHz
+only), 9 and 10 AND4, 7 AND5, 4 to 6 each of AND3, OR2 and OR3, 4 AO221, 3
+each of AO21, AO32 and OAI22, 2 OA33, and single AND2, NAND2, NOR2, OR4,
+AO331, OA211 and OAI21 cells. A change of a tenth of that cone, about 42
+gates of the same mix, needs about 14 inverters, 10 OA331, 7 OA22, 5 OA332
+(or 3 OA332 and 2 OA222) and one or two gates of each of five or six other
+functions. The plan provides it from three clusters, so a cluster holds:
 
 ==============================================  =======  ======================
 Cells                                           Count    Reason
 ==============================================  =======  ======================
 INVx1, INVx3                                    4, 1     inverters of two
                                                          strengths
-BUFx2, BUFx4                                    1, 1     buffers of two
+BUFx2, BUFx8                                    1, 2     buffers of two
                                                          strengths
 NAND2x1, NAND3x1, NOR2x1, NOR3x1                1 each   general set
 AOI21x1, AOI22x1, OAI21x1, OAI22x1              1 each   general set
 XOR2x1, XNOR2x1                                 1 each   general set
-OA331x1, OA22x2, OA332x1                        4, 3, 2  the cones' main
+OA331x1, OA331x2                                2, 2     the cones' main
+                                                         functions
+OA22x2, OA332x1, OA332x2                        3, 1, 1  the cones' main
                                                          functions
 AND3x1, AND4x1, AND5x1, AO21x1, AO221x1,        1 each   the cones' other
 AO32x1, OR3x1, OA222x2                                   functions
 TIELOx1, TIEHIx1                                1 each   ties of the cluster
 ==============================================  =======  ======================
 
-That is 34 gates and two ties, 36 cells of 4.14 um2, all RVT, since a spare
-only leaks until it is used. The low tie takes every input of the first 17
-gates and the high tie those of the other 17, so that neither drives more
-than about 35 inputs. Outputs stay open. Three clusters give 15 inverters,
-12 OA331, 9 OA22, 6 OA332 and 3 of each other function.
+That is 35 gates and two ties, 37 cells of 4.43 um2, all RVT, since a spare
+only leaks until it is used. Three clusters give 15 inverters, 12 OA331, 9
+OA22, 6 OA332, 3 OA222 and 3 of each other function. A function that the
+cones used once or twice and the cluster lacks is one of these with inputs
+tied: OR2 is OR3, AND2 is AND3, OA33 and OA211 are OA331, each with the
+spare input at the tie that leaves the function. AO331 and OR4 take two
+gates. Each input goes to whichever of the two ties has taken fewer so far,
+so each tie drives 63 inputs. Outputs stay open.
+
+A metal-only change can't resize a spare or change its threshold voltage,
+so the drive comes with the cluster. At SS an x1 gate into 60 um of new
+wire (about 11.5 fF) takes 100 to 120 ps with 170 ps of slew by the
+library's tables, against the 90 ps data slew that the 1,200 MHz grade's
+repairs keep. A new net longer than 30 um is therefore driven by an x2
+gate, an INVx3 or one of the BUFx8, of which three clusters hold 6.
 
 A cluster's site is a point of a grid of 30 um over each unit's region. The
 region is found from the unit's placed instances: registers and named cells
@@ -552,12 +565,18 @@ then have a cluster within 30 um, Manhattan, and three within 60 um. A
 register short of either gets a further site, the free point within reach
 furthest from the other sites and at least 10 um from each. Sites aim
 0.5 um inside the reach, since the check measures from each cluster's
-legalized cells. A new wire of a metal-only change is therefore at most
-60 um long within a control unit's region.
+legalized cells. The bound of 60 um holds from a changed register to the
+clusters that serve it. A net from a source elsewhere in a large unit can
+be longer: the fetch unit's registers span about 90 by 56 um, and two
+clusters within reach of one packer register can stand 84 um apart. Such a
+net is driven as above and its timing is checked by the change's own
+sign-off.
 
-Both grades derive 27 clusters, 972 cells and 111.8 um2 (runs 27 and 28),
-19 and 23 of them from the regions' grids. That is 3.2% and 2.9% of the
-standard cells after routing (``check-spares`` gives the count and area).
+Both grades derive 27 clusters, 999 cells and 119.7 um2 (runs 28 and 29),
+19 and 23 of them from the regions' grids. The spares are 3.2% of the
+1,000 MHz grade's 30,761 standard cells after routing and 2.4% of the
+1,200 MHz grade's 41,266 (taps, fill, decaps and macros left out, spares
+counted in), and 2.1% and 1.8% of the standard-cell area (``check-spares``).
 The clusters join after the timing-driven global placement and its repair
 and before legalization, so the starting utilization stays the synthesized
 netlist's. Gates, ties and tie nets carry ``dont_touch``, and the cells are
@@ -567,19 +586,18 @@ router move none of them. Every name begins with ``spare_`` (cells
 ``spare_cNN_zero`` and ``spare_cNN_one``), so that scripts and a
 ``[frozen]`` table's except list can find them.
 
-Spares include no flip-flop. The one change made so far added no state,
-and a spare flop would be a clock sink: on the tree it loads a branch that
-a later change would then unbalance, and off it, with its clock tied, it
-stands outside the scan chains, so that the register it becomes is neither
-timed on the tree's latency nor tested. A change that needs a new register
-is made as a base-layer ECO (section ECO flow).
+Spares include no flip-flop. The clusters join after the scan chains are
+stitched, so a spare flop would stand outside the chains, and a change that
+used it would add an untested register. Flops that joined before the
+stitching would be in the chains and on the tree, but would draw clock
+power in every cycle. The one change made so far added no state, and a
+change that needs a new register is made as a base-layer ECO (section ECO
+flow).
 
 A metal-only change reaches the spares by cutting an input from its tie and
-wiring it to the new source, and by wiring the output to its loads. The
-cluster's ties then take fewer inputs. The change keeps the base layers, so
-it can't take out fill to make room, resize a cell or change its threshold
-voltage, which is why every function comes in the strengths above and the
-clusters already stand in the rows. The project's spare check
+wiring it to the new source, and by wiring the output to its loads. It
+keeps the base layers, so it can't take out fill to make room, which is why
+the clusters already stand in the rows. The project's spare check
 (``check-spares``) holds the routed layout to this plan: every cluster of
 the planned kinds and count, placed clear of the halos, every input on its
 own cluster's tie, no output loaded, the reach above for every control
@@ -674,19 +692,22 @@ FF 6.58 ps (run 06).
 
 The project's split check (``make m7-clock-split``) goes further: it takes
 the common part of the clock tree, the launch branch and the capture branch
-each at either coupling factor. Paths whose launch and capture clocks part
-at the root can then lose up to 22 ps of hold at FF and 41 ps of setup at SS,
-more than the routed repair's margins of 10 ps and 0 ps cover. The flow
-therefore runs that check on the routed database before fill, and a split
-ECO (``flow/split_eco.tcl``) gives every endpoint whose bound falls short of
-10 ps of setup or 4 ps of hold the shortfall as clock uncertainty at its
-capture clock pin. The routed repair then raises exactly those endpoints'
-slack, reroutes the changed nets and leaves the rest. In the release runs
-it pads 10 endpoints at 1,000 MHz and 61 at 1,200 MHz with 11 and 83 hold
-buffers, and swaps one cell of the 1,000 MHz grade's fitter to a faster
-threshold. The split bounds after the final stage are then setup +11.57 ps
-and hold +4.30 ps at 1,000 MHz, and +27.14 and +4.02 ps at 1,200 MHz (runs
-27 and 28).
+each at either coupling factor. A path whose launch and capture clocks part
+at the root can then lose more than the routed repair's margins of 10 ps
+(hold) and 0 ps (setup) cover: on the layouts of commit 40b2302 the split
+took up to 18.4 and 23.6 ps of hold at FF and 38.6 and 48.3 ps of setup at
+SS from a path's slack, at 1,000 and 1,200 MHz. The
+flow therefore runs that check on the routed database before fill, and a
+split ECO (``flow/split_eco.tcl``) gives every endpoint whose bound falls
+short of 10 ps of setup or 4 ps of hold a clock uncertainty at its capture
+clock pin. The figure is the endpoint's slack in that session less its
+bound, plus the target, less the repair's margin, so that the routed repair
+raises that endpoint's slack by the shortfall, reroutes the changed nets
+and leaves the rest. Each register padded for hold also gets the setup
+uncertainty that keeps its setup bound at the target, since the padding
+delays its data. A port can't take a capture pin's uncertainty, so a port
+short of a target stops the stage. The split bounds after the final stage
+are in the records of runs 28 and 29.
 
 The evaluation pipeline takes exactly 12 cycles from a candidate's last depth
 read to its mask write, the specification's limit, and the mask port's

@@ -139,7 +139,7 @@ set routed_setup_margin 0
 set routed_hold_margin 10
 # bounds with the clock tree split (the top's wires on the reserved tracks, each branch of the tree at
 # its own factor) that the split ECO after detailed routing gives every endpoint. Paths whose clocks
-# part at the root lose up to 22 ps of hold and 41 ps of setup that way, more than the margins above cover
+# part at the root lost up to 24 ps of hold and 48 ps of setup that way, more than the margins above cover
 set split_setup_target 10
 set split_hold_target 4
 
