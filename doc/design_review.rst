@@ -18,7 +18,9 @@ model's checks are those of ``make model``, and the vectors those of
 ``tests/cases``, which ``test=vectors`` runs. The tests of rows E1 to E6
 are part of the sources, and sign-off's bench check ran them in runs 23
 and 24 on the patched copy of release 1.3.1, whose files the sources now
-equal.
+equal. Rows S6 and S7 come from a review of release 1.3.1, and rows P1 to
+P10 from a review, by reading only, of the plan's sections on spare cells,
+the rail-end straps and the split ECO, which release 1.4 added.
 
 .. list-table::
    :header-rows: 1
@@ -302,5 +304,94 @@ equal.
      - Sign-off's mutant check of the ECO configurations of release 1.3.1
        (runs 23 and 24: survivor 4, with 28 of 30 caught). On the merged
        sources the term is judged by the mutant check of each grade's own
-       configuration (``make ci`` runs it for the 1,000 MHz grade), of which
-       no run is recorded yet.
+       configuration (``make ci`` runs it for the 1,000 MHz grade). Runs 25
+       to 29 list it as survivor 4 of each grade.
+
+   * - S6
+     - The 1,200 MHz grade's slew guard was set in five stages after the
+       constraints were read; ``design_1200.json`` repeated ``design.json``
+       with no check; the abstracts' comparison was said to run its
+       sub-make twice.
+     - minor
+     - The guard is set once, in the constraints, from a flow-only
+       variable. ``design_1200.json`` is made by ``scripts/grade_design.py``.
+       The comparison has one phony prerequisite, which make runs once.
+     - ``make check-design-grades`` and its bad input in CI; ``make -n
+       GRADE=1200 check-abstract-grades check-abstract-grades-bad`` shows
+       one sub-make; runs 28 and 29.
+   * - S7
+     - The base-layer ECO stage takes every fill cell out and fills again
+       (57,027 in run 24), so it can't serve a change that must keep the
+       base layers.
+     - moderate
+     - Spare clusters stand in the rows from placement on, for a
+       metal-only change of its own stage; the base-layer stage keeps them.
+     - ``make check-spares`` on the routed layouts of runs 28 and 29, with
+       every spare where placement put it.
+   * - P1
+     - A spare x1 gate driving 60 um of new wire (11.5 fF) takes 100 to
+       120 ps with 170 ps of slew at SS, and a metal-only change can't
+       resize it.
+     - major
+     - Each cluster holds two BUFx8 and x2 copies of OA331 and OA332; a new
+       net past 30 um is driven by one of them or an INVx3.
+     - ``make check-spares`` holds the cluster's kinds; runs 28 and 29.
+   * - P2
+     - The 60 um bound holds from a changed register to a cluster, not for
+       every new net: two clusters in reach of one packer register stand
+       84 um apart.
+     - moderate
+     - The plan states the bound's scope, and a longer net is driven as in
+       P1 and timed by the change's own sign-off.
+     - None beyond the plan; the next change's sign-off.
+   * - P3
+     - The split's losses were quoted as one branch's change (22 and
+       41 ps), where a path takes both branches (up to 24 and 48 ps).
+     - minor
+     - The plan and settings quote a path's slack less its bound.
+     - The split check's listings of commit 40b2302.
+   * - P4
+     - Hold padding of the split ECO took 29 to 41 ps of setup from the
+       padded endpoints, with nothing to hold their setup bound.
+     - moderate
+     - Each padded register also gets the setup uncertainty that keeps its
+       setup bound at 10 ps.
+     - ``make m7-clock-split`` after the final stage, runs 28 and 29.
+   * - P5
+     - The low tie took 35 inputs and the high tie 90.
+     - minor
+     - Each input goes to the tie with fewer so far, 63 each.
+     - ``make check-spares`` (every input on its own cluster's tie).
+   * - P6
+     - The spares' share was given as 3.2% and 2.9%; the 1,200 MHz grade's
+       is 2.4% of its standard cells.
+     - minor
+     - The plan gives both shares with their counts and the area shares.
+     - ``check-spares`` figures of runs 28 and 29.
+   * - P7
+     - The cone census left out functions and counts, and the need of a
+       tenth did not add up to 42 gates.
+     - minor
+     - The census is restated from the edit lists of runs 23 and 24, with
+       the functions that others stand in for.
+     - The plan, section Spare cells.
+   * - P8
+     - A port short of a split target was passed by with a message.
+     - minor
+     - The split ECO stops on such a port.
+     - None short in runs 28 and 29.
+   * - P9
+     - The split ECO takes the endpoint's worst slack in the session, not
+       the slack of the path that sets the bound, so a bound path with more
+       slack than the worst path by the shortfall may be left short.
+     - minor
+     - None: the check after the final stage judges the real bound, and no
+       such case occurred.
+     - ``make m7-clock-split``, runs 28 and 29.
+   * - P10
+     - The reason given for no spare flop (an unbalanced tree) was wrong: a
+       used spare flop keeps its clock pin.
+     - minor
+     - The plan gives the real reason: the clusters join after the chains
+       are stitched, so a spare flop would be untested.
+     - The plan, section Spare cells.

@@ -12,7 +12,74 @@ release 1.2 (commit fd333fd), unless another run is named; its layout is that
 of runs 09 and 11, and every figure equals run 11's. Section The 1,200 MHz
 grade gives the second grade, from run 18 on the same commit, and what a top
 changes when it swaps grades. Release 1.3.1's layouts move none of those
-figures by more than the amounts that section Release 1.3.1 gives.
+figures by more than the amounts that section Release 1.3.1 gives, and
+section Release 1.4 gives the figures of release 1.4, which is built again
+from the RTL.
+
+Release 1.4
+-----------
+
+Release 1.4 (commit 09c4296, runs 28 and 29) is the block of release 1.3.1
+built again from the RTL in both grades, with the constant record in the
+sources, spare cell clusters, M5 strap pairs at the rail ends beside the
+macros, and the split ECO after detailed routing (*Akagi-ZRC plan*, sections
+Spare cells, Power grid and Timing budgets). Its behaviour at the ports is
+release 1.3.1's. What a top sees change, in either grade:
+
+- Pins and outline: nothing. Each grade's abstract has the size and origin
+  of release 1.3.1's abstract of that grade and all 569 pins equal in name,
+  direction, layer and shape (``scripts/compare_abstracts.py`` against the
+  abstracts of runs 23 and 24), and the 1,200 MHz grade's abstract equals
+  the 1,000 MHz grade's (``check-abstract-grades``, run 29). The same 848
+  reserved M7 tracks are open, and no shape of the block lies on them (0 of
+  22,646 and 21,090 M7, V6 and V7 shapes).
+- Views: every hand-off view is delivered again, built by the release runs
+  at 09c4296 (``make views``): GDS, LEF abstract, netlist, SPEF, the SDC of both modes and
+  Liberty at SS, TT and FF, each corner's view written in a run of its own.
+  They differ from flat timing by at most 0.79, 0.57 and 0.46 ps at
+  1,000 MHz and 1.47, 1.00 and 0.78 ps at 1,200 MHz. The netlist carries
+  the spare cells (names ``spare_*``), whose inputs are tied and outputs
+  open.
+- Clock: the tree is built again. The registers' insertion at SS spans
+  183.5 to 211.4 ps (mean 197.7 ps, skew 27.9 ps) at 1,000 MHz and 185.7 to
+  210.1 ps (mean 196.5 ps, skew 24.4 ps) at 1,200 MHz (the project's report
+  of the routed tree, runs 28 and 29). A top balances to the views' clock
+  latency as before.
+- Timing with the top's wires on the reserved tracks:
+
+  =========================================  ===================  ===================
+  Case                                       1,000 MHz (run 28)   1,200 MHz (run 29)
+  =========================================  ===================  ===================
+  reserved tracks empty (sign-off)           +51.9 / +8.5 ps      +91.6 / +8.5 ps
+  top's wires, whole clock tree at 0 or 2    +33.38 / +7.15 ps    +66.63 / +7.22 ps
+  top's wires, clock tree split              +12.45 / +4.01 ps    +45.57 / +4.08 ps
+  =========================================  ===================  ===================
+
+  Each pair is setup at SS and hold at FF. The split ECO holds every split
+  bound at 10 ps of setup and 4 ps of hold; release 1.3.1's hold bounds were
+  +1.02 and +0.83 ps.
+- Power and drop: 46.78 mW and 56.60 mW on the workload at TT, of which
+  leakage is 0.790 and 0.817 mW; the 999 spare cells of each grade leak
+  0.15 uW at TT by the Liberty's state-independent figures. The static drop
+  is 1.56% and 1.01% (1,000 MHz) and 1.86% and 1.21% (1,200 MHz) on VDD and
+  VSS, at the mask macro in every case. They are estimates, for the reasons
+  of section Estimates.
+- Scan: the 16 chains are stitched again from the new placement, 614 or 615
+  flip-flops each; ``scan_chains.txt`` of each build lists them, and the
+  shift simulation passes all 16 (runs 28 and 29).
+- Port budgets: unchanged.
+
+For the block's own next change, the spares stand in 27 clusters of 37
+cells in each grade, every cell named ``spare_cNN_...`` and placed
+``FIXED`` in the DEF. A metal-only change cuts a spare's input from its
+cluster's tie net (``spare_cNN_zero`` or ``spare_cNN_one``), wires it to
+the new source and wires the output to its loads, keeping every base layer
+and the fill. Every register of ``zrc_cmd``, ``zrc_fetch``,
+``zrc_eval_seq``, ``zrc_select``, ``zrc_mask_acc`` and ``zrc_pack`` has a
+cluster within 30 um and three within 60 um; the farthest is 28.1 um away
+(``zrc_select``, 1,200 MHz). A new net longer than 30 um is driven by an x2
+gate, an INVx3 or a BUFx8 of the cluster. ``make pictures-spares`` draws
+the clusters, and ``make check-spares`` holds a layout to the plan.
 
 Release 1.3.1
 -------------

@@ -35,9 +35,14 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 22     924bb22  make signoff     +73.8     0         +8.5       0         0      6,502.9      PASS, superseded
 23     b8dcc52  make signoff     +76.1     0         +8.4       0         0      5,594.8      PASS, release
 24     b8dcc52  make signoff     +73.8     0         +8.5       0         0      6,502.9      PASS, release
+25     b066883  make signoff     +49.7     0         +7.9       --        0      5,699.4      FAIL, 9 checks
+26     74c977b  make signoff     +75.5     0         +8.4       --        0      6,600.6      PASS, 2 misses
+27     c2afaf3  make signoff     +47.9     0         +8.6       --        0      5,685.3      PASS, superseded
+28     09c4296  make signoff     +51.9     0         +8.5       --        0      5,703.7      PASS, release
+29     09c4296  make signoff     +91.6     0         +8.5       --        0      6,593.6      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
-Runs 12 to 14, 16, 18, 20, 22 and 24 are of the 1,200 MHz grade (``GRADE=1200``, period
+Runs 12 to 14, 16, 18, 20, 22, 24, 26 and 29 are of the 1,200 MHz grade (``GRADE=1200``, period
 0.833 ns), the others of the 1,000 MHz grade. Run 12's slacks are the flow's
 own after routing, with the pins placed by the pin plan. Run 13 met
 sign-off but missed two of the project's targets (the view check, and
@@ -54,6 +59,13 @@ ECO stage buffers the new nets with larger buffers, and passed; that commit
 also changed the release's constraints and stages, so it was undone, and
 runs 23 and 24 on b8dcc52 are the release runs of release 1.3.1. The
 overflow of runs 19 to 24 is that of the ECO's incremental global route.
+Runs 28 and 29 are the release runs of release 1.4, from
+one clean checkout of 09c4296. Run 25 stopped at sign-off on the spare tie
+nets' names, run 26 passed sign-off and missed the split hold bound and a
+bad input, and run 27 passed and was superseded by the changes of the
+review of the spare plan. Their global routes end with a few tracks of
+overflow on some gcell edges, which detailed routing resolves (0 router
+violations), and the runs kept no single figure of it.
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
 (8b4c86e). Run 05 ran the flow with an uncommitted change to the clock's routing layers,
@@ -83,3 +95,8 @@ Records:
 - Runs 21 and 22: both grades with ECO 1 on commit 924bb22
 - Run 23: release 1.3.1, the 1,000 MHz grade with ECO 1
 - Run 24: release 1.3.1, the 1,200 MHz grade with ECO 1
+- Run 25: the 1,000 MHz grade with spare cells, first sign-off
+- Run 26: the 1,200 MHz grade with spare cells and the rail-end straps
+- Run 27: the 1,000 MHz grade on commit c2afaf3, superseded
+- Run 28: release 1.4, the 1,000 MHz grade
+- Run 29: release 1.4, the 1,200 MHz grade
