@@ -4,3 +4,6 @@
 eco_registers = python3 tools/eco_registers.py $(1) --start $(2) --patched $(3) --lef $(ECO_LEF) \
   --liberty $(EQUIV_LIBERTY) --prefix $(4) --output $(5) --threads $(EQUIV_THREADS) \
   --budget-wall-s $(EQUIV_BUDGET_S) > $(6) 2>&1 ; status=$$? ; cat $(6) ; exit $$status
+# metal-only ECO: gatesyn maps the cone's assignments $(2) onto the spare kinds of the grade's settings
+eco_spare_map = $(SYNTH_TOOL) tools/eco_spare_map.tcl $(1) $(2) > $(3) 2>&1 ; status=$$? ; \
+  grep -A40 '^=== eco_cone' $(3) | grep 'cells\|_ASAP7' ; exit $$status
