@@ -22,6 +22,8 @@ export PLATFORM_DIR
 # and signoff/CONFIG_NAME.toml signs it off. The sources and the stages up to detailed routing stay those
 # of the release
 ECO ?=
+# ECOs made in metal alone, on the spare cells, with the release's base layers and fill kept
+METAL_ECOS = eco2
 ifneq ($(ECO),)
 BASE_BUILD := build/$(CONFIG)
 CONFIG := $(CONFIG)_$(ECO)
@@ -37,7 +39,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 ifneq ($(ECO),)
 ECO_SOURCE = $(BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED = rtl tb model tests/cases design.json design_1200.json
+ECO_COPIED = rtl tb model tests/cases doc design.json design_1200.json
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 endif
 
@@ -199,7 +201,7 @@ ECO_LEF = $(filter-out $(firstword $(KIT_LEF)),$(KIT_LEF))
 eco-start:
 	$(MAKE) --no-print-directory ECO= final
 
-$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.v: eco-start
+$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/3_place.def $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.v: eco-start
 	@test -f $@
 
 # the register pins whose next state the patch changes: the start netlist with the patched netlist's
@@ -220,6 +222,119 @@ $(BUILD)/eco_edits.txt: $(STAMPS)/eco_edits.sha
 	  --changed $(BUILD)/eco_registers.txt --lef $(ECO_LEF) --prefix $(ECO_PREFIX) --output $@ > $(BUILD)/eco_edits.log
 	@cat $(BUILD)/eco_edits.log
 
+ifneq ($(filter $(ECO),$(METAL_ECOS)),)
+# a metal-only ECO: the cone of step 4 less what the routed netlist already computes, in the spare kinds,
+# on free spares by query, and the touched nets routed on their own with every other wire held
+METAL_LIBERTY = '$(PLATFORM_DIR)/lib/NLDM/*_SS_nldm_2*.lib*'
+eco_metal_cone = python3 scripts/eco_metal_cone.py $(1) --lef $(ECO_LEF) --prefix $(ECO_PREFIX) $(2)
+
+# every register of the patched netlist must stand in the routed netlist, since spares hold none
+$(STAMPS)/eco_metal_registers.sha: scripts/eco_metal_cone.py scripts/eco_cone.py $(BUILD)/1_synth.v $(BASE_BUILD)/6_final.v FORCE
+	$(content_stamp)
+
+$(BUILD)/eco_metal_registers.log: $(STAMPS)/eco_metal_registers.sha
+	@$(call eco_metal_cone,registers,--patched $(BUILD)/1_synth.v --routed $(BASE_BUILD)/6_final.v) > $@.new ; \
+	  status=$$? ; cat $@.new ; test $$status = 0 && mv $@.new $@
+
+$(BUILD)/eco_registers.txt: $(BUILD)/eco_metal_registers.log
+
+# the cone's cells whose function no net of the routed netlist has, as a module of assignments
+$(STAMPS)/eco_metal_cone.sha: scripts/eco_metal_cone.py scripts/eco_cone.py $(BUILD)/eco_edits.txt $(BASE_BUILD)/6_final.v \
+  $(BASE_BUILD)/6_final.def FORCE
+	$(content_stamp)
+
+$(BUILD)/eco_cone.sv: $(STAMPS)/eco_metal_cone.sha
+	@$(call eco_metal_cone,reduce,--edits $(BUILD)/eco_edits.txt --routed $(BASE_BUILD)/6_final.v \
+	  --def $(BASE_BUILD)/6_final.def --liberty $(METAL_LIBERTY) --output $@ --table $(BUILD)/eco_cone_nets.txt) \
+	  > $(BUILD)/eco_cone.log ; status=$$? ; cat $(BUILD)/eco_cone.log ; test $$status = 0
+
+# the same cells in the spare kinds, by synthesis, and as edits for the layout
+$(STAMPS)/eco_spare_map.sha: tools/eco_spare_map.tcl tools/eco.mk $(GRADE_SETTINGS) flow/settings_eco.tcl $(BUILD)/eco_cone.sv FORCE
+	$(content_stamp)
+
+$(BUILD)/eco_mapped.v: $(STAMPS)/eco_spare_map.sha
+	$(call eco_spare_map,$@,$(BUILD)/eco_cone.sv,$(BUILD)/eco_mapped.log)
+
+$(BUILD)/eco_metal_edits.txt: $(BUILD)/eco_mapped.v scripts/eco_metal_cone.py
+	@$(call eco_metal_cone,table,--mapped $(BUILD)/eco_mapped.v --table $(BUILD)/eco_cone_nets.txt \
+	  --settings $(GRADE_SETTINGS) flow/settings_eco.tcl --output $@) > $(BUILD)/eco_metal_edits.log ; \
+	  status=$$? ; cat $(BUILD)/eco_metal_edits.log ; test $$status = 0
+
+# the edits on the release's final database: spares taken, register pins moved, touched nets unrouted
+ECO_METAL_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/eco_metal.tcl tools/tools.mk $(BUILD)/eco_metal_edits.txt \
+  $(BASE_BUILD)/6_final.odb
+
+$(STAMPS)/eco_metal.sha: $(ECO_METAL_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/7_1_edited.def: $(STAMPS)/eco_metal.sha
+	ECO_START_DB=$(BASE_BUILD)/6_final.odb ECO_METAL_EDITS=$(BUILD)/eco_metal_edits.txt \
+	  $(call pinned_layout,$(BUILD),flow/eco_metal.tcl,$(BUILD)/7_1_eco_metal.log)
+
+# the ties' branches to the cut spare inputs taken out
+$(BUILD)/7_1_trimmed.def: $(BUILD)/7_1_edited.def scripts/eco_trim_def.py scripts/eco_splice_def.py
+	python3 scripts/eco_trim_def.py $(BUILD)/7_1_edited.def $(BUILD)/7_1_cut_pins.txt $@ --tech-lef $(firstword $(KIT_LEF))
+
+# the touched nets routed in a session that holds every other wire
+$(STAMPS)/eco_metal_route.sha: $(GRADE_SETTINGS) flow/settings_eco.tcl flow/eco_metal_route.tcl tools/tools.mk \
+  tools/layout_hooks.tcl $(BUILD)/7_1_trimmed.def FORCE
+	$(content_stamp)
+
+$(BUILD)/7_2_routed.def: $(STAMPS)/eco_metal_route.sha
+	$(call pinned_layout,$(BUILD),flow/eco_metal_route.tcl,$(BUILD)/7_2_eco_metal_route.log)
+
+$(BUILD)/7_3_spliced.def: $(BUILD)/7_2_routed.def scripts/eco_splice_def.py
+	awk 'NR == FNR {tie[$$1] = 1; next} !($$1 in tie)' $(BUILD)/7_1_cut_pins.txt $(BUILD)/7_1_touched.txt > $(BUILD)/7_2_routed_nets.txt
+	python3 scripts/eco_splice_def.py $(BUILD)/7_1_trimmed.def $(BUILD)/7_2_routed.def $(BUILD)/7_2_routed_nets.txt $@
+
+# the spliced layout as the routed database, with its checks and timing
+ECO_METAL_DB_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/corners.tcl flow/eco_metal_db.tcl flow/reports.tcl \
+  tools/layout_hooks.tcl constraints/func.sdc tools/tools.mk $(BUILD)/7_3_spliced.def
+
+$(STAMPS)/eco_metal_db.sha: $(ECO_METAL_DB_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/6_final.def: $(STAMPS)/eco_metal_db.sha
+	$(call pinned_layout,$(BUILD),flow/eco_metal_db.tcl,$(BUILD)/5_route.log)
+
+$(BUILD)/5_route.odb $(BUILD)/6_final.odb $(BUILD)/6_final.v: $(BUILD)/6_final.def
+	@test -f $@
+
+eco: $(BUILD)/5_route.odb
+route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
+
+# the register check on a copy of the patched netlist in which a changed register has a new name must stop
+# on that register, and the edit stage on a cone of eight copies of the edits' cells must stop on a kind
+# that the clusters within reach lack
+METAL_BAD = $(BUILD)/bad_metal
+.PHONY: eco-metal-register-bad eco-metal-kind-bad
+eco-metal-register-bad: $(BUILD)/1_synth.v $(BASE_BUILD)/6_final.v
+	@mkdir -p $(METAL_BAD)
+	sed 's/u_pack\.meta_data\[21\]\$$_DFF_P_/u_pack.meta_off$$_DFF_P_/' $(BUILD)/1_synth.v > $(METAL_BAD)/1_synth_register.v
+	@if $(call eco_metal_cone,registers,--patched $(METAL_BAD)/1_synth_register.v --routed $(BASE_BUILD)/6_final.v) \
+	  > $(METAL_BAD)/registers.log 2>&1; then \
+	  cat $(METAL_BAD)/registers.log; echo "eco-metal-register-bad: a new register passed" >&2; exit 1; \
+	elif grep -q '^FAIL eco_metal_cone: the change needs 1 registers .* first u_pack.meta_off' $(METAL_BAD)/registers.log; then \
+	  cat $(METAL_BAD)/registers.log; echo "eco-metal-register-bad: the check stopped on the new register, as it must"; \
+	else \
+	  cat $(METAL_BAD)/registers.log; echo "eco-metal-register-bad: the check stopped before judging the registers" >&2; exit 1; \
+	fi
+
+eco-metal-kind-bad: $(BUILD)/eco_metal_edits.txt $(BASE_BUILD)/6_final.odb
+	@mkdir -p $(METAL_BAD)
+	python3 -c 'import re, sys; cells = [line for line in open(sys.argv[1]) if line.startswith("cell ")]; \
+	  print("".join(re.sub(r"\b(" + sys.argv[2] + r"\w*)", r"\1_copy%d" % copy, line) for copy in range(8) for line in cells), end="")' \
+	  $(BUILD)/eco_metal_edits.txt $(ECO_PREFIX) > $(METAL_BAD)/edits_eight.txt
+	@if ECO_START_DB=$(BASE_BUILD)/6_final.odb ECO_METAL_EDITS=$(METAL_BAD)/edits_eight.txt \
+	  $(call layout,$(METAL_BAD),flow/eco_metal.tcl,$(METAL_BAD)/eco_metal.log); then \
+	  grep '^eco metal' $(METAL_BAD)/eco_metal.log | tail -3; echo "eco-metal-kind-bad: eight copies of the cone passed" >&2; exit 1; \
+	elif grep -q 'eco metal: no free .* within .* um of .*: the cone needs [0-9]*, the layout has [0-9]* free' $(METAL_BAD)/eco_metal.log; then \
+	  grep 'eco metal: no free' $(METAL_BAD)/eco_metal.log; echo "eco-metal-kind-bad: the stage stopped on a kind short within reach, as it must"; \
+	else \
+	  tail -5 $(METAL_BAD)/eco_metal.log; echo "eco-metal-kind-bad: the stage stopped before judging the spares" >&2; exit 1; \
+	fi
+
+else
 # the edits on the routed and filled database: fill out, new cells in, dead cells out, new cells placed
 # with every start cell locked, and the changed nets routed globally
 ECO_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl tools/layout_hooks.tcl flow/corners.tcl flow/eco.tcl constraints/func.sdc tools/tools.mk \
@@ -276,6 +391,7 @@ check-eco-frozen-bad: $(BUILD)/6_final.def
 	fi
 
 endif
+endif
 
 # skew and insertion delay over every register and macro clock pin, at each corner
 CLOCK_REPORT_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl scripts/report_clock_tree.tcl constraints/func.sdc tools/tools.mk
@@ -289,7 +405,9 @@ $(BUILD)/%_clock_tree.txt: $(STAMPS)/%_clock_tree.sha
 # the stamps of pattern rules stay, or make takes them for intermediate files and reruns the report
 .PRECIOUS: $(STAMPS)/%_clock_tree.sha
 
-# fill, supplies, the routed DEF for sign-off, the database and the netlist
+# fill, supplies, the routed DEF for sign-off, the database and the netlist; a metal-only ECO writes
+# them from its own last stage
+ifeq ($(filter $(ECO),$(METAL_ECOS)),)
 FINAL_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/final.tcl tools/tools.mk $(BUILD)/5_route.odb
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
@@ -297,6 +415,7 @@ $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 
 $(BUILD)/6_final.def: $(STAMPS)/final.sha
 	$(call pinned_layout,$(BUILD),flow/final.tcl,$(BUILD)/6_final.log)
+endif
 
 # the merged GDS, streamed from the DEF with the kit's cell layouts; the SRAM macros ship no layout
 # and stay empty cells, which sign-off takes as black boxes
@@ -518,17 +637,19 @@ check-design-grades-bad:
 TT_LIBS = --lib '$(PLATFORM_DIR)/lib/NLDM/*_TT_nldm_*.lib.gz'
 check_spares = python3 scripts/check_spares.py $(1) --lef $(KIT_LEF) --settings $(GRADE_SETTINGS) $(TT_LIBS) > $(2) 2>&1
 
-check-spares: $(BUILD)/6_final.def $(BUILD)/3_place.def
-	@$(call check_spares,$(BUILD)/6_final.def --reference $(BUILD)/3_place.def,$(BUILD)/check_spares.log) ; \
-	  status=$$? ; cat $(BUILD)/check_spares.log ; test $$status = 0
+SPARES_BAD = $(BUILD)/bad_spares
 
 check-spares-placed: $(BUILD)/3_place.def
 	@$(call check_spares,$(BUILD)/3_place.def,$(BUILD)/check_spares_placed.log) ; \
 	  status=$$? ; cat $(BUILD)/check_spares_placed.log ; test $$status = 0
 
+ifeq ($(ECO),)
+check-spares: $(BUILD)/6_final.def $(BUILD)/3_place.def
+	@$(call check_spares,$(BUILD)/6_final.def --reference $(BUILD)/3_place.def,$(BUILD)/check_spares.log) ; \
+	  status=$$? ; cat $(BUILD)/check_spares.log ; test $$status = 0
+
 # the same check on copies of the placed layout, one without cluster c05 and one with an input of its
 # NAND2 off the tie, must fail
-SPARES_BAD = $(BUILD)/bad_spares
 check-spares-bad: $(BUILD)/3_place.def
 	@mkdir -p $(SPARES_BAD)
 	python3 scripts/check_spares_bad.py $(BUILD)/3_place.def --cluster spare_c05 --removed-cluster $(SPARES_BAD)/cluster_removed.def \
@@ -544,6 +665,33 @@ check-spares-bad: $(BUILD)/3_place.def
 	    tail -5 $$log; echo "check-spares-bad: the check stopped before judging $$name" >&2; exit 1; \
 	  fi; \
 	done
+else
+# a metal-only ECO's routed layout against the release's placed layout of its grade: every spare where
+# placement put it, each used spare with the net that it now drives, every free spare still tied and
+# unloaded, and the free spares of each cluster
+check-spares: $(BUILD)/6_final.def $(BASE_BUILD)/3_place.def
+	@$(call check_spares,$(BUILD)/6_final.def --reference $(BASE_BUILD)/3_place.def --eco,$(BUILD)/check_spares.log) ; \
+	  status=$$? ; cat $(BUILD)/check_spares.log ; test $$status = 0
+
+# the same check on copies of the routed layout, one with its first used spare moved by a site and one with
+# an input of its first free spare off the tie, must fail. The ECO's spares are known only from its layout,
+# so the copies' writer names the MISS line that each copy must give
+check-spares-bad: $(BUILD)/6_final.def $(BASE_BUILD)/3_place.def
+	@mkdir -p $(SPARES_BAD)
+	python3 scripts/check_spares_bad.py $(BUILD)/6_final.def --moved-used $(SPARES_BAD)/used_moved.def \
+	  --open-unused $(SPARES_BAD)/unused_open.def --misses $(SPARES_BAD)/misses.txt
+	@for name in used_moved unused_open; do \
+	  log=$(SPARES_BAD)/$$name.log ; pattern=$$(sed -n "s/^$$name //p" $(SPARES_BAD)/misses.txt) ; \
+	  test -n "$$pattern" || { echo "check-spares-bad: no MISS line named for $$name" >&2; exit 1; } ; \
+	  if $(call check_spares,$(SPARES_BAD)/$$name.def --reference $(BASE_BUILD)/3_place.def --eco,$$log); then \
+	    grep '^used\|^tied\|^reference\|^PASS' $$log; echo "check-spares-bad: the check passed $$name" >&2; exit 1; \
+	  elif grep -qF "$$pattern" $$log; then \
+	    grep '^MISS\|^FAIL' $$log; echo "check-spares-bad: the check failed on $$name, as it must"; \
+	  else \
+	    tail -5 $$log; echo "check-spares-bad: the check stopped before judging $$name" >&2; exit 1; \
+	  fi; \
+	done
+endif
 
 # reference model self-check
 model:
@@ -856,13 +1004,21 @@ CHECKS = checks checks-bad
 # [frozen] table; the placed design's checks and the staging proof belong to the release, whose placement
 # and RTL of the staging gate the ECO keeps
 ifneq ($(ECO),)
+# a base-layer ECO's [frozen] table is generated and held to its layout; a metal-only ECO's stops on a
+# cone that needs a register or more spares than lie within reach
+ifeq ($(filter $(ECO),$(METAL_ECOS)),)
+ECO_OWN_CHECKS = check-eco-frozen
+ECO_OWN_CHECKS_BAD = check-eco-frozen-bad
+else
+ECO_OWN_CHECKS_BAD = eco-metal-register-bad eco-metal-kind-bad
+endif
 .PHONY: eco-checks eco-checks-bad
-eco-checks: check-floorplan-routed check-latency check-slvt check-fanout check-lane-stages m7-coupling m7-clock-split \
-  check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract check-abstract-grades check-eco-frozen
+eco-checks: check-floorplan-routed check-spares check-latency check-slvt check-fanout check-lane-stages m7-coupling m7-clock-split \
+  check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract check-abstract-grades $(ECO_OWN_CHECKS)
 
-eco-checks-bad: check-floorplan-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad \
+eco-checks-bad: check-floorplan-bad check-spares-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad \
   m7-coupling-bad m7-clock-split-bad scan-sim-bad reset-x-sim-bad check-scan-enable-bad check-view-timing-bad \
-  check-abstract-bad check-abstract-grades-bad check-eco-frozen-bad
+  check-abstract-bad check-abstract-grades-bad $(ECO_OWN_CHECKS_BAD)
 CHECKS = eco-checks eco-checks-bad
 
 # no flip-flop is added, so the chains are the release's

@@ -7,3 +7,23 @@ set eco_setup_margin 20
 # 1,200 MHz grade's 90 ps slew these took 10 to 24 loads of a select net each, where BUFx6f and larger
 # take 16 to 45 (the select nets' trees fell from 30 buffers to 21)
 set eco_repair_dont_use {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}
+# metal-only stage: kinds that synthesis of the cone leaves to the drive of nets longer than the spare
+# drive length, and the x2 kind that stands in for each x1 kind there
+set eco_spare_drive_kinds {INVx3_ASAP7_75t_R BUFx8_ASAP7_75t_R OA331x2_ASAP7_75t_R OA332x2_ASAP7_75t_R}
+# metal-only stage: a new cell takes a free spare within this Manhattan distance of its place, twice the
+# spare reach of the plan, and a new net longer than the drive length gets a strong driver; each x1 kind
+# with the strong copy that stands in for it
+set eco_spare_reach 60.0
+set eco_spare_drive_length 30.0
+set eco_spare_strong_copies {
+  INVx1_ASAP7_75t_R INVx3_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_R
+  OA331x1_ASAP7_75t_R OA331x2_ASAP7_75t_R
+  OA332x1_ASAP7_75t_R OA332x2_ASAP7_75t_R
+}
+# metal-only stage: the layers that the touched nets route on
+set eco_metal_bottom_layer M2
+set eco_metal_top_layer M4
+# metal-only stage: inputs of used spares in one cluster at most, since each new input must escape past the
+# tie wires held over the packed cluster
+set eco_spare_cluster_inputs 14

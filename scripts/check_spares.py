@@ -13,6 +13,7 @@ from check_view_timing import LibertyError, parse_liberty
 from eco_cone import lef_directions
 
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 
 
 def read_settings(paths, names):
@@ -118,6 +119,7 @@ def read_layout(path, cells):
         components[name] = {"master": master, "place": place}
     pin_nets = {}
     nets = {}
+    wiring = {}
     for words in sections["NETS"]["statements"]:
         if words[0] != "-" or len(words) < 2:
             raise FormatError(f"{path}: unparsed net {' '.join(words[:6])}")
@@ -132,9 +134,63 @@ def read_layout(path, cells):
         nets[name] = pins
         for pin in pins:
             pin_nets[pin] = name
+        if any(words[place] == "+" and words[place + 1] in WIRING for place in range(index, len(words) - 1)):
+            wiring[name] = words
     if not rows:
         raise FormatError(f"{path}: no ROW")
-    return components, nets, pin_nets, rows
+    return components, nets, pin_nets, rows, wiring
+
+
+def wire_length(path, net, words):
+    # centre-line length of a net's regular wiring in DEF units, from the net's whole statement. Each
+    # path adds the steps between its points, a via or a patch adds nothing, and a virtual point starts
+    # a new run
+    length = 0
+    index = 0
+    previous = None
+    in_wiring = False
+    while index < len(words):
+        word = words[index]
+        if word == "+" and index + 1 < len(words):
+            in_wiring = words[index + 1] in WIRING
+            previous = None
+            index += 3 if in_wiring else 2
+            continue
+        if not in_wiring or word == ";":
+            index += 1
+            continue
+        if word == "NEW":
+            previous = None
+            index += 2
+        elif word == "TAPER":
+            index += 1
+        elif word in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif word == "RECT":
+            if words[index + 1] != "(" or words[index + 6] != ")":
+                raise FormatError(f"{path}: net {net} has an unparsed patch near {' '.join(words[index:index + 7])}")
+            index += 7
+        elif word in ("(", "VIRTUAL"):
+            virtual = word == "VIRTUAL"
+            if virtual:
+                index += 1
+            close = words.index(")", index) if ")" in words[index:index + 5] else -1
+            if words[index] != "(" or close < 0 or close - index not in (3, 4):
+                raise FormatError(f"{path}: net {net} has an unparsed point near {' '.join(words[index:index + 5])}")
+            x, y = words[index + 1], words[index + 2]
+            if previous is None and "*" in (x, y):
+                raise FormatError(f"{path}: net {net} repeats a coordinate at the start of a path")
+            point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            if previous is not None and not virtual:
+                length += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+            index = close + 1
+        elif previous is not None:
+            # a via, with its orientation if any, at the last point
+            index += 1
+        else:
+            raise FormatError(f"{path}: net {net} has {word} before any point of its path")
+    return length
 
 
 def box(component, cells, dbu):
@@ -213,7 +269,11 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files overriding earlier ones")
     parser.add_argument("--lib", action="append", required=True, help="glob of the TT Liberty files")
     parser.add_argument("--reference", help="placed DEF whose spares the checked DEF must keep")
+    parser.add_argument("--eco", action="store_true",
+                        help="the layout is a metal-only ECO's, which may use spares; --reference is the release's placed DEF")
     options = parser.parse_args()
+    if options.eco and not options.reference:
+        parser.error("--eco needs the release's placed DEF as --reference")
 
     names = ["spare_prefix", "spare_cluster", "spare_tie_low", "spare_tie_high", "spare_clusters", "spare_reach",
              "spare_clusters_in_reach", "spare_control_units", "macro_halo_x", "macro_halo_y"]
@@ -238,10 +298,10 @@ def main():
                 raise FormatError(f"spare master {master} is in no LEF")
         routed = read_routed(options.def_file)
         dbu = routed["units"]
-        components, nets, pin_nets, rows = read_layout(options.def_file, cells)
+        components, nets, pin_nets, rows, wiring = read_layout(options.def_file, cells)
         reference = None
         if options.reference:
-            reference, _, _, _ = read_layout(options.reference, cells)
+            reference, _, _, _, _ = read_layout(options.reference, cells)
         leakage, leakage_sources = read_leakage(options.lib, list(cluster_plan))
     except (FormatError, LibertyError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL check_spares: {error}")
@@ -321,17 +381,31 @@ def main():
     print(f"placed: {len(spares) - unplaced} of {len(spares)} spares PLACED or FIXED, core "
           f"({core[0] / dbu:.3f} {core[1] / dbu:.3f}) ({core[2] / dbu:.3f} {core[3] / dbu:.3f}), {len(keep_outs)} macros")
 
-    # tied and unloaded
+    # tied and unloaded; in an ECO a spare is used once its output has loads or an input is on a net
+    # that no tie drives
     tie_masters = {tie_low, tie_high}
     tied_inputs = 0
     open_outputs = 0
-    for number, members in sorted(clusters.items()):
+    cluster_ties = {}
+    for number, members in clusters.items():
         ties = {name for name in members if components[name]["master"] in tie_masters}
         tie_nets = {}
         for tie in ties:
             for pin, direction in cells[components[tie]["master"]]["pins"].items():
                 if direction == "OUTPUT" and (tie, pin) in pin_nets:
                     tie_nets[pin_nets[(tie, pin)]] = tie
+        cluster_ties[number] = (ties, tie_nets)
+    every_tie_net = {net for _, tie_nets in cluster_ties.values() for net in tie_nets}
+
+    def driver(item):
+        instance, pin = item
+        if instance == "PIN":
+            return routed["pins"].get(pin, {}).get("direction") == "INPUT"
+        return cells[components[instance]["master"]]["pins"].get(pin) == "OUTPUT"
+
+    used = {}
+    for number, members in sorted(clusters.items()):
+        ties, tie_nets = cluster_ties[number]
         for net, tie in sorted(tie_nets.items()):
             for instance, pin in nets[net]:
                 if instance == tie:
@@ -342,7 +416,14 @@ def main():
         for name in sorted(members):
             if name in ties:
                 continue
-            for pin, direction in sorted(cells[components[name]["master"]]["pins"].items()):
+            pins = sorted(cells[components[name]["master"]]["pins"].items())
+            if options.eco and any(
+                    (direction == "INPUT" and pin_nets.get((name, pin)) not in (None, *every_tie_net)) or
+                    (direction == "OUTPUT" and len(nets.get(pin_nets.get((name, pin)), [])) > 1)
+                    for pin, direction in pins):
+                used[name] = number
+                continue
+            for pin, direction in pins:
                 net = pin_nets.get((name, pin))
                 if direction == "INPUT":
                     if net is None:
@@ -358,7 +439,54 @@ def main():
                                       f"first {' '.join(loads[0])}")
                     else:
                         open_outputs += 1
-    print(f"tied: {tied_inputs} spare inputs on their cluster's ties; unloaded: {open_outputs} spare outputs drive nothing")
+    free = "free " if options.eco else ""
+    print(f"tied: {tied_inputs} {free}spare inputs on their cluster's ties; unloaded: {open_outputs} {free}spare outputs "
+          f"drive nothing")
+
+    # used spares: every input on a signal net and the output driving a routed net with loads
+    if options.eco:
+        for name, number in sorted(used.items()):
+            master = components[name]["master"]
+            driven = []
+            for pin, direction in sorted(cells[master]["pins"].items()):
+                net = pin_nets.get((name, pin))
+                if direction == "INPUT":
+                    if net is None:
+                        faults.append(f"used: {name} input {pin} is open")
+                    elif net in every_tie_net:
+                        faults.append(f"used: {name} input {pin} is still on the tie net {net}")
+                    elif not any(driver(item) for item in nets[net]):
+                        faults.append(f"used: {name} input {pin} is on {net}, which nothing drives")
+                elif direction == "OUTPUT":
+                    others = [] if net is None else [item for item in nets[net] if item != (name, pin)]
+                    drivers = [item for item in others if driver(item)]
+                    loads = [item for item in others if not driver(item)]
+                    if not loads:
+                        faults.append(f"used: {name} output {pin} drives no load")
+                    if drivers:
+                        faults.append(f"used: {name} output {pin} shares {net} with the driver {' '.join(drivers[0])}")
+                    if net is None:
+                        continue
+                    if net in wiring:
+                        try:
+                            length = f"{wire_length(options.def_file, net, wiring[net]) / dbu:.2f} um routed"
+                        except (FormatError, ValueError, IndexError) as error:
+                            print(f"FAIL check_spares: {error}")
+                            return 1
+                    else:
+                        length = "unrouted"
+                        if wiring and loads:
+                            faults.append(f"used: {net}, driven by {name}, has loads and no wiring")
+                    driven.append(f"{net} ({len(loads)} load{'' if len(loads) == 1 else 's'}, {length})")
+            print(f"used {name}: {master} of c{number} drives {', '.join(driven) or 'no net'}")
+        free_total = 0
+        for number, members in sorted(clusters.items()):
+            gates = [name for name in members if name not in cluster_ties[number][0]]
+            unused = [name for name in gates if name not in used]
+            free_total += len(unused)
+            print(f"free c{number}: {len(unused)} of {len(gates)} gates")
+        print(f"FIGURE spare_used {len(used)}")
+        print(f"FIGURE spare_free {free_total}")
 
     # reach of the control units' registers
     def centre(component):
@@ -450,6 +578,10 @@ def main():
             print(f"MISS {fault}")
         print(f"FAIL check_spares: {len(faults)} faults in {options.def_file}")
         return 1
+    if options.eco:
+        print(f"PASS check_spares: {len(clusters)} clusters of {len(spares)} spares where placement put them, {len(used)} used "
+              f"and wired, the others tied and unloaded, all within reach")
+        return 0
     print(f"PASS check_spares: {len(clusters)} clusters of {len(spares)} spares placed, tied, unloaded and within reach")
     return 0
 

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+GATE = re.compile(r"^spare_c(\d+)_g\d+_")
+TIE = re.compile(r"^spare_c(\d+)_tie_")
 
 
 def statements(lines, section):
@@ -42,17 +45,99 @@ def connections_part(text):
     return text[:split], " " + text[split:].lstrip()
 
 
+def eco_copies(lines, options):
+    # spares found from the nets alone: a gate is used once it has a pin on a net of two or more pins
+    # that no tie of a cluster reaches, and free while every pin it has is on its own cluster's ties
+    _, _, found = statements(lines, "NETS")
+    tie_nets = {}
+    spare_pins = {}
+    for first, last in found:
+        head, _ = connections_part("".join(lines[first:last + 1]))
+        name = head.split()[1]
+        pins = CONNECTION.findall(head)
+        clusters = {TIE.match(instance).group(1) for instance, _ in pins if TIE.match(instance)}
+        if clusters:
+            tie_nets[name] = clusters
+        for instance, pin in pins:
+            if GATE.match(instance):
+                spare_pins.setdefault(instance, []).append((pin, name, len(pins)))
+    used = sorted(instance for instance, pins in spare_pins.items()
+                  if any(net not in tie_nets and count > 1 for _, net, count in pins))
+    free = sorted(instance for instance, pins in spare_pins.items()
+                  if all(tie_nets.get(net) == {GATE.match(instance).group(1)} for _, net, _ in pins))
+    if not used or not free:
+        sys.exit(f"check_spares_bad: {len(used)} used and {len(free)} free spares in {options.placed_def}, where one of each "
+                 f"was due")
+    misses = []
+
+    # a used spare moved by one site
+    moved = used[0]
+    step = next(int(line.split()[11]) for line in lines if line.startswith("ROW "))
+    shifted = []
+
+    def move(text):
+        words = text.split()
+        if words[1] != moved:
+            return text
+        match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not match:
+            sys.exit(f"check_spares_bad: {moved} has no placement in {options.placed_def}")
+        x, y = int(match.group(2)), int(match.group(3))
+        shifted.append((x, y))
+        return text[:match.start()] + f"+ {match.group(1)} ( {x + step} {y} )" + text[match.end():]
+
+    moved_lines, _ = rewrite(lines, "COMPONENTS", move)
+    if len(shifted) != 1:
+        sys.exit(f"check_spares_bad: {moved} is {len(shifted)} components of {options.placed_def}, where one was due")
+    with open(options.moved_used, "w") as handle:
+        handle.writelines(moved_lines)
+    misses.append((options.moved_used, f"MISS reference: {moved} was "))
+    print(f"{options.moved_used}: {moved}, a used spare, moved from ({shifted[0][0]} {shifted[0][1]}) by one site of {step}")
+
+    # the first input of a free spare taken off its tie
+    instance = free[0]
+    pin, net, _ = sorted(spare_pins[instance])[0]
+
+    def without_pin(text):
+        head, tail = connections_part(text)
+        if head.split()[1] != net:
+            return text
+        pins = CONNECTION.findall(head)
+        return f"    - {net} " + " ".join(f"( {item} {port} )" for item, port in pins if (item, port) != (instance, pin)) + tail
+
+    opened_lines, _ = rewrite(lines, "NETS", without_pin)
+    with open(options.open_unused, "w") as handle:
+        handle.writelines(opened_lines)
+    misses.append((options.open_unused, f"MISS tied: {instance} input {pin} is open"))
+    print(f"{options.open_unused}: {instance} {pin}, of a free spare, taken off {net}")
+
+    with open(options.misses, "w") as handle:
+        for path, miss in misses:
+            handle.write(f"{os.path.splitext(os.path.basename(path))[0]} {miss}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("placed_def")
-    parser.add_argument("--cluster", required=True, help="name prefix of the cluster to remove, such as spare_c05")
-    parser.add_argument("--removed-cluster", required=True, help="output without that cluster")
-    parser.add_argument("--open-pin", nargs=2, required=True, metavar=("INSTANCE", "PIN"), help="spare input taken off its tie")
-    parser.add_argument("--open-input", required=True, help="output with that input open")
+    parser.add_argument("placed_def", help="the placed DEF, or an ECO's routed DEF with --moved-used and --open-unused")
+    parser.add_argument("--cluster", help="name prefix of the cluster to remove, such as spare_c05")
+    parser.add_argument("--removed-cluster", help="output without that cluster")
+    parser.add_argument("--open-pin", nargs=2, metavar=("INSTANCE", "PIN"), help="spare input taken off its tie")
+    parser.add_argument("--open-input", help="output with that input open")
+    parser.add_argument("--moved-used", help="output with the first used spare moved by one site")
+    parser.add_argument("--open-unused", help="output with the first input of the first free spare open")
+    parser.add_argument("--misses", help="output listing each ECO copy's name and the MISS line that the check must give")
     options = parser.parse_args()
+    release = [options.cluster, options.removed_cluster, options.open_pin, options.open_input]
+    eco = [options.moved_used, options.open_unused, options.misses]
+    if not (all(release) and not any(eco)) and not (all(eco) and not any(release)):
+        parser.error("give either --cluster, --removed-cluster, --open-pin and --open-input, "
+                     "or --moved-used, --open-unused and --misses")
 
     with open(options.placed_def) as handle:
         lines = handle.readlines()
+    if all(eco):
+        eco_copies(lines, options)
+        return
 
     # one cluster removed: its cells, its tie nets, and its pins on any other net
     prefix = options.cluster + "_"
