@@ -14,12 +14,10 @@ read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
 read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 
-# the cone in the spare kinds alone; the strong kinds are left to the drive of long nets
+# the cone in the spare kinds of the metal-only stage's settings alone
 set_dont_use *
-foreach {kind count} $spare_cluster {
-  if {$kind ni $eco_spare_drive_kinds} {
-    unset_dont_use $kind
-  }
+foreach kind $eco_spare_map_kinds {
+  unset_dont_use $kind
 }
 
 read_rtl -top eco_cone $cone_file
