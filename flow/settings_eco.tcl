@@ -7,9 +7,14 @@ set eco_setup_margin 20
 # 1,200 MHz grade's 90 ps slew these took 10 to 24 loads of a select net each, where BUFx6f and larger
 # take 16 to 45 (the select nets' trees fell from 30 buffers to 21)
 set eco_repair_dont_use {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}
-# metal-only stage: kinds that synthesis of the cone leaves to the drive of nets longer than the spare
-# drive length, and the x2 kind that stands in for each x1 kind there
-set eco_spare_drive_kinds {INVx3_ASAP7_75t_R BUFx8_ASAP7_75t_R OA331x2_ASAP7_75t_R OA332x2_ASAP7_75t_R}
+# metal-only stage: the spare kinds that synthesis maps the cone onto. Gates of more than three inputs
+# are left out: in a packed cluster whose tracks the ties hold, the router found no room for the fourth
+# and fifth inputs of AO221 and AND5 spares (run 30), and the strong kinds are kept for drive
+set eco_spare_map_kinds {
+  INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  NOR3x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
+  AND3x1_ASAP7_75t_R AO21x1_ASAP7_75t_R OR3x1_ASAP7_75t_R
+}
 # metal-only stage: a new cell takes a free spare within this Manhattan distance of its place, twice the
 # spare reach of the plan, and a new net longer than the drive length gets a strong driver; each x1 kind
 # with the strong copy that stands in for it
