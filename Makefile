@@ -1083,7 +1083,7 @@ CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci place pl
   check-spares-placed check-spares-bad check-floorplan-bad clock-tree-bad equivalence equivalence-bad signoff-early-ci \
   scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
-  ci-grade-1200
+  ci-grade-1200 ci-eco2
 
 # the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
 # flow through placement with the same bars and its spare cells, equivalence of its placed netlist with the RTL
@@ -1095,6 +1095,12 @@ ci-grade-1200:
 
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
+
+# ECO 2 in continuous integration, on the 1,000 MHz grade's patched copy: the lock, the design, the bench,
+# coverage and mutants
+.PHONY: ci-eco2
+ci-eco2:
+	$(MAKE) --no-print-directory ECO=eco2 signoff-ci
 
 # an ECO's sign-off reads the patched copy
 ifneq ($(ECO),)
