@@ -20,7 +20,12 @@ are part of the sources, and sign-off's bench check ran them in runs 23
 and 24 on the patched copy of release 1.3.1, whose files the sources now
 equal. Rows S6 and S7 come from a review of release 1.3.1, and rows P1 to
 P10 from a review, by reading only, of the plan's sections on spare cells,
-the rail-end straps and the split ECO, which release 1.4 added.
+the rail-end straps and the split ECO, which release 1.4 added. Rows S8 and
+S9 come from a review of release 1.4. Rows F1 to F6 come from a review of
+ECO 2 (PLANE_LIMIT 0, patches in ``eco/eco2``) that traced the patched RTL
+cycle by cycle and ran a testbench of its own on the simulator; it was made
+after the stage's first trial layouts, not before them. Rows M1 and M2 were
+found by the metal-only stage's own runs (run 30).
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +333,81 @@ the rail-end straps and the split ECO, which release 1.4 added.
        metal-only change of its own stage; the base-layer stage keeps them.
      - ``make check-spares`` on the routed layouts of runs 28 and 29, with
        every spare where placement put it.
+   * - S8
+     - ``check-spares`` was not among an ECO's checks, so an ECO could use
+       or disturb spares unseen.
+     - moderate
+     - In ECO mode the check holds the layout to the release's placed DEF
+       and lists every used spare; it is one of the ECO's checks.
+     - ``make ECO=eco2 check-spares`` and ``check-spares-bad`` (a used spare
+       moved, a free spare's input open).
+   * - S9
+     - The split ECO adds hold buffers, which a metal-only change can't.
+     - moderate
+     - A metal-only ECO runs no repair; a miss is mended with a free spare
+       or by the route, or stays listed.
+     - The plan, section Metal-only ECO; run 30.
+   * - F1
+     - A PLANE_LIMIT write of 0 right behind a descriptor that waits for a
+       depth slot, and right ahead of one.
+     - none found
+     - The queue pops at its head only, so the waiting descriptor takes the
+       old value and the next one takes 0.
+     - Traced and simulated by the review; the ECO's bench test
+       (``eco/eco2/tb.patch``).
+   * - F2
+     - Limit 0 in the fitter's and the selector's copies of the setting.
+     - none found
+     - The value rides in the candidate entry to the packer alone; the
+       selector always runs its four rounds and reads no limit.
+     - Traced by the review.
+   * - F3
+     - The packer's constant test under 0: a constant tile must become
+       status 1 with count 0, and no compressed, constant or read-error
+       record may carry ``off``.
+     - none found
+     - A count of 1 fails ``res_count <= limit`` at 0, and a full tile has a
+       count of at least 1. The comparison that row E7 found redundant now
+       decides this case, so the ``limit[2]`` mutant can change an output.
+     - Simulated by the review (54 constant tiles under 0); the ECO's bench
+       test and vectors; sign-off's mutant check of the patched copy
+       catches ``limit[2]`` stuck at 1 (``test=config``, seed 3).
+   * - F4
+     - ``meta_data`` and ``meta_last`` under ``meta_ready`` low across
+       records of both settings.
+     - none found
+     - The output register loads only on a beat transfer, and the packer's
+       limit and error reload only after the record's last beat.
+     - Simulated by the review (a 30,000-cycle stall); the ECO's bench test.
+   * - F5
+     - Scan: a new register or clock gate would stand outside the chains.
+     - none found
+     - ``off`` is logic alone, and ``meta_data[21]`` is already a scan
+       flip-flop, so the change needs no register.
+     - ``make ECO=eco2 eco-metal-register-bad``; sign-off ``equiv``.
+   * - F6
+     - The release's bench, model and vectors take a write of 0 as dropped,
+       and the plan and rows E6 and E7 say the limit is 1 to 4.
+     - minor
+     - The ECO's patches change them, each with its reason.
+     - ``eco/eco2`` (tb, model, vectors, design and plan patches).
+   * - M1
+     - In a packed cluster the ties' held wires take the tracks over the
+       cells, and the router found no room for several new inputs of one
+       spare (AO221, AND5, OA331) or one pin at all (DRT-0073 at
+       1,200 MHz).
+     - serious
+     - Not closed: gates of three inputs at most and at most 14 used inputs
+       a cluster cut the violations from 38 to 14 at 1,000 MHz, but none of
+       the tried set-ups routed clean.
+     - Run 30; sign-off ``lvs`` (shorts).
+   * - M2
+     - Taking the tie branches to the cut inputs out opened two tie nets at
+       1,000 MHz, whose wires ran through a cut pin.
+     - serious
+     - Not closed: the trimming's connectivity is by shapes alone and misses
+       a path through a pin.
+     - Sign-off ``lvs`` (opens), run 30.
    * - P1
      - A spare x1 gate driving 60 um of new wire (11.5 fF) takes 100 to
        120 ps with 170 ps of slew at SS, and a metal-only change can't

@@ -985,9 +985,64 @@ compare them.
 
 This stage takes every fill cell out and fills again (57,027 fill cells in
 the 1,200 MHz grade's ECO layout of release 1.3.1, run 24), and its new
-cells need base layers, so it can't serve a metal-only change. A later
-metal-only ECO, which must keep the base layers and the fill, gets a stage
-of its own beside these.
+cells need base layers, so it can't serve a metal-only change, which has a
+stage of its own.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+An ECO listed in ``METAL_ECOS`` keeps every cell of the release where it
+stands, fill included, and makes its logic from free spare cells (section
+Spare cells). Steps 1 to 4 are those above. The stage then runs:
+
+====  ============================  ===================================================================
+Step  Result                        Work
+====  ============================  ===================================================================
+M1    ``eco_metal_registers.log``   every register of the patched netlist must stand in the routed
+                                    netlist, since the spares hold no flip-flop; a missing one stops
+                                    the stage
+M2    ``eco_cone.sv``               the cone of step 4 less every net whose function the routed
+                                    netlist already computes, as a module of assignments. Functions
+                                    are compared by signatures on 4,096 random values at the outputs
+                                    of registers, macros and ports, drawn with input probabilities
+                                    from 0.02 to 0.98 so that wide gates switch; of several matching
+                                    nets, the one routed on the lowest metal and then the one driven
+                                    nearest the changed registers is taken, since a net that gains a
+                                    load is routed again whole
+M3    ``eco_mapped.v``              synthesis of that module onto the spare kinds; the strong kinds
+                                    (INVx3, BUFx8, OA331x2, OA332x2) are kept for drive
+M4    ``eco_metal_edits.txt``       the mapped cells as edits
+M5    ``7_1_edited.def``            on the release's final database: each new cell takes the nearest
+                                    free spare of its kind within 60 um of its place (the mean place
+                                    of what it connects to), the cell with the fewest choices first,
+                                    and a cluster gives spares with at most 14 inputs in all; a new net
+                                    longer than 30 um gets the x2 copy of its driver's kind or a
+                                    BUFx8 after it. Used inputs are cut from their ties, the register
+                                    pins move to the new nets, and an old net left without loads goes
+                                    with its driver's output cut, so that the gates behind it stay in
+                                    place and wired but drive nothing
+M6    ``7_1_trimmed.def``           the tie nets keep their wires less the branches to the cut
+                                    inputs, and a shortened segment keeps the layer's least area
+M7    ``7_2_routed.def``            in a session from that DEF, every untouched net is held as
+                                    special wires of its own shapes, and the touched nets (new nets,
+                                    nets that gain a load, nets that lose one) are routed globally
+                                    and in detail on M2 to M4 alone
+M8    ``6_final.def``               the touched nets' wires spliced into the trimmed DEF, which
+                                    becomes the routed database and the final layout with no new fill
+====  ============================  ===================================================================
+
+No cell is added, removed, moved or resized, so no repair runs after the
+change: a timing miss is mended with a free spare buffer or by the route,
+or stays listed. The router's violations that remain are counted by the
+stage and judged by sign-off's ``routing`` check. The ECO's checks are those
+of the routed layout, ``check-spares`` against the release's placed DEF
+(every spare where placement put it, each used spare with its net and
+routed length, every free spare tied and unloaded), and the two bad inputs
+of the stage: ``eco-metal-register-bad`` (a register renamed in a copy of
+the patched netlist) and ``eco-metal-kind-bad`` (eight copies of the cone,
+which the clusters within reach can't hold). The ``[frozen]`` table keeps
+base layers, pins, pin order, outline and clock tree against the release's
+routed DEF, and the layers that the change does not need.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1005,6 +1060,19 @@ cells_removed      the cells that then drive nothing, within 5%
 nets_rerouted      at most twice the nets whose pins change, for the removed nets
                    and the neighbours that the router rips up
 =================  ==============================================================
+
+A metal-only change takes its targets from step M4, before any layout of it
+is judged:
+
+==================================  ==============================================================
+Figure                              Derivation
+==================================  ==============================================================
+cells_added, cells_removed,         0, since spares are used in place and nothing else changes
+cells_moved, cells_resized
+nets_rerouted                       the cone's inputs, twice its cells (their nets and a drive
+                                    buffer's each), its register pins, and two ties for each
+                                    spare it may use (twice its cells)
+==================================  ==============================================================
 
 ECO 1
 ~~~~~
