@@ -1100,3 +1100,18 @@ cell (run 24). The 1,000 MHz grade's ECO added 423 cells in place of run
 19's 424 (run 23). Both removed the cells listed above, rerouted 1,354 and 1,510 nets
 and moved none (runs 23 and 24), within goals that did not change. The
 sources now hold the patched copy of those runs, file for file.
+
+ECO 2
+~~~~~
+
+ECO 2 lets a PLANE_LIMIT write of 0 turn recompression off, as a
+metal-only change of each grade's routed layout of release 1.4 (patches in
+``eco/eco2``). Step 3 finds four register pins in both grades,
+``u_pack.meta_data[21]`` and the three bits of ``u_cmd.plane_limit``; step
+4's cone holds 58 cells, of which step M2 keeps 12 with 32 inputs. Mapped
+onto spare kinds of at most three inputs, they take 22 cells. The targets
+are no cell added, removed, moved or resized, and at most 108 nets rerouted
+(32 inputs, twice 12 cells, 4 register pins and twice 24 ties) for the
+mapping of any kind that the sign-off configurations were written for. The
+change is open: the router leaves shorts in the clusters that give spares
+(run 30).
