@@ -260,48 +260,29 @@ $(BUILD)/eco_metal_edits.txt: $(BUILD)/eco_mapped.v scripts/eco_metal_cone.py
 	  --settings $(GRADE_SETTINGS) flow/settings_eco.tcl --output $@) > $(BUILD)/eco_metal_edits.log ; \
 	  status=$$? ; cat $(BUILD)/eco_metal_edits.log ; test $$status = 0
 
-# the edits on the release's final database: spares taken, register pins moved, touched nets unrouted
-ECO_METAL_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/eco_metal.tcl tools/tools.mk $(BUILD)/eco_metal_edits.txt \
+# the edits on the release's final database: spares taken, register pins moved, and the touched nets
+# routed again by the router's own edit session, which writes the final layout with no new fill
+ECO_METAL_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/corners.tcl flow/eco_metal.tcl flow/reports.tcl \
+  tools/layout_hooks.tcl tools/eco_hooks.tcl constraints/func.sdc tools/tools.mk tools/eco.mk $(BUILD)/eco_metal_edits.txt \
   $(BASE_BUILD)/6_final.odb
 
 $(STAMPS)/eco_metal.sha: $(ECO_METAL_INPUTS) FORCE
 	$(content_stamp)
 
-$(BUILD)/7_1_edited.def: $(STAMPS)/eco_metal.sha
+$(BUILD)/6_final.def: $(STAMPS)/eco_metal.sha
 	ECO_START_DB=$(BASE_BUILD)/6_final.odb ECO_METAL_EDITS=$(BUILD)/eco_metal_edits.txt \
-	  $(call pinned_layout,$(BUILD),flow/eco_metal.tcl,$(BUILD)/7_1_eco_metal.log)
-
-# the ties' branches to the cut spare inputs taken out
-$(BUILD)/7_1_trimmed.def: $(BUILD)/7_1_edited.def scripts/eco_trim_def.py scripts/eco_splice_def.py
-	python3 scripts/eco_trim_def.py $(BUILD)/7_1_edited.def $(BUILD)/7_1_cut_pins.txt $@ --tech-lef $(firstword $(KIT_LEF))
-
-# the touched nets routed in a session that holds every other wire
-$(STAMPS)/eco_metal_route.sha: $(GRADE_SETTINGS) flow/settings_eco.tcl flow/eco_metal_route.tcl tools/tools.mk \
-  tools/layout_hooks.tcl $(BUILD)/7_1_trimmed.def FORCE
-	$(content_stamp)
-
-$(BUILD)/7_2_routed.def: $(STAMPS)/eco_metal_route.sha
-	$(call pinned_layout,$(BUILD),flow/eco_metal_route.tcl,$(BUILD)/7_2_eco_metal_route.log)
-
-$(BUILD)/7_3_spliced.def: $(BUILD)/7_2_routed.def scripts/eco_splice_def.py
-	awk 'NR == FNR {tie[$$1] = 1; next} !($$1 in tie)' $(BUILD)/7_1_cut_pins.txt $(BUILD)/7_1_touched.txt > $(BUILD)/7_2_routed_nets.txt
-	python3 scripts/eco_splice_def.py $(BUILD)/7_1_trimmed.def $(BUILD)/7_2_routed.def $(BUILD)/7_2_routed_nets.txt $@
-
-# the spliced layout as the routed database, with its checks and timing
-ECO_METAL_DB_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/corners.tcl flow/eco_metal_db.tcl flow/reports.tcl \
-  tools/layout_hooks.tcl constraints/func.sdc tools/tools.mk $(BUILD)/7_3_spliced.def
-
-$(STAMPS)/eco_metal_db.sha: $(ECO_METAL_DB_INPUTS) FORCE
-	$(content_stamp)
-
-$(BUILD)/6_final.def: $(STAMPS)/eco_metal_db.sha
-	$(call pinned_layout,$(BUILD),flow/eco_metal_db.tcl,$(BUILD)/5_route.log)
+	  $(call eco_pinned_layout,$(BUILD),flow/eco_metal.tcl,$(BUILD)/5_route.log)
 
 $(BUILD)/5_route.odb $(BUILD)/6_final.odb $(BUILD)/6_final.v: $(BUILD)/6_final.def
 	@test -f $@
 
 eco: $(BUILD)/5_route.odb
 route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
+
+# the routed layout with every spare highlighted and the ECO's used spares in a colour of their own
+.PHONY: eco-pictures
+eco-pictures: $(BUILD)/6_final.def
+	$(call picture,$(BUILD),flow/eco_spare_pictures.tcl,$(BUILD)/eco_pictures.log)
 
 # the register check on a copy of the patched netlist in which a changed register has a new name must stop
 # on that register, and the edit stage on a cone of eight copies of the edits' cells must stop on a kind

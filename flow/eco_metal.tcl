@@ -2,8 +2,13 @@ source flow/settings.tcl
 source flow/settings_eco.tcl
 set_thread_count $thread_count
 
+source flow/corners.tcl
 read_db $::env(ECO_START_DB)
+source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
+
+# the router follows every edit from here on
+open_edits
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($eco_spare_reach * $dbu)}]
 set drive_length [expr {round($eco_spare_drive_length * $dbu)}]
@@ -192,44 +197,24 @@ proc spread {assigned} {
 # fewest choices first; a kind short within reach stops the stage
 set assigned [dict create]
 set used [dict create]
-set cluster_use [dict create]
 proc take {name inst} {
-  upvar #0 assigned assigned used used places places cluster_use cluster_use
+  upvar #0 assigned assigned used used places places
   dict set assigned $name $inst
   dict set used $inst $name
   dict set places $name [center $inst]
-  dict incr cluster_use [cluster_of $inst] [input_count $inst]
 }
 proc give_back {name} {
-  upvar #0 assigned assigned used used cluster_use cluster_use
-  set inst [dict get $assigned $name]
-  dict unset used $inst
-  dict incr cluster_use [cluster_of $inst] [expr {-[input_count $inst]}]
+  upvar #0 assigned assigned used used
+  dict unset used [dict get $assigned $name]
   dict unset assigned $name
 }
-proc cluster_of {inst} {
-  regexp {_c([0-9]+)_g} [$inst getName] -> cluster
-  return $cluster
-}
-proc input_count {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
 proc candidates {name} {
-  upvar #0 cells cells places places free free used used reach reach cluster_use cluster_use \
-    eco_spare_cluster_inputs cluster_limit
+  upvar #0 cells cells places places free free used used reach reach
   set kind [lindex [dict get $cells $name] 0]
   set found {}
   if {[dict exists $free $kind]} {
     foreach inst [dict get $free $kind] {
-      set cluster [cluster_of $inst]
-      set in_cluster [expr {[dict exists $cluster_use $cluster] ? [dict get $cluster_use $cluster] : 0}]
-      if {![dict exists $used $inst] && $in_cluster + [input_count $inst] <= $cluster_limit} {
+      if {![dict exists $used $inst]} {
         set gap [distance [center $inst] [dict get $places $name]]
         if {$gap <= $reach} {
           lappend found [list $gap $inst]
@@ -353,7 +338,7 @@ proc eco_net {net_name} {
   }
   return $net
 }
-set cut_pins {}
+set cut_inputs 0
 set tie_losing [dict create]
 dict for {name inst} $assigned {
   lassign [dict get $cells $name] kind pins
@@ -365,8 +350,7 @@ dict for {name inst} $assigned {
     lassign [split $connection =] pin net_name
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
-      set box [$iterm getBBox]
-      lappend cut_pins [list [[$iterm getNet] getName] [$inst getName] $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      incr cut_inputs
       dict set tie_losing [[$iterm getNet] getName] 1
       [$iterm getNet] setDoNotTouch 0
       $iterm disconnect
@@ -417,30 +401,49 @@ dict for {name inst} $assigned {
 }
 close $channel
 
-# the ties keep their wires less the branches to the cut pins, which a later step takes out, and the
-# router mends them where the new pins need room; every other touched net loses its wires and is routed
-# again whole
+# the touched nets routed again on the low layers alone, every other wire kept where it can be
 set touched [lsort -unique [concat [dict keys $new_nets] [dict keys $gaining] [dict keys $losing] [dict keys $tie_losing]]]
 set channel [open $results_dir/7_1_touched.txt w]
-foreach net_name $touched {
-  set net [$block findNet $net_name]
-  if {[$net getWire] ne "NULL" && ![dict exists $tie_losing $net_name]} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $channel $net_name
-}
+puts $channel [join $touched "\n"]
 close $channel
-set channel [open $results_dir/7_1_cut_pins.txt w]
-foreach cut_pin $cut_pins {
-  puts $channel [join $cut_pin " "]
-}
-close $channel
+set violations [route_edits $touched $eco_metal_bottom_layer $eco_metal_top_layer]
 puts "eco metal: [dict size $used] spares used, [expr {$free_count - [dict size $used]}] left free"
 puts "eco metal: nets [dict size $new_nets] new, [dict size $gaining] gaining loads, [dict size $losing] losing loads, [llength $touched] to route"
-puts "eco metal: [llength $cut_pins] spare inputs cut from [dict size $tie_losing] tie nets"
+puts "eco metal: $cut_inputs spare inputs cut from [dict size $tie_losing] tie nets"
 puts "eco metal: [llength $cut] cells cut from the registers they fed"
 puts "FIGURE eco_spares_used [dict size $used]"
 puts "FIGURE eco_nets_touched [llength $touched]"
-puts "FIGURE eco_ties_trimmed [dict size $tie_losing]"
-write_def $results_dir/7_1_edited.def
-write_db $results_dir/7_1_edited.odb
+puts "FIGURE eco_ties_cut [dict size $tie_losing]"
+
+# the route must be clean: a metal-only change has no later stage that could mend it
+set checked [router_violations $results_dir/5_route_drc.rpt]
+set antenna_violations [check_antennas -report_file $results_dir/5_route_antenna.rpt]
+set faults [wiring_faults]
+puts "eco metal: $violations violations after the route, $checked on the router's check, $antenna_violations antenna violations, $faults wiring faults"
+if {$violations > 0 || $checked > 0 || $antenna_violations > 0 || $faults > 0} {
+  error "eco metal: the route of the touched nets is not clean"
+}
+
+# the base layers and the fill are the release's, so the final stage's fill does not run again
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+write_db $results_dir/5_route.odb
+write_def $results_dir/6_final.def
+write_db $results_dir/6_final.odb
+write_verilog -remove_cells $physical_cells $results_dir/6_final.v
+
+# timing on extracted wires, through the used spares
+set rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules_file
+extract_for_timing $rules_file
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+read_sdc constraints/func.sdc
+report_worst_slack -max
+report_worst_slack -min
+set used_spares [get_cells [dict values $assigned]]
+report_checks -path_delay max -through [get_pins -of_objects $used_spares] -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -through [get_pins -of_objects $used_spares] -format full_clock_expanded -digits 1
+set stage 5_route
+source flow/reports.tcl
