@@ -283,6 +283,7 @@ route: $(BUILD)/5_route.odb $(BUILD)/5_route_clock_tree.txt
 .PHONY: eco-pictures
 eco-pictures: $(BUILD)/6_final.def
 	$(call picture,$(BUILD),flow/eco_spare_pictures.tcl,$(BUILD)/eco_pictures.log)
+	@test -s $(BUILD)/6_final_eco_spares.png
 
 # the register check on a copy of the patched netlist in which a changed register has a new name must stop
 # on that register, and the edit stage on a cone of eight copies of the edits' cells must stop on a kind

@@ -7,6 +7,10 @@ read_db $::env(ECO_START_DB)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
+# loops that the release's route already has are not the change's
+with_output_to_variable start_report {set start_faults [wiring_faults]}
+set start_lines [lsort -unique [split [string trim $start_report] "\n"]]
+
 # the router follows every edit from here on
 open_edits
 set dbu [$block getDbUnitsPerMicron]
@@ -418,9 +422,16 @@ puts "FIGURE eco_ties_cut [dict size $tie_losing]"
 # the route must be clean: a metal-only change has no later stage that could mend it
 set checked [router_violations $results_dir/5_route_drc.rpt]
 set antenna_violations [check_antennas -report_file $results_dir/5_route_antenna.rpt]
-set faults [wiring_faults]
-puts "eco metal: $violations violations after the route, $checked on the router's check, $antenna_violations antenna violations, $faults wiring faults"
-if {$violations > 0 || $checked > 0 || $antenna_violations > 0 || $faults > 0} {
+with_output_to_variable end_report {set faults [wiring_faults]}
+set new_faults {}
+foreach line [lsort -unique [split [string trim $end_report] "\n"]] {
+  if {$line ni $start_lines} {
+    lappend new_faults $line
+    puts "eco metal: new wiring fault: $line"
+  }
+}
+puts "eco metal: $violations violations after the route, $checked on the router's check, $antenna_violations antenna violations, $faults wiring faults, [llength $new_faults] of them new ($start_faults in the release's layout)"
+if {$violations > 0 || $checked > 0 || $antenna_violations > 0 || [llength $new_faults] > 0} {
   error "eco metal: the route of the touched nets is not clean"
 }
 
