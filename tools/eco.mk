@@ -11,3 +11,4 @@ eco_spare_map = $(SYNTH_TOOL) tools/eco_spare_map.tcl $(1) $(2) > $(3) 2>&1 ; st
 ECO_LAYOUT_HOOKS = tools/eco_hooks.tcl
 eco_pinned_layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS) taskset -c $(LAYOUT_CPUS) \
   $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
+eco_layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
