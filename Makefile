@@ -308,7 +308,7 @@ eco-metal-kind-bad: $(BUILD)/eco_metal_edits.txt $(BASE_BUILD)/6_final.odb
 	  print("".join(re.sub(r"\b(" + sys.argv[2] + r"\w*)", r"\1_copy%d" % copy, line) for copy in range(8) for line in cells), end="")' \
 	  $(BUILD)/eco_metal_edits.txt $(ECO_PREFIX) > $(METAL_BAD)/edits_eight.txt
 	@if ECO_START_DB=$(BASE_BUILD)/6_final.odb ECO_METAL_EDITS=$(METAL_BAD)/edits_eight.txt \
-	  $(call layout,$(METAL_BAD),flow/eco_metal.tcl,$(METAL_BAD)/eco_metal.log); then \
+	  $(call eco_layout,$(METAL_BAD),flow/eco_metal.tcl,$(METAL_BAD)/eco_metal.log); then \
 	  grep '^eco metal' $(METAL_BAD)/eco_metal.log | tail -3; echo "eco-metal-kind-bad: eight copies of the cone passed" >&2; exit 1; \
 	elif grep -q 'eco metal: no free .* within .* um of .*: the cone needs [0-9]*, the layout has [0-9]* free' $(METAL_BAD)/eco_metal.log; then \
 	  grep 'eco metal: no free' $(METAL_BAD)/eco_metal.log; echo "eco-metal-kind-bad: the stage stopped on a kind short within reach, as it must"; \
