@@ -1,7 +1,7 @@
 # ECO 2 on the 1,200 MHz grade's routed layout of release 1.4: PLANE_LIMIT 0 turns recompression off, made in
-# metal alone on the spare cells. The design file, bench and RTL are make's patched copy (make ECO=eco2)
+# metal alone on the spare cells. The design file, bench and RTL are make's patched copy (make ECO=eco2 GRADE=1200)
 include = ["signoff/akagi_zrc_1200.limits.toml", "signoff/akagi_zrc_common.toml"]
-design = "build/akagi_zrc_1200_eco2/src/design.json"
+design = "build/akagi_zrc_1200_eco2/src/design_1200.json"
 
 [files]
 synth = "build/akagi_zrc_1200_eco2/1_synth.v"
