@@ -11,6 +11,7 @@ gds = "build/akagi_zrc_1200_eco2/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { clock_period_ps = "833" }
 
 [[mode]]
 name = "shift"
