@@ -703,7 +703,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/5
 
 # the ECOs of the release, applied in this order over the release's layout of each grade; the hand-off
 # views come from the last one's database, or from the release's own with none
-RELEASE_ECOS =
+RELEASE_ECOS = eco2
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory $(if $(RELEASE_ECOS),ECO=$(lastword $(RELEASE_ECOS))) final views

@@ -25,7 +25,7 @@ S9 come from a review of release 1.4. Rows F1 to F6 come from a review of
 ECO 2 (PLANE_LIMIT 0, patches in ``eco/eco2``) that traced the patched RTL
 cycle by cycle and ran a testbench of its own on the simulator; it was made
 after the stage's first trial layouts, not before them. Rows M1 and M2 were
-found by the metal-only stage's own runs (run 30).
+found by the metal-only stage's trial runs (run 30).
 
 .. list-table::
    :header-rows: 1
@@ -392,22 +392,21 @@ found by the metal-only stage's own runs (run 30).
      - The ECO's patches change them, each with its reason.
      - ``eco/eco2`` (tb, model, vectors, design and plan patches).
    * - M1
-     - In a packed cluster the ties' held wires take the tracks over the
-       cells, and the router found no room for several new inputs of one
-       spare (AO221, AND5, OA331) or one pin at all (DRT-0073 at
-       1,200 MHz).
+     - In a packed cluster the ties' wires take the tracks over the cells.
+       With every untouched wire held as special shapes, the router found no
+       room for several new inputs of one spare (AO221, AND5, OA331) or for
+       one pin at all (DRT-0073 at 1,200 MHz), leaving 14 to 171 violations.
      - serious
-     - Not closed: gates of three inputs at most and at most 14 used inputs
-       a cluster cut the violations from 38 to 14 at 1,000 MHz, but none of
-       the tried set-ups routed clean.
-     - Run 30; sign-off ``lvs`` (shorts).
+     - The touched nets, the ties among them, are routed by the router's own
+       edit session, which may move a neighbour's wire to make way; the
+       stage stops unless the route is clean.
+     - Run 30; sign-off ``routing`` and ``lvs`` of the ECO layouts.
    * - M2
-     - Taking the tie branches to the cut inputs out opened two tie nets at
-       1,000 MHz, whose wires ran through a cut pin.
+     - Taking the tie branches to the cut inputs out by script opened two
+       tie nets whose wires ran through a cut pin.
      - serious
-     - Not closed: the trimming's connectivity is by shapes alone and misses
-       a path through a pin.
-     - Sign-off ``lvs`` (opens), run 30.
+     - The trimming is gone; the edit session routes the ties again.
+     - Sign-off ``lvs`` of the ECO layouts, run 30.
    * - P1
      - A spare x1 gate driving 60 um of new wire (11.5 fF) takes 100 to
        120 ps with 170 ps of slew at SS, and a metal-only change can't

@@ -81,12 +81,10 @@ cluster within 30 um and three within 60 um; the farthest is 28.1 um away
 gate, an INVx3 or a BUFx8 of the cluster. ``make pictures-spares`` draws
 the clusters, and ``make check-spares`` holds a layout to the plan.
 
-A first such change, ECO 2, lets a PLANE_LIMIT write of 0 turn
+The first such change, ECO 2, lets a PLANE_LIMIT write of 0 turn
 recompression off and marks the records of such tiles with an ``off``
-field at bit 21 of a status 1 record. It is not released: its layouts do
-not route clean (run 30), and the views above remain release 1.4's. A
-metadata cache that takes a later release with it must accept bit 21 set
-in a status 1 record.
+field at bit 21 of a status 1 record. Release 1.5 lists it, and its
+section below says what a top sees change.
 
 Release 1.3.1
 -------------

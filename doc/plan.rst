@@ -910,7 +910,7 @@ its own for the ECO, ``signoff/akagi_zrc_NAME.toml`` or
 ``[frozen]`` table and the ECO's own targets as goals. The make file lists
 the ECOs of a release in ``RELEASE_ECOS``: ``make signoff`` then signs off
 each of them after the release's own database, and ``make handoff`` builds
-the hand-off views from the last one's database. The head lists none.
+the hand-off views from the last one's database. Release 1.5 lists ECO 2.
 
 This ECO is a base-layer change. New cells go into free sites, no cell of
 the release moves, and the spare cells (section Spare cells) stay where
@@ -1012,29 +1012,26 @@ M2    ``eco_cone.sv``               the cone of step 4 less every net whose func
 M3    ``eco_mapped.v``              synthesis of that module onto the spare kinds; the strong kinds
                                     (INVx3, BUFx8, OA331x2, OA332x2) are kept for drive
 M4    ``eco_metal_edits.txt``       the mapped cells as edits
-M5    ``7_1_edited.def``            on the release's final database: each new cell takes the nearest
-                                    free spare of its kind within 60 um of its place (the mean place
-                                    of what it connects to), the cell with the fewest choices first,
-                                    and a cluster gives spares with at most 14 inputs in all; a new net
-                                    longer than 30 um gets the x2 copy of its driver's kind or a
-                                    BUFx8 after it. Used inputs are cut from their ties, the register
-                                    pins move to the new nets, and an old net left without loads goes
-                                    with its driver's output cut, so that the gates behind it stay in
-                                    place and wired but drive nothing
-M6    ``7_1_trimmed.def``           the tie nets keep their wires less the branches to the cut
-                                    inputs, and a shortened segment keeps the layer's least area
-M7    ``7_2_routed.def``            in a session from that DEF, every untouched net is held as
-                                    special wires of its own shapes, and the touched nets (new nets,
-                                    nets that gain a load, nets that lose one) are routed globally
-                                    and in detail on M2 to M4 alone
-M8    ``6_final.def``               the touched nets' wires spliced into the trimmed DEF, which
-                                    becomes the routed database and the final layout with no new fill
+M5    ``6_final.def``               on the release's final database, in the router's edit session:
+                                    each new cell takes the nearest free spare of its kind within 60 um
+                                    of its place (the mean place of what it connects to), the cell with
+                                    the fewest choices first; a new net longer than 30 um gets the x2
+                                    copy of its driver's kind or a BUFx8 after it. Used inputs are cut
+                                    from their ties, the register pins move to the new nets, and an old
+                                    net left without loads goes with its driver's output cut, so that
+                                    the gates behind it stay in place and wired but drive nothing. The
+                                    touched nets (new nets, nets that gain or lose a load, and the ties
+                                    that lose inputs) are routed again on M2 to M4, and every other
+                                    wire stays unless the router must move it to make way. The route
+                                    must come out with no violation, antenna fault or open; the
+                                    database, DEF and netlist are written with no new fill
 ====  ============================  ===================================================================
 
 No cell is added, removed, moved or resized, so no repair runs after the
 change: a timing miss is mended with a free spare buffer or by the route,
-or stays listed. The router's violations that remain are counted by the
-stage and judged by sign-off's ``routing`` check. The ECO's checks are those
+or stays listed. A net that gains a load is routed again whole, so the
+wires that it had above M4 change too, and the reduction of step M2
+prefers, among nets of equal function, the one routed on the lowest metal. The ECO's checks are those
 of the routed layout, ``check-spares`` against the release's placed DEF
 (every spare where placement put it, each used spare with its net and
 routed length, every free spare tied and unloaded), and the two bad inputs
@@ -1108,10 +1105,12 @@ ECO 2 lets a PLANE_LIMIT write of 0 turn recompression off, as a
 metal-only change of each grade's routed layout of release 1.4 (patches in
 ``eco/eco2``). Step 3 finds four register pins in both grades,
 ``u_pack.meta_data[21]`` and the three bits of ``u_cmd.plane_limit``; step
-4's cone holds 58 cells, of which step M2 keeps 12 with 32 inputs. Mapped
-onto spare kinds of at most three inputs, they take 22 cells. The targets
-are no cell added, removed, moved or resized, and at most 108 nets rerouted
-(32 inputs, twice 12 cells, 4 register pins and twice 24 ties) for the
-mapping of any kind that the sign-off configurations were written for. The
-change is open: the router leaves shorts in the clusters that give spares
-(run 30).
+4's cone holds 58 cells, of which step M2 keeps 12 with 32 inputs, and
+synthesis maps them onto 12 spares. The targets are no cell added, removed,
+moved or resized, and at most 108 nets rerouted (32 inputs, twice 12 cells,
+4 register pins and twice 24 ties). The 1,000 MHz grade takes 13 spares
+from three clusters (a BUFx8 and two x2 copies drive nets past 30 um), the
+1,200 MHz grade 12 from four, and the router's edit session routes both on
+M2 to M4 with no violation (run 30). The change needs M1 to M5 and V1 to V4,
+since nets that gain a load lose their old wires on M5; M6 to M9 and V5 to
+V8 keep every shape.

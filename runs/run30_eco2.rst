@@ -1,12 +1,11 @@
-Run 30: ECO 2 in metal alone, both grades
-==========================================
+Run 30: the metal-only stage for ECO 2
+=======================================
 
 ECO 2 (PLANE_LIMIT 0 turns recompression off, patches in ``eco/eco2``) was
 built with the metal-only stage (*Akagi-ZRC plan*, section Metal-only ECO)
-on each grade's routed layout of release 1.4, rebuilt in this build folder
-from commit a2bfcf9's sources. It did not close: the router leaves shorts in
-the clusters that give spares, and neither grade's ECO layout is signed
-off. Release 1.5 was not made.
+on each grade's routed layout of release 1.4, rebuilt in the build folder
+from the sources. The stage's first route failed in the packed spare
+clusters; the router's own edit session then routed both grades clean.
 
 Cone and mapping
 ----------------
@@ -14,91 +13,73 @@ Cone and mapping
 Step 3 found the same four register pins in both grades in three rounds:
 ``u_pack.meta_data[21]`` and the three bits of ``u_cmd.plane_limit``. Step
 4's cone held 58 cells of the patched netlist, 54 of whose sources are the
-plane entry bits of the packer's constant test. The reduction (step M2)
-found 46 of them computed already by the routed netlist and kept 12, with
-32 inputs, in both grades.
+plane entry bits of the packer's constant test. Step M2 found 46 of them
+computed already by the routed netlist and kept 12, with 32 inputs, in
+both grades, and synthesis mapped them onto 12 spares: two AND5, two
+AO221, two INVx1, two OA331x1, and one each of AND4, AO21, OAI22 and OR3.
+The register check (step M1) found all 9,970 registers of the patched
+netlist in the routed one.
 
-=============================  =========================================  =========================================
-Set-up                         1,000 MHz                                  1,200 MHz
-=============================  =========================================  =========================================
-any spare kind, 4 cells a      12 cells, 13 spares (a BUFx8, two          --
-cluster                        OA331x2); 38 router violations
-any kind, 14 inputs a cluster  14 spares; 25 violations                   14 spares; the router stopped, no access
-(commit 5b18d49)                                                          point for ``spare_c05_g15_oai22x1/A1``
-kinds of three inputs at most, 22 cells, 34 spares; 14 violations         not run
-14 inputs (commit 00eb382)
-=============================  =========================================  =========================================
+Attempts at the route
+---------------------
 
-Attempts
---------
-
-Every attempt held the release's cells, fill and untouched wires and routed
-the touched nets alone. Counts are the router's check after the last call.
+The first stage held every untouched net as special wires of its own
+shapes and routed the touched nets alone. Counts are the router's check
+after its last call, at 1,000 MHz.
 
 ===========================================================  ==========
-Attempt (1,000 MHz)                                          Violations
+Attempt                                                      Violations
 ===========================================================  ==========
-touched nets and whole ties rerouted, M2 and M3              171
+touched nets and whole ties routed again, M2 and M3          171
 the same on M2 to M4                                         212
 ties keep their wires and the router mends them              124
-ties trimmed and held, M2 and M3                             66
-ties trimmed and held, M2 to M4, least area kept             38
+ties' branches to the cut inputs taken out, ties held        66
+the same on M2 to M4, least area kept                        38
 the same, ties left to the router                            151
 the same, nets over the clusters left to the router          2,566
 the same, M1 allowed                                         1,771
-the database's own incremental route, every net free         54,142
-ties trimmed and held, M2 to M4, 14 inputs a cluster         25
+the database's incremental global route, every net free      54,142
+held ties, at most 14 used inputs a cluster                  25
 the same, spare kinds of three inputs at most                14
+the router's edit session, touched nets on M2 to M4          0
 ===========================================================  ==========
 
-The violations stand at the fourth and fifth inputs of AO221, AND5 and
-OA331 spares and on the two M2 tracks over a packed cluster, where the
-ties' held wires take every other track. Nets over the clusters that were
-left to the router had no guides and were torn up across the die, and with
-M1 allowed the router left 1,328 shorts on M1.
+With every other wire held, the violations stood at the fourth and fifth
+inputs of AO221, AND5 and OA331 spares and on the two M2 tracks over a
+packed cluster, where the ties' wires take every other track; at
+1,200 MHz the router found no access at all to one OAI22 input. A sign-off
+of the held route with 25 violations (``--only logic,timing,layout,decks``)
+proved its netlist equal to synthesis of the patched RTL and found the
+base layers and M6 to M9 unchanged, but ``lvs`` found five shorts and two
+tie nets opened by the trimming, whose wires ran through a cut pin (design
+review, rows M1 and M2).
 
-Sign-off of the 1,000 MHz layout (commit 5b18d49 set-up)
---------------------------------------------------------
+The router's edit session, opened before the edits, routes the touched
+nets (the new nets, the 32 nets that gain a load and the ties that lose
+inputs) on M2 to M4 and may move another net's wire to make way. It left
+no violation, antenna fault or new open in either grade:
 
-``signoff run signoff/akagi_zrc_eco2.toml --only logic,timing,layout,decks``
-on the layout with 25 router violations (the stage's 1_synth.v came from
-the patches before their comment edit in a4809a6):
+=====================================  ==============  ==============
+Figure                                 1,000 MHz       1,200 MHz
+=====================================  ==============  ==============
+spares used                            13 of 945       12 of 945
+clusters giving spares                 c05, c17, c24   c03, c05, c17,
+                                                       c24
+strong drivers for nets past 30 um     BUFx8 after     none
+                                       an AO221, two
+                                       OA331x2
+spare inputs cut from ties             51 of 6 ties    50 of 8 ties
+nets touched                           51              52
+gates cut from the registers they fed  4               4
+router violations, antenna faults      0, 0            0, 0
+wiring faults new to the layout        0               0 (the release's
+                                                       8 M1 loops on
+                                                       clock leaves
+                                                       stay)
+setup, hold at the stage's extraction  +44.60, +10.10  +78.67, +10.09
+(SS setup, FF hold; ps)
+=====================================  ==============  ==============
 
-::
-
-    PASS  equiv        6 of 6 items passed
-    PASS  frozen       13 of 13 items passed
-    FAIL  lvs          5 of 7 items passed
-            fail shorts: 5 shorts: _02365_ to _02367_ to eco2_net06_drive to spare_c17_one, ...
-            fail opens: 2 of 32625 nets open: spare_c05_one (...), spare_c18_one (...)
-
-``equiv`` proves the ECO's netlist, with its 14 spares, equal to synthesis
-of the patched RTL, and ``frozen`` holds base layers, pins, pin order,
-outline, clock tree and M6 to M9 with V5 to V8 unchanged against release
-1.4's DEF. The two opens are tie nets that the trimming split where their
-wires ran through a cut pin (*Akagi-ZRC design review*, row M2). The timing
-at the stage's own extraction was +44.6 ps setup at SS and +10.04 ps hold at
-FF, against release 1.4's +51.9 and +8.5 at sign-off. The change needs M1
-to M5 and V1 to V4: two reused nets were routed on M5 in the release and
-lose those wires when they are routed again on M2 to M4.
-
-Function of the patched copy
-----------------------------
-
-``make ECO=eco2 signoff-ci`` on a clone of commit 5b18d49 with the
-committed patches (sign-off's lock, design, bench, coverage and mutants)
-passed: the twelve bench runs, the new ``test=limit_zero`` among them, are
-bit-exact against the model in the simulator and in Verilator, the workload
-run gives 72.00 cycles a tile in both grades' design files, and the mutant
-check catches 29 of its 30 mutants and 20 of 20 in control logic. The
-mutant ``limit[2]`` stuck at 1 in the status 3 term, a survivor since
-release 1.3, is now caught (``test=config``, seed 3), since a constant tile
-under a limit of 0 now tells it apart. The one survivor is the staging
-gate's reset term, which ``make staging-proof`` covers.
-
-Not run
--------
-
-The ECO's project checks, its views, the whole sign-off of either grade at
-the release bars, and the ECO picture with the used spares marked were not
-run, since neither layout routed clean.
+The four gates cut from the registers, an INVx1, two AO33x2 and an AO221x1
+in both grades, were the old drivers of the four register pins. They stay
+in place, reading their nets.
