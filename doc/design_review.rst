@@ -340,13 +340,13 @@ found by the metal-only stage's trial runs (run 30).
      - In ECO mode the check holds the layout to the release's placed DEF
        and lists every used spare; it is one of the ECO's checks.
      - ``make ECO=eco2 check-spares`` and ``check-spares-bad`` (a used spare
-       moved, a free spare's input open).
+       moved, a free spare's input open), runs 31 and 32.
    * - S9
      - The split ECO adds hold buffers, which a metal-only change can't.
      - moderate
      - A metal-only ECO runs no repair; a miss is mended with a free spare
        or by the route, or stays listed.
-     - The plan, section Metal-only ECO; run 30.
+     - The plan, section Metal-only ECO; runs 31 and 32 (no cell added).
    * - F1
      - A PLANE_LIMIT write of 0 right behind a descriptor that waits for a
        depth slot, and right ahead of one.
@@ -400,13 +400,14 @@ found by the metal-only stage's trial runs (run 30).
      - The touched nets, the ties among them, are routed by the router's own
        edit session, which may move a neighbour's wire to make way; the
        stage stops unless the route is clean.
-     - Run 30; sign-off ``routing`` and ``lvs`` of the ECO layouts.
+     - Run 30; sign-off ``routing`` and ``lvs`` of the ECO layouts, runs 31
+       and 32.
    * - M2
      - Taking the tie branches to the cut inputs out by script opened two
        tie nets whose wires ran through a cut pin.
      - serious
      - The trimming is gone; the edit session routes the ties again.
-     - Sign-off ``lvs`` of the ECO layouts, run 30.
+     - Sign-off ``lvs`` of the ECO layouts, runs 31 and 32.
    * - P1
      - A spare x1 gate driving 60 um of new wire (11.5 fF) takes 100 to
        120 ps with 170 ps of slew at SS, and a metal-only change can't

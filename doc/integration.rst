@@ -16,6 +16,38 @@ figures by more than the amounts that section Release 1.3.1 gives, and
 section Release 1.4 gives the figures of release 1.4, which is built again
 from the RTL.
 
+Release 1.5
+-----------
+
+Release 1.5 (runs 31 and 32) is release 1.4's layout of each grade with
+ECO 2 made on it in metal alone, from free spare cells (*Akagi-ZRC plan*,
+sections Metal-only ECO and ECO 2). What a top sees change, in either
+grade:
+
+- Function: the command port takes a PLANE_LIMIT write of 0, which turns
+  recompression off for the tiles accepted after it, and a status 1 record
+  of such a tile carries the new ``off`` field at bit 21 (*Akagi-ZRC
+  interface*, sections Configuration registers and Metadata records). A
+  metadata cache must accept bit 21 set in a status 1 record. Writes of 1
+  to 4 and every other record are as before.
+- Pins, outline and abstract: nothing. Each grade's abstract has the size
+  and every pin of release 1.4's abstract of that grade
+  (``check-abstract-grades`` against the release's own build), and the same
+  848 reserved M7 tracks are open.
+- Views: every hand-off view is delivered again, built from the ECO's
+  database (``make handoff``).
+- Layers: the change touches M1 to M5 and V1 to V4. The base layers, the
+  fill, the clock tree and M6 to M9 with V5 to V8 keep every shape (sign-off
+  ``frozen``). No cell was added, removed, moved or resized; 55 and 58 nets
+  were routed again.
+- Timing, power and drop: as release 1.4 but for the 1,200 MHz grade's
+  setup with the top's wires, which moves from +66.63 to +65.83 ps on the
+  whole tree and from +45.57 to +44.77 ps with the tree split; in both
+  cases the ECO layout's worst path runs from ``meta_ready`` to the enable
+  of the packer's output clock gate.
+- Spares left for the next change: 932 of 945 spare gates at 1,000 MHz and
+  933 at 1,200 MHz stay free, tied and unloaded in their 27 clusters.
+
 Release 1.4
 -----------
 

@@ -40,9 +40,12 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 27     c2afaf3  make signoff     +47.9     0         +8.6       --        0      5,685.3      PASS, superseded
 28     09c4296  make signoff     +51.9     0         +8.5       --        0      5,703.7      PASS, release
 29     09c4296  make signoff     +91.6     0         +8.5       --        0      6,593.6      PASS, release
+30     742618a  ECO 2 (both)     +44.6     --        +10.1      0         0      --           routed clean
+31     7554053  make signoff     +51.9     0         +8.5       0         0      5,703.7      PASS, release
+32     7554053  make signoff     +91.6     0         +8.5       0         0      6,593.6      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
-Runs 12 to 14, 16, 18, 20, 22, 24, 26 and 29 are of the 1,200 MHz grade (``GRADE=1200``, period
+Runs 12 to 14, 16, 18, 20, 22, 24, 26, 29 and 32 are of the 1,200 MHz grade (``GRADE=1200``, period
 0.833 ns), the others of the 1,000 MHz grade. Run 12's slacks are the flow's
 own after routing, with the pins placed by the pin plan. Run 13 met
 sign-off but missed two of the project's targets (the view check, and
@@ -66,6 +69,13 @@ bad input, and run 27 passed and was superseded by the changes of the
 review of the spare plan. Their global routes end with a few tracks of
 overflow on some gcell edges, which detailed routing resolves (0 router
 violations), and the runs kept no single figure of it.
+
+Run 30 built ECO 2 with the metal-only stage on both grades; its slacks are
+the 1,000 MHz stage's own at extraction, and its overflow that of the
+router's edit session. Runs 31 and 32 are the release runs of release 1.5,
+from clean checkouts of 7554053: each rebuilt and signed off release 1.4's
+layout of its grade, then made ECO 2 on it and signed that off; their
+figures are the ECO's.
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
 (8b4c86e). Run 05 ran the flow with an uncommitted change to the clock's routing layers,
@@ -100,3 +110,6 @@ Records:
 - Run 27: the 1,000 MHz grade on commit c2afaf3, superseded
 - Run 28: release 1.4, the 1,000 MHz grade
 - Run 29: release 1.4, the 1,200 MHz grade
+- Run 30: the metal-only stage for ECO 2
+- Run 31: release 1.5, the 1,000 MHz grade with ECO 2
+- Run 32: release 1.5, the 1,200 MHz grade with ECO 2
