@@ -97,7 +97,11 @@ spare gates used, free                      0, 945          13, 932
 wire length                                 221,271 um      222,252 um
 ==========================================  ==============  ================
 
-Nothing failed in this run. On the way to it, the stage's first route, with
+Nothing failed in this run. A first attempt from a clone in another folder
+gave SIGNOFF PASS for the release layout with ``lock`` not applicable, since
+the locked limits were not beside it; it was stopped and run again from a
+clone beside them. ``.ci/run`` on 7554053 ran during that attempt. On the
+way to it, the stage's first route, with
 every untouched wire held, left router violations in the packed clusters,
 and the first sign-off of the 1,200 MHz ECO configuration read the wrong
 design file and then the wrong period (run 30 and run 32).
