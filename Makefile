@@ -269,9 +269,12 @@ ECO_METAL_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/corners.tcl flow
 $(STAMPS)/eco_metal.sha: $(ECO_METAL_INPUTS) FORCE
 	$(content_stamp)
 
+# the stage and its bad input read the hooks of the edit session
+$(BUILD)/6_final.def eco-metal-kind-bad: LAYOUT_HOOKS = $(ECO_LAYOUT_HOOKS)
+
 $(BUILD)/6_final.def: $(STAMPS)/eco_metal.sha
 	ECO_START_DB=$(BASE_BUILD)/6_final.odb ECO_METAL_EDITS=$(BUILD)/eco_metal_edits.txt \
-	  $(call eco_pinned_layout,$(BUILD),flow/eco_metal.tcl,$(BUILD)/5_route.log)
+	  $(call pinned_layout,$(BUILD),flow/eco_metal.tcl,$(BUILD)/5_route.log)
 
 $(BUILD)/5_route.odb $(BUILD)/6_final.odb $(BUILD)/6_final.v: $(BUILD)/6_final.def
 	@test -f $@
@@ -308,7 +311,7 @@ eco-metal-kind-bad: $(BUILD)/eco_metal_edits.txt $(BASE_BUILD)/6_final.odb
 	  print("".join(re.sub(r"\b(" + sys.argv[2] + r"\w*)", r"\1_copy%d" % copy, line) for copy in range(8) for line in cells), end="")' \
 	  $(BUILD)/eco_metal_edits.txt $(ECO_PREFIX) > $(METAL_BAD)/edits_eight.txt
 	@if ECO_START_DB=$(BASE_BUILD)/6_final.odb ECO_METAL_EDITS=$(METAL_BAD)/edits_eight.txt \
-	  $(call eco_layout,$(METAL_BAD),flow/eco_metal.tcl,$(METAL_BAD)/eco_metal.log); then \
+	  $(call layout,$(METAL_BAD),flow/eco_metal.tcl,$(METAL_BAD)/eco_metal.log); then \
 	  grep '^eco metal' $(METAL_BAD)/eco_metal.log | tail -3; echo "eco-metal-kind-bad: eight copies of the cone passed" >&2; exit 1; \
 	elif grep -q 'eco metal: no free .* within .* um of .*: the cone needs [0-9]*, the layout has [0-9]* free' $(METAL_BAD)/eco_metal.log; then \
 	  grep 'eco metal: no free' $(METAL_BAD)/eco_metal.log; echo "eco-metal-kind-bad: the stage stopped on a kind short within reach, as it must"; \

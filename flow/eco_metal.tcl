@@ -407,9 +407,6 @@ close $channel
 
 # the touched nets routed again on the low layers alone, every other wire kept where it can be
 set touched [lsort -unique [concat [dict keys $new_nets] [dict keys $gaining] [dict keys $losing] [dict keys $tie_losing]]]
-set channel [open $results_dir/7_1_touched.txt w]
-puts $channel [join $touched "\n"]
-close $channel
 set violations [route_edits $touched $eco_metal_bottom_layer $eco_metal_top_layer]
 puts "eco metal: [dict size $used] spares used, [expr {$free_count - [dict size $used]}] left free"
 puts "eco metal: nets [dict size $new_nets] new, [dict size $gaining] gaining loads, [dict size $losing] losing loads, [llength $touched] to route"
