@@ -7,8 +7,6 @@ eco_registers = python3 tools/eco_registers.py $(1) --start $(2) --patched $(3) 
 # metal-only ECO: gatesyn maps the cone's assignments $(2) onto the spare kinds of the grade's settings
 eco_spare_map = $(SYNTH_TOOL) tools/eco_spare_map.tcl $(1) $(2) > $(3) 2>&1 ; status=$$? ; \
   grep -A40 '^=== eco_cone' $(3) | grep 'cells\|_ASAP7' ; exit $$status
-# metal-only ECO: laypnr's own edit session routes the touched nets, through the procs of tools/eco_hooks.tcl
+# metal-only ECO: laypnr's own edit session routes the touched nets, through the procs of tools/eco_hooks.tcl,
+# which the stage's targets give layout and pinned_layout as their LAYOUT_HOOKS
 ECO_LAYOUT_HOOKS = tools/eco_hooks.tcl
-eco_pinned_layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS) taskset -c $(LAYOUT_CPUS) \
-  $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
-eco_layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
