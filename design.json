@@ -53,7 +53,7 @@
       "+test=reset +seed=8",
       "+test=errors +seed=9",
       "+test=config +seed=10",
-      "+test=backpressure +seed=11"
+      "+test=limit_zero +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -198,12 +198,12 @@ def configuration_commands(generator):
                                  weights=[4, 3, 6, 2, 2])[0]
         ignored = generator.randrange(1 << 20) if generator.randrange(4) == 0 else 0
         if kind == "limit":
-            value = generator.randrange(1, 5)
+            value = generator.randrange(5)
             if generator.randrange(4) == 0:
                 value |= generator.randrange(1 << 29) << 3
             commands.append(model.config_command(0, value, ignored))
         elif kind == "bad limit":
-            value = generator.choice([0, 5, 6, 7]) | generator.randrange(1 << 29) << 3
+            value = generator.choice([5, 6, 7]) | generator.randrange(1 << 29) << 3
             commands.append(model.config_command(0, value, ignored))
         elif kind == "attr":
             commands.append(model.config_command(1, generator.randrange(1 << 32), ignored))
@@ -236,11 +236,20 @@ def generate(tiles, seed):
 
     # constant tiles and their nearest neighbours under each plane limit, after the random tiles
     edge_tiles = constant_edge_tiles(generator)
-    for limit in range(1, 5):
+    for limit in range(5):
         commands.append(model.config_command(0, limit))
         for tile in edge_tiles:
             commands.append(model.descriptor_command(generator.randrange(1 << 40), generator.randrange(1 << 16)))
             reads.append((tile, [0] * 8, [int(beat == 7) for beat in range(8)], "okay"))
+
+        # a read error still wins under a plane limit of 0, and a write of 5 to 7 leaves 0 in force
+        if limit == 0:
+            for response_kind, responses, lasts in [("one", [0] * 5 + [2, 0, 0], [0] * 7 + [1]),
+                                                    ("early", [0] * 8, [0, 0, 1, 0, 0, 0, 0, 1])]:
+                ignored_limit = generator.choice([5, 6, 7]) | generator.randrange(1 << 29) << 3
+                commands.append(model.config_command(0, ignored_limit))
+                commands.append(model.descriptor_command(generator.randrange(1 << 40), generator.randrange(1 << 16)))
+                reads.append((edge_tiles[0], responses, lasts, response_kind))
 
     beats = []
     carry_last = 0
@@ -289,10 +298,11 @@ def main():
             handle.write(text)
     statuses = [status for _, status in block.records]
     planes = [record >> 18 & 7 for record, status in block.records if status == model.STATUS_COMPRESSED]
+    off = sum(record >> model.OFF_BIT & 1 for record, _ in block.records)
     print(f"{len(block.descriptors)} tiles: {statuses.count(model.STATUS_COMPRESSED)} compressed "
           f"({', '.join(str(planes.count(count)) for count in range(1, 5))} with 1 to 4 planes), "
           f"{statuses.count(model.STATUS_CONSTANT)} constant, "
-          f"{statuses.count(model.STATUS_UNCOMPRESSED)} uncompressed, "
+          f"{statuses.count(model.STATUS_UNCOMPRESSED)} uncompressed ({off} off), "
           f"{statuses.count(model.STATUS_READ_ERROR)} read errors")
 
 

@@ -18,6 +18,8 @@ STATUS_UNCOMPRESSED = 1
 STATUS_READ_ERROR = 2
 STATUS_CONSTANT = 3
 
+OFF_BIT = 21
+
 ARLEN = 7
 ARSIZE = 5
 ARBURST = 1
@@ -162,10 +164,11 @@ def pack_plane(plane):
             | to_unsigned(plane.slope_y, 26) << 58)
 
 
-def pack_record(tag, status, count=0, pixels=0, planes=()):
+def pack_record(tag, status, count=0, pixels=0, planes=(), off=False):
     record = tag & 0xFFFF
     record |= status << 16
     record |= count << 18
+    record |= int(off) << OFF_BIT
     record |= pixels << 32
     for place, plane in enumerate(planes):
         record |= pack_plane(plane) << (160 + 84 * place)
@@ -189,6 +192,8 @@ def record_beats(record, status):
 def tile_record(tile, tag, plane_limit, read_error):
     if read_error:
         return pack_record(tag, STATUS_READ_ERROR), STATUS_READ_ERROR
+    if plane_limit == 0:
+        return pack_record(tag, STATUS_UNCOMPRESSED, off=True), STATUS_UNCOMPRESSED
     planes = fit(tile)
     masks = [coverage_mask(plane, tile) for plane in planes]
     chosen, covered = select(masks, plane_limit)
@@ -219,7 +224,7 @@ def apply_command(settings, command):
     if opcode == OPCODE_CONFIG:
         index = command >> 32 & 0xFF
         value = command & 0xFFFFFFFF
-        if index == REGISTER_PLANE_LIMIT and 1 <= value & 0x7 <= 4:
+        if index == REGISTER_PLANE_LIMIT and value & 0x7 <= 4:
             settings.plane_limit = value & 0x7
         elif index == REGISTER_AR_ATTR:
             settings.cache = value & 0xF

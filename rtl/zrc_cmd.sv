@@ -119,7 +119,7 @@ module zrc_cmd (
   end
 
   // configuration writes
-  assign write_limit = head_valid & head_config & (head_index == 8'h00) & (head_value[2:0] != 3'd0) & (head_value[2:0] <= 3'd4);
+  assign write_limit = head_valid & head_config & (head_index == 8'h00) & (head_value[2:0] <= 3'd4);
   assign write_attr = head_valid & head_config & (head_index == 8'h01);
 
   always_ff @(posedge clk) begin
