@@ -22,8 +22,8 @@ export PLATFORM_DIR
 # and signoff/CONFIG_NAME.toml signs it off. The sources and the stages up to detailed routing stay those
 # of the release
 ECO ?=
-# ECOs made in metal alone, on the spare cells, with the release's base layers and fill kept
-METAL_ECOS = eco2
+# ECOs made in metal alone, on the spare cells, with the release's base layers and fill kept (none open)
+METAL_ECOS =
 ifneq ($(ECO),)
 BASE_BUILD := build/$(CONFIG)
 CONFIG := $(CONFIG)_$(ECO)
@@ -706,7 +706,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/5
 
 # the ECOs of the release, applied in this order over the release's layout of each grade; the hand-off
 # views come from the last one's database, or from the release's own with none
-RELEASE_ECOS = eco2
+RELEASE_ECOS =
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory $(if $(RELEASE_ECOS),ECO=$(lastword $(RELEASE_ECOS))) final views
@@ -1068,7 +1068,7 @@ CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci place pl
   check-spares-placed check-spares-bad check-floorplan-bad clock-tree-bad equivalence equivalence-bad signoff-early-ci \
   scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
-  ci-grade-1200 ci-eco2
+  ci-grade-1200
 
 # the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
 # flow through placement with the same bars and its spare cells, equivalence of its placed netlist with the RTL
@@ -1080,12 +1080,6 @@ ci-grade-1200:
 
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
-
-# ECO 2 in continuous integration, on the 1,000 MHz grade's patched copy: the lock, the design, the bench,
-# coverage and mutants
-.PHONY: ci-eco2
-ci-eco2:
-	$(MAKE) --no-print-directory ECO=eco2 signoff-ci
 
 # an ECO's sign-off reads the patched copy
 ifneq ($(ECO),)
