@@ -1046,6 +1046,50 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "tools-present: $$tool is not installed" >&2; missing=1; } ; \
 	done ; test $$missing = 0
 
+# where the power and area of a routed layout go, for the layout and sign-off folders given (the grade's own
+# by default): register clock pins from a second power run with every register's data and output held still,
+# macro accesses and lane input toggles from the workload run with probes, and the tables from the layout
+.PHONY: power-probes power-breakdown power-breakdown-bad
+BREAKDOWN_BUILD ?= $(BUILD)
+BREAKDOWN_SIGNOFF ?= build/signoff/$(CONFIG)
+BREAKDOWN_LIMITS = signoff/$(if $(filter 1000,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE)).limits.toml
+BREAKDOWN_DESIGN = $(if $(filter 1000,$(GRADE)),design.json,design_$(GRADE).json)
+BREAKDOWN_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(BREAKDOWN_DESIGN)"))["clocks"][0]["period_ns"])')
+BREAKDOWN = $(BUILD)/power_breakdown
+breakdown_tables = python3 scripts/power_breakdown.py tables --build $(BREAKDOWN_BUILD) --signoff $(1) --limits $(BREAKDOWN_LIMITS) \
+  --lef $(filter-out $(firstword $(KIT_LEF)),$(KIT_LEF)) --registers $(BREAKDOWN)/registers --probes $(BREAKDOWN)/probes.log \
+  --grade-mhz $(GRADE) --output $(2)
+
+$(BREAKDOWN)/probes.log: $(PROJECT_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/power_probe.sv
+	@mkdir -p $(@D)
+	$(call simulate,$(PROJECT_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/power_probe.sv,$(BENCH_TOP),+test=workload \
+	  +period_ns=$(BREAKDOWN_PERIOD_NS),$@) ; status=$$? ; grep '^BENCH\|^FIGURE cycles ' $@ ; exit $$status
+
+power-probes: $(BREAKDOWN)/probes.log
+
+power-breakdown: $(BREAKDOWN)/probes.log
+	python3 scripts/power_breakdown.py activity $(BREAKDOWN_SIGNOFF)/activity/activity.tcl --output $(BREAKDOWN)/activity.txt
+	POWER_DB=$(BREAKDOWN_BUILD)/6_final.odb POWER_SPEF=$(BREAKDOWN_SIGNOFF)/parasitics/TT.spef \
+	  POWER_ACTIVITY=$(BREAKDOWN)/activity.txt POWER_OUTPUT=$(BREAKDOWN)/registers \
+	  $(call pinned_layout,$(BREAKDOWN),scripts/power_clock_pins.tcl,$(BREAKDOWN)/power_clock_pins.log) ; \
+	  status=$$? ; grep '^power_clock_pins\|^FAIL' $(BREAKDOWN)/power_clock_pins.log ; test $$status = 0
+	$(call breakdown_tables,$(BREAKDOWN_SIGNOFF),$(BREAKDOWN)/breakdown.rst)
+
+# the same tables from a copy of sign-off's folder whose power table has a line cut short must fail on that line
+BREAKDOWN_BAD = $(BREAKDOWN)/bad_signoff
+power-breakdown-bad:
+	@rm -rf $(BREAKDOWN_BAD) && mkdir -p $(BREAKDOWN_BAD)/power $(BREAKDOWN_BAD)/activity
+	ln -s $(abspath $(BREAKDOWN_SIGNOFF))/report.json $(BREAKDOWN_BAD)/report.json
+	ln -s $(abspath $(BREAKDOWN_SIGNOFF))/activity/activity.tcl $(BREAKDOWN_BAD)/activity/activity.tcl
+	awk -F'\t' 'NR == 1000 {print $$1 "\t" $$2; next} {print}' $(BREAKDOWN_SIGNOFF)/power/instances.tsv > $(BREAKDOWN_BAD)/power/instances.tsv
+	@if $(call breakdown_tables,$(BREAKDOWN_BAD),$(BREAKDOWN_BAD)/breakdown.rst) > $(BREAKDOWN_BAD)/breakdown.log 2>&1; then \
+	  cat $(BREAKDOWN_BAD)/breakdown.log; echo "power-breakdown-bad: a power table with a short line passed" >&2; exit 1; \
+	elif grep -q '^FAIL power_breakdown: .*instances.tsv line 1000 unparsed' $(BREAKDOWN_BAD)/breakdown.log; then \
+	  cat $(BREAKDOWN_BAD)/breakdown.log; echo "power-breakdown-bad: the generator stopped on the short line, as it must"; \
+	else \
+	  cat $(BREAKDOWN_BAD)/breakdown.log; echo "power-breakdown-bad: the generator stopped before reading the power table" >&2; exit 1; \
+	fi
+
 # continuous integration: function and mutants on the RTL, the flow through placement with its bars,
 # equivalence of the placed netlist, the early sign-off, and the checks of the placed design
 CI_SIGNOFF = build/ci_signoff/$(CONFIG)
