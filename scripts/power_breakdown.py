@@ -5,6 +5,7 @@ import hashlib
 import json
 import re
 import sys
+import textwrap
 import tomllib
 from collections import Counter, defaultdict, deque
 from pathlib import Path
@@ -252,8 +253,9 @@ def read_register_power(path):
 
 PROBE_KEYS = [
     "cycles", "depth_ce", "depth_write", "depth_read", "depth_eval_read", "depth_eval_plane", "depth_fit_read",
-    "cand_ce", "cand_write", "cand_read", "cand_stage", "cand_broadcast", "cand_overwritten", "cand_pack_read",
-    "cand_pack_used", "mask_ce", "mask_write", "mask_read", "mask_select", "mask_select_empty", "bc_toggles", "bc_toggles_idle", "bc_toggles_invalid", "sx_toggles",
+    "cand_ce", "cand_write", "cand_write_empty", "cand_read", "cand_stage", "cand_broadcast", "cand_broadcast_empty",
+    "cand_overwritten", "cand_pack_read",
+    "cand_pack_used", "mask_ce", "mask_write", "mask_write_empty", "mask_read", "mask_select", "mask_select_empty", "bc_toggles", "bc_toggles_idle", "bc_toggles_invalid", "sx_toggles",
     "sx_toggles_idle", "sx_toggles_invalid", "rd_toggles", "rd_toggles_idle", "rd_toggles_invalid", "rd_toggles_fit",
 ]
 
@@ -360,6 +362,18 @@ def table(header, rows, aligns):
     lines.extend(line(row) for row in rows)
     lines.append(rule)
     return "\n".join(lines) + "\n"
+
+
+def heading(title):
+    return f"\n{title}\n{'~' * len(title)}\n"
+
+
+def sci(value):
+    return f"{value:.4g}".replace("e+0", "e").replace("e+", "e")
+
+
+def open_share(share):
+    return f"{100 * share:.1f}%" if share >= 0.001 or share == 0 else f"{100 * share:.2f}%"
 
 
 def mw(watts):
@@ -502,7 +516,7 @@ def breakdown(arguments):
             row(f"combinational, {unit}", combinational[unit])
     row("scan enable tree and spare cells", other)
     row("standard cells, sum of the groups", grouped * 1e-3)
-    out.append(".. power by group\n")
+    out.append(heading("Power by group"))
     out.append(table(["Group", "mW", "Share of cells"], rows, "lrr"))
     out.append(f"\nSign-off gives power_mw {figures['power_mw']:.3f} and macro_power_mw {figures['macro_power_mw']:.3f}, "
                f"so {standard:.3f} mW of standard cells; the groups add up to {grouped:.3f} mW. "
@@ -531,7 +545,7 @@ def breakdown(arguments):
     if abs((sum(leakage.values()) + macro_leakage) * 1e3 - figures["leakage_power_mw"]) > 0.001:
         fail(f"leakage of cells and macros {(sum(leakage.values()) + macro_leakage) * 1e3:.4f} mW differs from "
              f"sign-off's {figures['leakage_power_mw']:.4f} mW")
-    out.append("\n.. leakage by threshold class\n")
+    out.append(heading("Leakage by threshold class"))
     out.append(table(["Class", "Cells", "Leakage (uW)", "Share"], rows, "lrrr"))
 
     # registers by unit, and the largest groups
@@ -548,16 +562,17 @@ def breakdown(arguments):
             count, whole, clock = per_unit[unit]
             rows.append((unit, count, mw(whole), mw(clock), mw(whole - clock)))
     rows.append(("all", len(registers), mw(total(registers)), mw(register_clock), mw(register_rest)))
-    out.append("\n.. registers by unit\n")
+    out.append(heading("Registers by unit"))
     out.append(table(["Unit", "Bits", "Workload (mW)", "Clock pins (mW)", "Rest (mW)"], rows, "lrrrr"))
     rows = []
     for group, (count, whole, clock) in sorted(groups.items(), key=lambda item: -item[1][1])[: arguments.top]:
         rows.append((f"``{group}``", count, mw(whole), mw(clock)))
-    out.append(f"\n.. the {arguments.top} register groups of most power\n")
+    out.append(heading("Register groups of most power"))
     out.append(table(["Register group (all copies)", "Bits", "Workload (mW)", "Clock pins (mW)"], rows, "lrrr"))
 
     # clock gates: the registers behind each, by tracing clock pins back through the tree
     behind = Counter()
+    gated_registers = set()
     free = 0
     for name in registers:
         master, pins = netlist_instances[name]
@@ -576,10 +591,13 @@ def breakdown(arguments):
             net = inputs[0]
         if driver is not None and kinds.get(driver) == "clock_gate":
             behind[driver] += 1
+            gated_registers.add(name)
         elif driver is None:
             free += 1
         else:
             fail(f"register {name} is clocked through {driver}, which is neither a tree buffer nor a gate")
+    gated = sum(behind.values())
+    gated_clock = sum(clock_pin[name] for name in gated_registers)
     gates = sorted(name for name in by_kind["clock_gate"] if name.endswith(".u_icg"))
     if len(gates) != len(by_kind["clock_gate"]):
         fail("a clock gate is not an instance u_icg of the clock gate module")
@@ -589,18 +607,19 @@ def breakdown(arguments):
         if pin not in activity:
             fail(f"no activity for {pin}")
         by_group[gate_group(gate)].append((activity[pin][0] / clock_rate, behind[gate]))
-    gated = sum(behind.values())
+    out.append(heading("Clock gates"))
     out.append(f"\n{gated} of {len(registers)} register bits ({pct(gated, len(registers))}) are behind one of the "
                f"{len(gates)} clock gates, and {free} are clocked from the tree without a gate. A gate is open on the "
-               f"share of cycles that its GCLK toggle rate gives against the clock's {clock_rate:.4g} toggles a second.\n")
+               f"share of cycles that its GCLK toggle rate gives against the clock's {sci(clock_rate)} toggles a second. "
+               f"The clock pins of the free registers take {mw(register_clock - gated_clock)} mW and those of the gated "
+               f"ones {mw(gated_clock)} mW (estimate).\n")
     rows = []
     for group, members in sorted(by_group.items(), key=lambda item: -sum(count for _, count in item[1])):
         opens = [share for share, _ in members]
         bits = sum(count for _, count in members)
         mean = sum(share * count for share, count in members) / bits if bits else sum(opens) / len(opens)
-        spread = f"{100 * min(opens):.1f} to {100 * max(opens):.1f}%" if len(opens) > 1 else "--"
-        rows.append((f"``{group}``", len(members), bits, f"{100 * mean:.1f}%", spread))
-    out.append("\n.. clock gates\n")
+        spread = f"{open_share(min(opens))} to {open_share(max(opens))}" if len(opens) > 1 else "--"
+        rows.append((f"``{group}``", len(members), bits, open_share(mean), spread))
     out.append(table(["Gate (all copies)", "Gates", "Bits", "Open", "Range"], rows, "lrrrr"))
 
     # clock tree buffers by what they clock: behind a gate, or ahead of free registers, gates or macros alone
@@ -642,7 +661,7 @@ def breakdown(arguments):
     rows = [(label, classes[label][0], mw(classes[label][1]), pct(classes[label][1], clock_tree + clock_branch))
             for label in ("ahead of free registers alone", "ahead of clock gates alone", "ahead of macros alone",
                           "ahead of a mixture (trunk)", "behind a clock gate") if label in classes]
-    out.append("\n.. clock tree buffers by load\n")
+    out.append(heading("Clock tree buffers by load"))
     out.append(table(["Clock tree buffers", "Cells", "mW", "Share of tree"], rows, "lrrr"))
 
     # macros: chip enable and the use of each access
@@ -655,35 +674,45 @@ def breakdown(arguments):
             fail(f"no activity for {pin}")
         ce_pins[name] = activity[pin][1]
     depth_used = probes["depth_write"] + probes["depth_eval_plane"] + probes["depth_fit_read"]
-    cand_used = probes["cand_write"] + probes["cand_broadcast"] + probes["cand_pack_used"]
-    mask_used = probes["mask_write"] + probes["mask_select"] - probes["mask_select_empty"]
+    # a candidate whose plane is not valid is written, broadcast, evaluated and masked for nothing
+    cand_used = (probes["cand_write"] - probes["cand_write_empty"] + probes["cand_broadcast"]
+                 - probes["cand_broadcast_empty"] + probes["cand_pack_used"])
+    mask_used = (probes["mask_write"] - probes["mask_write_empty"] + probes["mask_select"]
+                 - probes["mask_select_empty"])
     ports = {
         "depth": (probes["depth_ce"], depth_used),
         "cand": (probes["cand_ce"], cand_used),
         "mask": (probes["mask_ce"], mask_used),
     }
+    idle_internal = 0.0
     for name, master, liberty, limit in macro_rows:
         port = "depth" if "depth_ram" in name else "cand" if "cand_ram" in name else "mask" if "mask_ram" in name else None
         if port is None:
             fail(f"macro {name} is of no known port")
         ce, used = ports[port]
+        idle_internal += power[name][1] * (1 - ce / cycles)
         rows.append((f"``{name.split('.')[1]}``", pct(ce, cycles), f"{100 * ce_pins[name]:.1f}%", pct(used, ce),
                      mw(power[name][1]), mw(power[name][2] + power[name][3]), mw(liberty)))
+    out.append(heading("Macros"))
     out.append(f"\nThe cycle view counts {cycles} cycles of the workload run after reset.\n")
-    out.append("\n.. macros\n")
     out.append(table(["Macro", "CE high (cycles)", "CE duty (activity)", "CE cycles used", "Internal (mW)",
                       "Switching, leakage", "Liberty (mW)"], rows, "lrrrrrr"))
+    out.append(f"\nThe Liberty views' internal power, which their clock pins carry whatever the chip enable, is "
+               f"{mw(idle_internal)} mW on the cycles with chip enable low (estimate, in proportion to those cycles).\n")
     rows = [
         ("depth", "fill writes", probes["depth_write"]),
         ("depth", "evaluation reads, plane valid", probes["depth_eval_plane"]),
         ("depth", "evaluation reads, plane not valid", probes["depth_eval_read"] - probes["depth_eval_plane"]),
         ("depth", "fitter reads", probes["depth_fit_read"]),
-        ("candidate", "fitter writes", probes["cand_write"]),
-        ("candidate", "plane reads staged and broadcast", probes["cand_broadcast"]),
+        ("candidate", "fitter writes, plane valid", probes["cand_write"] - probes["cand_write_empty"]),
+        ("candidate", "fitter writes, plane not valid", probes["cand_write_empty"]),
+        ("candidate", "plane reads broadcast, plane valid", probes["cand_broadcast"] - probes["cand_broadcast_empty"]),
+        ("candidate", "plane reads broadcast, plane not valid", probes["cand_broadcast_empty"]),
         ("candidate", "plane reads staged and overwritten", probes["cand_overwritten"]),
         ("candidate", "packer reads used in the record", probes["cand_pack_used"]),
         ("candidate", "packer reads not used", probes["cand_pack_read"] - probes["cand_pack_used"]),
-        ("mask", "mask writes", probes["mask_write"]),
+        ("mask", "writes of a mask with a pixel", probes["mask_write"] - probes["mask_write_empty"]),
+        ("mask", "writes of an empty mask", probes["mask_write_empty"]),
         ("mask", "selector reads of a mask with a pixel", probes["mask_select"] - probes["mask_select_empty"]),
         ("mask", "selector reads of an empty mask", probes["mask_select_empty"]),
     ]
@@ -693,7 +722,7 @@ def breakdown(arguments):
         fail("candidate reads differ from plane and packer reads together")
     if probes["mask_read"] != probes["mask_select"]:
         fail("mask reads differ from the selector's loads")
-    out.append("\n.. macro accesses\n")
+    out.append(heading("Macro accesses"))
     out.append(table(["Port", "Access", "Cycles"], rows, "llr"))
 
     # toggles at the lane inputs
@@ -712,9 +741,9 @@ def breakdown(arguments):
         outputs = [rate for pin, (rate, _) in activity.items() if re.match(pattern + r".*\.QN?$", pin)]
         if len(outputs) != bits:
             fail(f"{len(outputs)} register outputs of the {label} in the activity, {bits} expected")
-        rows.append((label, bits, f"{whole / seconds:.4g}", f"{sum(outputs):.4g}", f"{idle / seconds:.4g}",
-                     pct(idle, whole), f"{invalid / seconds:.4g}", pct(invalid, whole)))
-    out.append("\n.. toggles\n")
+        rows.append((label, bits, sci(whole / seconds), sci(sum(outputs)), sci(idle / seconds), pct(idle, whole),
+                     sci(invalid / seconds), pct(invalid, whole)))
+    out.append(heading("Lane input toggles"))
     out.append(table(["Inputs", "Bits", "Toggles/s", "Activity (/s)", "No read (/s)", "Share", "Plane not valid (/s)",
                       "Share"], rows, "lrrrrrrr"))
     out.append(f"\nOf the depth bus's toggles on cycles without an evaluation read, {probes['rd_toggles_fit']} of "
@@ -736,7 +765,7 @@ def breakdown(arguments):
              pct(area[kind], cell_area) if kind in cell_kinds else "--") for kind, label in KINDS]
     rows.append(("standard cells less taps and fill", "", sum(count[kind] for kind in cell_kinds), f"{cell_area:,.1f}",
                  "100.0%"))
-    out.append("\n.. area by kind\n")
+    out.append(heading("Area by kind"))
     out.append(table(["Kind", "Recognised by", "Cells", "Area (um2)", "Share"], rows, "llrrr"))
     out.append(f"\nSign-off's cell_area_um2 is {figures['cell_area_um2']:,.1f}.\n")
     rows = []
@@ -749,11 +778,14 @@ def breakdown(arguments):
         whole = sum(parts.values())
         rows.append((unit, f"{parts['register']:,.1f}", f"{logic:,.1f}", f"{buffers:,.1f}", f"{parts['clock_gate']:,.1f}",
                      f"{whole:,.1f}", pct(whole, cell_area)))
-    out.append("\n.. area by unit\n")
+    out.append(heading("Area by unit"))
     out.append(table(["Unit", "Registers", "Logic", "Repair, hold, tie", "Clock gates", "All (um2)", "Share"], rows,
                      "lrrrrrr"))
 
-    Path(arguments.output).write_text("\n".join(out))
+    blocks = re.split(r"\n{2,}", "\n".join(out).strip("\n"))
+    # sentences wrapped as in the records; tables and headings as they are
+    blocks = [textwrap.fill(block, 78) if "\n" not in block else block for block in blocks]
+    Path(arguments.output).write_text("\n\n".join(blocks) + "\n")
     print(f"power_breakdown: DEF SHA-256 {digest}")
     print(f"power_breakdown: groups {grouped:.3f} mW against {standard:.3f} mW of standard cells")
     print(f"PASS power_breakdown: wrote {arguments.output}")

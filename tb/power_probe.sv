@@ -27,9 +27,11 @@ module zrc_power_probe (
   // candidate macro
   longint cand_ce;
   longint cand_write;
+  longint cand_write_empty;
   longint cand_read;
   longint cand_stage;
   longint cand_broadcast;
+  longint cand_broadcast_empty;
   longint cand_overwritten;
   longint cand_pack_read;
   longint cand_pack_used;
@@ -38,6 +40,7 @@ module zrc_power_probe (
   // mask macro
   longint mask_ce;
   longint mask_write;
+  longint mask_write_empty;
   longint mask_read;
   longint mask_select;
   longint mask_select_empty;
@@ -69,15 +72,18 @@ module zrc_power_probe (
     depth_fit_read = 0;
     cand_ce = 0;
     cand_write = 0;
+    cand_write_empty = 0;
     cand_read = 0;
     cand_stage = 0;
     cand_broadcast = 0;
+    cand_broadcast_empty = 0;
     cand_overwritten = 0;
     cand_pack_read = 0;
     cand_pack_used = 0;
     staged = 1'b0;
     mask_ce = 0;
     mask_write = 0;
+    mask_write_empty = 0;
     mask_read = 0;
     mask_select = 0;
     mask_select_empty = 0;
@@ -112,12 +118,17 @@ module zrc_power_probe (
 
       if (u_eval_seq.ram_ce) begin
         cand_ce++;
-        if (u_eval_seq.ram_we) cand_write++;
+        // entry bit 84 is the plane's valid bit
+        if (u_eval_seq.ram_we) begin
+          cand_write++;
+          if (!u_eval_seq.ram_wdata[84]) cand_write_empty++;
+        end
         else cand_read++;
       end
       // staging is loaded at the edge of stage_load and read at the edge of a first read
       if (e1_valid && e1_first && staged) begin
         cand_broadcast++;
+        if (!u_bcast.staging[84]) cand_broadcast_empty++;
         staged = 1'b0;
       end
       if (u_eval_seq.stage_load) begin
@@ -133,7 +144,10 @@ module zrc_power_probe (
 
       if (u_mask_acc.r11_ce) begin
         mask_ce++;
-        if (u_mask_acc.r11_we) mask_write++;
+        if (u_mask_acc.r11_we) begin
+          mask_write++;
+          if (u_mask_acc.r11_wdata == '0) mask_write_empty++;
+        end
         else mask_read++;
       end
       if (u_select.read_valid2) begin
@@ -172,14 +186,17 @@ module zrc_power_probe (
     $display("PROBE depth_fit_read %0d", depth_fit_read);
     $display("PROBE cand_ce %0d", cand_ce);
     $display("PROBE cand_write %0d", cand_write);
+    $display("PROBE cand_write_empty %0d", cand_write_empty);
     $display("PROBE cand_read %0d", cand_read);
     $display("PROBE cand_stage %0d", cand_stage);
     $display("PROBE cand_broadcast %0d", cand_broadcast);
+    $display("PROBE cand_broadcast_empty %0d", cand_broadcast_empty);
     $display("PROBE cand_overwritten %0d", cand_overwritten);
     $display("PROBE cand_pack_read %0d", cand_pack_read);
     $display("PROBE cand_pack_used %0d", cand_pack_used);
     $display("PROBE mask_ce %0d", mask_ce);
     $display("PROBE mask_write %0d", mask_write);
+    $display("PROBE mask_write_empty %0d", mask_write_empty);
     $display("PROBE mask_read %0d", mask_read);
     $display("PROBE mask_select %0d", mask_select);
     $display("PROBE mask_select_empty %0d", mask_select_empty);
