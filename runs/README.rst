@@ -43,6 +43,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 30     742618a  ECO 2 (both)     +44.6     --        +10.1      0         0      --           routed clean
 31     7554053  make signoff     +51.9     0         +8.5       0         0      5,703.7      PASS, release
 32     7554053  make signoff     +91.6     0         +8.5       0         0      6,593.6      PASS, release
+33     39861c3  power breakdown  --        --        --         --        --     --           analysis
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Runs 12 to 14, 16, 18, 20, 22, 24, 26, 29 and 32 are of the 1,200 MHz grade (``GRADE=1200``, period
@@ -75,7 +76,9 @@ the 1,000 MHz stage's own at extraction, and its overflow that of the
 router's edit session. Runs 31 and 32 are the release runs of release 1.5,
 from clean checkouts of 7554053: each rebuilt and signed off release 1.4's
 layout of its grade, then made ECO 2 on it and signed that off; their
-figures are the ECO's.
+figures are the ECO's. Run 33 built nothing: it split the workload power
+and the area of the layouts of runs 31 and 32, both grades, so its row
+keeps no figure of its own.
 
 Run 01 ran the flow of commit 232677f on RTL that was committed later
 (8b4c86e). Run 05 ran the flow with an uncommitted change to the clock's routing layers,
@@ -113,3 +116,4 @@ Records:
 - Run 30: the metal-only stage for ECO 2
 - Run 31: release 1.5, the 1,000 MHz grade with ECO 2
 - Run 32: release 1.5, the 1,200 MHz grade with ECO 2
+- Run 33: where the power and area of release 1.5 go
