@@ -53,6 +53,10 @@ foreach port [get_ports *] {
   }
 }
 puts "power_clock_pins: $annotated pins and ports annotated of [dict size $activity] in the activity"
+if {$annotated != [dict size $activity]} {
+  puts "FAIL power_clock_pins: the activity names pins that $::env(POWER_DB) lacks"
+  exit 1
+}
 
 # registers: every flip-flop of the kit's sequential cells other than the clock gates
 set registers {}
