@@ -17,9 +17,11 @@ were::
       BREAKDOWN_SIGNOFF=BUILDS/signoff/akagi_zrc_eco2 LAYOUT_CPUS=9-10
     make GRADE=1200 power-breakdown BREAKDOWN_BUILD=BUILDS/akagi_zrc_1200_eco2 \
       BREAKDOWN_SIGNOFF=BUILDS/signoff/akagi_zrc_1200_eco2 LAYOUT_CPUS=9-10
-    make power-breakdown-bad BREAKDOWN_SIGNOFF=BUILDS/signoff/akagi_zrc_eco2 ...
+    make power-breakdown-bad BREAKDOWN_BUILD=BUILDS/akagi_zrc_eco2 \
+      BREAKDOWN_SIGNOFF=BUILDS/signoff/akagi_zrc_eco2
 
-where ``BUILDS`` is the folder that holds the release builds. Each took
+where ``BUILDS`` is the folder that holds the release builds, and the
+same bad input with ``GRADE=1200`` and that grade's folders. Each took
 about half a minute. ``power-breakdown-bad`` gives the generator a power
 table with line 1000 cut to two fields, and it stopped as it must, in both
 grades::
