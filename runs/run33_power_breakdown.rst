@@ -54,14 +54,14 @@ every register pin but the clock at zero toggles. Those pins keep their
 workload duty, so that the clock pin's state-dependent tables see the
 states of the workload. The register internal power of the second report
 is taken as the clock pins' power. With the duty held at 0 as well (an
-earlier run of the same script), the estimate was 3.782 mW at 1,000 MHz
+earlier version of the script), the estimate was 3.782 mW at 1,000 MHz
 and 4.536 mW at 1,200 MHz, 11% lower, so the split between clock pins and
 the rest of the registers is good to about that.
 
 The cycle view comes from the testbench's workload run on the RTL with
 ``tb/power_probe.sv`` bound into the design (``make power-probes``). It
 counts 23,535 cycles after reset, against sign-off's window of
-23,540.5 ns, and it agrees with sign-off's gate-level activity: the chip
+23,540.5 ns at 1,000 MHz (19,632.8 ns at 1,200 MHz), and it agrees with sign-off's gate-level activity: the chip
 enable shares match the macros' ``ce_in`` duty to 0.1%, and the toggle
 rates of the broadcast, slope_x and R1 registers match the summed rates of
 their outputs to 0.2% (tables below). The cycle counts are the same at
