@@ -43,7 +43,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 30     742618a  ECO 2 (both)     +44.6     --        +10.1      0         0      --           routed clean
 31     7554053  make signoff     +51.9     0         +8.5       0         0      5,703.7      PASS, release
 32     7554053  make signoff     +91.6     0         +8.5       0         0      6,593.6      PASS, release
-33     b53a8b4  power breakdown  --        --        --         --        --     --           analysis
+33     4ce9a56  power breakdown  --        --        --         --        --     --           analysis
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Runs 12 to 14, 16, 18, 20, 22, 24, 26, 29 and 32 are of the 1,200 MHz grade (``GRADE=1200``, period
