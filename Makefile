@@ -689,6 +689,25 @@ sim:
 	@mkdir -p build/sim
 	$(call simulate,$(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP),+test=workload,build/sim/workload.log) ; status=$$? ; tail -5 build/sim/workload.log ; exit $$status
 
+# the bench runs that sign-off's twelve leave out (the plan, section Verification), at the period of
+# each grade. The simulator exits 0 on BENCH FAIL, so a run passes only when its last line is BENCH PASS
+BENCH_EXTRA_RUNS = test=config,seed=10
+BENCH_PERIODS := $(shell python3 -c 'import json; print(" ".join(str(json.load(open(name))["clocks"][0]["period_ns"]) \
+  for name in ("design.json", "design_1200.json")))')
+.PHONY: bench-extra
+bench-extra:
+	@mkdir -p build/sim
+	@status=0 ; for run in $(BENCH_EXTRA_RUNS); do for period in $(BENCH_PERIODS); do \
+	  log=build/sim/$$run,period_ns=$$period.log ; \
+	  $(call simulate,$(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP),+$$(echo $$run | sed 's/,/ +/g') +period_ns=$$period,$$log) ; \
+	  result=$$? ; \
+	  if [ $$result = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|^ERROR' $$log; then \
+	    echo "PASS $$run,period_ns=$$period" ; \
+	  else \
+	    tail -5 $$log ; echo "FAIL $$run,period_ns=$$period (exit $$result), see $$log" ; status=1 ; \
+	  fi ; \
+	done ; done ; test $$status = 0
+
 # sign-off; the early run needs only the placed design
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
@@ -1108,7 +1127,7 @@ check-slvt-placed: $(BUILD)/3_place.def
 check-slvt-placed-bad: $(BUILD)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-bad CHECK_DEF=$(BUILD)/3_place.def
 
-CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci place place-checks place-checks-bad check-floorplan \
+CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci bench-extra place place-checks place-checks-bad check-floorplan \
   check-spares-placed check-spares-bad check-floorplan-bad clock-tree-bad equivalence equivalence-bad signoff-early-ci \
   scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \

@@ -52,7 +52,7 @@
       "+test=constant +seed=7",
       "+test=reset +seed=8",
       "+test=errors +seed=9",
-      "+test=config +seed=10",
+      "+test=backpressure +seed=11",
       "+test=limit_zero +seed=12"
     ]
   },

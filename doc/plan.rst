@@ -787,13 +787,13 @@ Run                      Seeds   Stimulus
                                  between two marker tiles, or with no constant tile
 ``test=random``          2       300 tiles of random kinds with configuration writes, read
                                  errors and random handshakes
-``test=config``          3, 10   configuration writes between descriptors while
+``test=config``          3       configuration writes between descriptors while
                                  ``axi_arready`` is held low
 ``test=errors``          4, 9    error responses and misplaced ``axi_rlast`` on 200 tiles, and
                                  beats with no read outstanding
 ``test=reset``           5, 8    resets at each cycle of a lone tile's work, inside each unit's
                                  work, at each port and in heavy traffic
-``test=backpressure``    6       a ``meta_ready`` stall that fills every slot, then stalls of
+``test=backpressure``    6, 11   a ``meta_ready`` stall that fills every slot, then stalls of
                                  every port
 ``test=vectors``         --      the vectors of ``tests/cases``
 ``test=constant``        7       seven directed sequences of constant tiles (*Akagi-ZRC design
@@ -808,8 +808,18 @@ Run                      Seeds   Stimulus
 Every run except ``workload``, ``errors`` and ``vectors`` draws random
 configuration writes. Of their plane limit writes, those that are taken
 write 0 in one case in ten and 1 to 4 otherwise, and the ignored ones write
-5 to 7. Sign-off takes at most twelve runs, so ``test=backpressure`` runs
-with one seed.
+5 to 7.
+
+Sign-off takes at most twelve runs. A thirteenth, ``test=config`` with seed
+10, runs in ``make ci`` instead (``make bench-extra``, at the period of each
+grade), and must end with ``BENCH PASS`` as the twelve do. The twelve were
+chosen by the line, branch and toggle points that each run reaches in every
+instance of the RTL. Seed 10 of ``test=config`` reaches no point that the
+other runs miss. The backpressure run is the only one that backs tiles up in
+front of the selector's file (``masked_count`` above 1 in ``zrc_select``), so
+it keeps two seeds. ``test=reset`` with seed 8 and each seed of
+``test=errors`` reach points that no other run reaches, in ``zrc_pack`` and
+``zrc_fetch``.
 
 RTL freeze
 ----------
