@@ -262,7 +262,7 @@ $(BUILD)/eco_metal_edits.txt: $(BUILD)/eco_mapped.v scripts/eco_metal_cone.py
 
 # the edits on the release's final database: spares taken, register pins moved, and the touched nets
 # routed again by the router's own edit session, which writes the final layout with no new fill
-ECO_METAL_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/corners.tcl flow/eco_metal.tcl flow/reports.tcl \
+ECO_METAL_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl flow/corners.tcl flow/eco_metal.tcl flow/eco_timing.tcl flow/reports.tcl \
   tools/layout_hooks.tcl tools/eco_hooks.tcl constraints/func.sdc tools/tools.mk tools/eco.mk $(BUILD)/eco_metal_edits.txt \
   $(BASE_BUILD)/6_final.odb
 
@@ -333,7 +333,7 @@ $(BUILD)/7_5_repaired.odb: $(STAMPS)/eco.sha
 	  $(call pinned_layout,$(BUILD),flow/eco.tcl,$(BUILD)/7_eco.log)
 
 # detailed route of the changed nets
-ECO_ROUTE_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl tools/layout_hooks.tcl flow/corners.tcl flow/eco_route.tcl flow/reports.tcl \
+ECO_ROUTE_INPUTS = $(GRADE_SETTINGS) flow/settings_eco.tcl tools/layout_hooks.tcl flow/corners.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/7_5_repaired.odb
 
 $(STAMPS)/eco_route.sha: $(ECO_ROUTE_INPUTS) FORCE

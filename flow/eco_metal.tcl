@@ -442,16 +442,6 @@ write_db $results_dir/6_final.odb
 write_verilog -remove_cells $physical_cells $results_dir/6_final.v
 
 # timing on extracted wires, through the used spares
-set rules_file $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $rules_file
-extract_for_timing $rules_file
-set ::clock_tree_built 1
-set ::scan_enable_free 1
-read_sdc constraints/func.sdc
-report_worst_slack -max
-report_worst_slack -min
-set used_spares [get_cells [dict values $assigned]]
-report_checks -path_delay max -through [get_pins -of_objects $used_spares] -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -through [get_pins -of_objects $used_spares] -format full_clock_expanded -digits 1
-set stage 5_route
-source flow/reports.tcl
+set eco_cells [dict values $assigned]
+set eco_setup_fields {-fields {slew cap fanout}}
+source flow/eco_timing.tcl

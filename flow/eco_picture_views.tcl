@@ -1,13 +1,7 @@
 gui::fit
 
 # cells and macros without wires, the ECO's cells highlighted
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
+source flow/picture_cells.tcl
 foreach name $added {
   gui::highlight_inst $name 0
 }

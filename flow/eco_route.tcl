@@ -22,16 +22,7 @@ puts "eco route: [router_violations $results_dir/5_route_drc.rpt] router violati
 puts "eco route: [wiring_faults] wiring faults"
 write_db $results_dir/5_route.odb
 
-# timing on extracted wires
-set rules_file $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $rules_file
-extract_for_timing $rules_file
-set ::clock_tree_built 1
-set ::scan_enable_free 1
-read_sdc constraints/func.sdc
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -format full_clock_expanded -digits 1
-report_checks -path_delay min -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -format full_clock_expanded -digits 1
-set stage 5_route
-source flow/reports.tcl
+# timing on extracted wires, through the new cells
+set eco_cells $::env(ECO_PREFIX)*
+set eco_setup_fields {}
+source flow/eco_timing.tcl

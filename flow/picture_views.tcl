@@ -2,17 +2,11 @@ set resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]
 gui::fit
 
 # placement: cells, macros and pins, without the supply grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
+source flow/picture_cells.tcl
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
 save_image -resolution $resolution $results_dir/3_place.png
 
 # supply grid and the top's M7 tracks

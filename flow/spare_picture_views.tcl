@@ -1,13 +1,7 @@
 gui::fit
 
 # cells and macros without wires, the spare cells highlighted
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
+source flow/picture_cells.tcl
 foreach inst [get_cells $spare_prefix*] {
   gui::highlight_inst [get_full_name $inst] 0
 }
