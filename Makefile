@@ -1127,19 +1127,18 @@ check-slvt-placed: $(BUILD)/3_place.def
 check-slvt-placed-bad: $(BUILD)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-bad CHECK_DEF=$(BUILD)/3_place.def
 
-CI_STEPS = model check-design-grades check-design-grades-bad signoff-ci bench-extra place place-checks place-checks-bad check-floorplan \
-  check-spares-placed check-spares-bad check-floorplan-bad clock-tree-bad equivalence equivalence-bad signoff-early-ci \
-  scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
-  check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad staging-proof staging-proof-bad \
-  ci-grade-1200
-
 # the 1,200 MHz grade in continuous integration: the lock, the design and the bench at its period, then its
 # flow through placement with the same bars and its spare cells, equivalence of its placed netlist with the RTL
 # and its bad input, the early sign-off and the SLVT share
+CI_GRADE_STEPS = signoff-ci-grade place place-checks check-floorplan check-spares-placed equivalence equivalence-bad \
+  signoff-early-ci check-slvt-placed
 .PHONY: ci-grade-1200 signoff-ci-grade
 ci-grade-1200:
-	$(MAKE) --no-print-directory GRADE=1200 signoff-ci-grade place place-checks check-floorplan check-spares-placed equivalence \
-	  equivalence-bad signoff-early-ci check-slvt-placed
+	$(MAKE) --no-print-directory GRADE=1200 $(CI_GRADE_STEPS)
+
+# one step of that grade, as a step of continuous integration with a log of its own
+grade-1200-%:
+	$(MAKE) --no-print-directory GRADE=1200 $*
 
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
@@ -1149,5 +1148,14 @@ ifneq ($(ECO),)
 signoff-ci signoff-ci-grade: $(STAMPS)/eco_source.done
 endif
 
+# continuous integration in lanes that run side by side, each a list of steps in order, so that the two
+# grades' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
+# no build product
+CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra
+CI_FLOW = place place-checks place-checks-bad check-floorplan check-spares-placed check-spares-bad check-floorplan-bad \
+  clock-tree-bad equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
+  check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
+CI_LANES = "$(CI_FLOW)" "$(addprefix grade-1200-,$(CI_GRADE_STEPS))" "$(CI_FUNCTION)" staging-proof staging-proof-bad
+
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	scripts/run_steps.sh $(CI_LANES)
