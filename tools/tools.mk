@@ -7,7 +7,8 @@ LAYOUT_TOOL = laypnr
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
 
-# routing stages run on a fixed set of cores, so that run times compare between runs
+# routing stages run on a fixed set of cores, so that run times compare between runs; a caller such as
+# CI that has other cores gives them in LAYOUT_CPUS
 LAYOUT_CPUS ?= 0-7
 pinned_layout = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1
 
@@ -52,5 +53,6 @@ equivalence = cd $(1) && { /usr/bin/time -f '%e s wall, %M kB' -o time.txt $(EQU
 DESIGN_TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
 
 # equivalence from reset of the frozen RTL and the staging gate's mutant without its reset term, in the
-# real folder $(1)
-staging_equivalence = PROOF_THREADS=4 PROOF_BUDGET_S=1200 taskset -c 11-14 sh tools/staging_proof.sh $(1)
+# real folder $(1), on cores of its own unless the caller gives others
+STAGING_EQUIVALENCE_CPUS ?= 11-14
+staging_equivalence = PROOF_THREADS=4 PROOF_BUDGET_S=1200 taskset -c $(STAGING_EQUIVALENCE_CPUS) sh tools/staging_proof.sh $(1)
