@@ -18,7 +18,7 @@ run_lane() {
     else
       status=FAIL
     fi
-    report=$(printf '%s  %-28s %4d s  %s' "$status" "$target" $(( $(date +%s) - start )) "$log_dir/$target.log")
+    report=$(printf '%s  %-34s %4d s  %s' "$status" "$target" $(( $(date +%s) - start )) "$log_dir/$target.log")
     if [ "$status" = FAIL ]; then
       report+=$'\n'$(tail -15 "$log_dir/$target.log" | sed 's/^/    /')
     fi
