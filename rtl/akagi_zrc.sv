@@ -86,6 +86,12 @@ module akagi_zrc #(
 
   // evaluation tags
   logic         stage_load;
+  logic         q1_valid;
+  logic         q1_first;
+  logic         q2_valid;
+  logic         q2_first;
+  logic [1:0]   q2_pair;
+  logic         q2_half;
   logic         e1_valid;
   logic         e1_first;
   logic         e1_last;
@@ -249,6 +255,12 @@ module akagi_zrc #(
     .pr_grant     (pr_grant),
     .cand_rdata   (cand_rdata),
     .stage_load   (stage_load),
+    .q1_valid     (q1_valid),
+    .q1_first     (q1_first),
+    .q2_valid     (q2_valid),
+    .q2_first     (q2_first),
+    .q2_pair      (q2_pair),
+    .q2_half      (q2_half),
     .e1_valid     (e1_valid),
     .e1_first     (e1_first),
     .e1_last      (e1_last),
@@ -273,6 +285,8 @@ module akagi_zrc #(
     .scan_en    (scan_en),
     .stage_load (stage_load),
     .stage_data (cand_rdata[84:0]),
+    .q1_valid   (q1_valid),
+    .q1_first   (q1_first),
     .e1_valid   (e1_valid),
     .e1_first   (e1_first),
     .bc_offset  (bc_offset),
@@ -288,8 +302,8 @@ module akagi_zrc #(
     .scan_en   (scan_en),
     .bc_offset (bc_offset),
     .bc_sy     (bc_sy),
-    .e2_pair   (e2_pair),
-    .e2_half   (e2_half),
+    .q2_pair   (q2_pair),
+    .q2_half   (q2_half),
     .rb        (rb)
   );
 
@@ -299,6 +313,12 @@ module akagi_zrc #(
   localparam int X_PER_COPY = 32 / LANES;
 
   logic [32:0] product [LANES];
+  logic product_r3_load;
+  logic product_r4_load;
+
+  // the products load once a candidate, as its first read passes R3 and R4
+  assign product_r3_load = q2_valid & q2_first;
+  assign product_r4_load = e1_valid & e1_first;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [23:0] lane_pixel;
@@ -314,6 +334,12 @@ module akagi_zrc #(
       .ROW (i / 8)
     ) u_lane (
       .clk         (clk),
+      .rst_n       (reset_copy_n),
+      .scan_en     (scan_en),
+      .r3_load     (product_r3_load),
+      .r4_load     (product_r4_load),
+      .r3_valid    (e1_valid),
+      .r4_valid    (e2_valid),
       .pixel       (lane_pixel),
       .slope_x     (bc_sx[26 * (i % 8 / X_PER_COPY) +: 26]),
       .product_in  (product[i % 8]),

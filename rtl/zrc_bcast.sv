@@ -6,6 +6,8 @@ module zrc_bcast #(
   input  logic                      scan_en,
   input  logic                      stage_load,
   input  logic [84:0]               stage_data,
+  input  logic                      q1_valid,
+  input  logic                      q1_first,
   input  logic                      e1_valid,
   input  logic                      e1_first,
   output logic [31:0]               bc_offset,
@@ -20,6 +22,7 @@ module zrc_bcast #(
   logic [84:0] staging;
   logic broadcast_load;
   logic broadcast_clk;
+  logic valid_load;
 
   // staging register
   zrc_clock_gate u_staging_gate (
@@ -33,8 +36,9 @@ module zrc_bcast #(
     staging <= stage_data;
   end
 
-  // broadcast registers load when a candidate's first read enters
-  assign broadcast_load = e1_valid & e1_first;
+  // The coefficients load when a candidate's first read leaves q1, so the row
+  // base and the products are computed while the macro is read.
+  assign broadcast_load = q1_valid & q1_first;
 
   zrc_clock_gate u_broadcast_gate (
     .clk(clk),
@@ -46,7 +50,16 @@ module zrc_bcast #(
   always_ff @(posedge broadcast_clk) begin
     bc_offset <= staging[31:0];
     bc_sy <= staging[83:58];
-    bc_valid <= staging[84];
+  end
+
+  // plane valid bit, two cycles later, when the first read leaves e1 and the
+  // mask accumulator's tag line takes it
+  assign valid_load = e1_valid & e1_first;
+
+  always_ff @(posedge clk) begin
+    if (valid_load | ~rst_n) begin
+      bc_valid <= staging[84];
+    end
   end
 
   // one slope_x copy for each group of neighbouring x, two x at 16 lanes and four at 8
@@ -70,8 +83,11 @@ module zrc_bcast #(
 
   end
 
-  // broadcast changes only behind a first read, or at an edge in reset
+  // coefficients change only behind a first read in q1, the valid bit only
+  // behind one in e1, or either at an edge in reset
   assert property (@(posedge clk)
-    rst_n && !(e1_valid & e1_first) |=> ({bc_offset, bc_sy, bc_valid, bc_sx} === $past({bc_offset, bc_sy, bc_valid, bc_sx})));
+    rst_n && !(q1_valid & q1_first) |=> ({bc_offset, bc_sy, bc_sx} === $past({bc_offset, bc_sy, bc_sx})));
+  assert property (@(posedge clk)
+    rst_n && !(e1_valid & e1_first) |=> (bc_valid === $past(bc_valid)));
 
 endmodule

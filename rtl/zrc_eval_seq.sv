@@ -20,6 +20,12 @@ module zrc_eval_seq #(
   output logic         pr_grant,
   output logic [127:0] cand_rdata,
   output logic         stage_load,
+  output logic         q1_valid,
+  output logic         q1_first,
+  output logic         q2_valid,
+  output logic         q2_first,
+  output logic [1:0]   q2_pair,
+  output logic         q2_half,
   output logic         e1_valid,
   output logic         e1_first,
   output logic         e1_last,
@@ -54,6 +60,8 @@ module zrc_eval_seq #(
   logic plane_own_req;
   logic plane_next_req;
   logic plane_req;
+  logic plane_pending;
+  logic first_ready;
   logic [3:0] plane_candidate;
   logic [3:0] plane_search_slot;
   logic [1:0] pair;
@@ -73,16 +81,21 @@ module zrc_eval_seq #(
     assign pair = read_index[2:1];
   end
 
-  // plane reads: a candidate's own plane is read at the latest with its first
-  // depth read, the next candidate's once two reads of this one are granted
+  // plane reads: a candidate's own plane is read when its tile becomes active,
+  // the next candidate's once two reads of this one are granted
   assign plane_own_req = active & ~plane_own;
   assign plane_next_req = plane_own & ~plane_next & second_done & (~last_candidate | next_tile);
   assign plane_req = plane_own_req | plane_next_req;
   assign plane_candidate = plane_own_req ? candidate : candidate + 4'd1;
   assign plane_search_slot = (plane_next_req & last_candidate) ? search_slot + 4'd1 : search_slot;
 
+  // The broadcast takes the plane when the first read leaves q1, so a first
+  // read waits until its plane read is at least two cycles old. Only an own
+  // plane read or a late read of the next tile's first plane makes it wait.
+  assign first_ready = plane_own & ~plane_pending;
+
   // depth reads
-  assign eval_req = active;
+  assign eval_req = active & (first_ready | (read_index != '0));
   assign eval_addr = {depth_slot, pair};
   assign candidate_done = eval_grant & last_read;
   assign tile_done = candidate_done & last_candidate;
@@ -124,17 +137,13 @@ module zrc_eval_seq #(
     end
   end
 
-  // read tags: e1 is aligned with the depth read register, e2 with the entry stage
-  logic q1_valid;
-  logic q1_first;
+  // read tags, each valid while its read is in one place: q1 in the depth port
+  // request register, q2 in the macro, e1 in R1 and e2 in R2
   logic q1_last;
   logic [1:0] q1_pair;
   logic [3:0] q1_candidate;
   logic [3:0] q1_search_slot;
-  logic q2_valid;
-  logic q2_first;
   logic q2_last;
-  logic [1:0] q2_pair;
   logic [3:0] q2_candidate;
   logic [3:0] q2_search_slot;
 
@@ -176,11 +185,11 @@ module zrc_eval_seq #(
   end
 
   if (READS == 4) begin : g_no_half
+    assign q2_half = 1'b0;
     assign e1_half = 1'b0;
     assign e2_half = 1'b0;
   end else begin : g_half
     logic q1_half;
-    logic q2_half;
 
     always_ff @(posedge clk) begin
       q1_half <= read_index[0];
@@ -199,7 +208,6 @@ module zrc_eval_seq #(
   logic [104:0] ram_wdata;
   logic address_clk;
   logic wdata_clk;
-  logic plane_pending;
 
   assign pr_grant = pr_req & ~plane_req;
   assign cw_grant = cw_req & ~plane_req & ~pr_req;
@@ -264,6 +272,7 @@ module zrc_eval_seq #(
 
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) eval_grant |-> eval_req);
+  assert property (@(posedge clk) disable iff (!rst_n) eval_grant && read_index == '0 |-> plane_own && !plane_pending);
   assert property (@(posedge clk) disable iff (!rst_n) tile_fitted |-> fitted_count < 5'd16);
 
 endmodule

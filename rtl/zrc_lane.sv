@@ -3,6 +3,14 @@ module zrc_lane #(
   parameter int ROW = 0
 ) (
   input  logic        clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        r3_load,
+  input  logic        r4_load,
+  input  logic        r3_valid,
+  input  logic        r4_valid,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [23:0] pixel,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [25:0] slope_x,
@@ -22,21 +30,20 @@ module zrc_lane #(
   // exactly. R5 adds the three 11-bit slices of row base and product apart,
   // R6 and R7 add the carry into the upper two, and each stage compares one
   // slice with the depth, so the three stages have about the same depth.
+  // Row base and product are ready when the pixel reaches R2, so R5 takes
+  // the pixel straight from R2.
   logic [23:0] r2_pixel;
-  logic [23:0] r3_pixel;
-  logic [23:0] r4_pixel;
   logic [23:5] r5_pixel;
   logic [23:16] r6_pixel;
   logic r5_equal;
   logic r6_equal;
   logic r7_match;
+  logic [1:0] match_delay;
 
   // pixel transport
   always_ff @(posedge clk) begin
     r2_pixel <= pixel;
-    r3_pixel <= r2_pixel;
-    r4_pixel <= r3_pixel;
-    r5_pixel <= r4_pixel[23:5];
+    r5_pixel <= r2_pixel[23:5];
     r6_pixel <= r5_pixel[23:16];
   end
 
@@ -48,7 +55,7 @@ module zrc_lane #(
 
     // value = row base
     always_ff @(posedge clk) begin
-      r5_equal <= row_base[10:6] == r4_pixel[4:0];
+      r5_equal <= row_base[10:6] == r2_pixel[4:0];
       r5_middle <= row_base[21:11];
       r5_high <= row_base[32:22];
     end
@@ -86,19 +93,42 @@ module zrc_lane #(
       logic [ODD_WIDTH-1:0] odd_product;
       logic [ODD_WIDTH-1:0] r3_product;
       logic [ODD_WIDTH-1:0] r4_product;
+      logic r3_clk;
+      logic r4_clk;
 
-      // entry: slope_x * odd
+      // slope_x * odd, loaded once a candidate as its first read passes
       assign slope_wide = ODD_WIDTH'($signed(slope_x));
       assign odd_product = slope_wide * ODD_WIDTH'(ODD);
 
-      always_ff @(posedge clk) begin
+      zrc_clock_gate u_r3_gate (
+        .clk(clk),
+        .en(r3_load | ~rst_n),
+        .test_en(scan_en),
+        .gclk(r3_clk)
+      );
+
+      always_ff @(posedge r3_clk) begin
         r3_product <= odd_product;
       end
 
-      // product waits for the row base
-      always_ff @(posedge clk) begin
+      // The second register holds the product for the last reads of a
+      // candidate while r3_product already takes the next one.
+      zrc_clock_gate u_r4_gate (
+        .clk(clk),
+        .en(r4_load | ~rst_n),
+        .test_en(scan_en),
+        .gclk(r4_clk)
+      );
+
+      always_ff @(posedge r4_clk) begin
         r4_product <= r3_product;
       end
+
+      // every valid read finds the products that ungated registers would hold
+      assert property (@(posedge clk) disable iff (!rst_n)
+        r3_valid |-> r3_product === $past(odd_product));
+      assert property (@(posedge clk) disable iff (!rst_n)
+        r4_valid |-> r4_product === $past(odd_product, 2));
 
       if (SHIFT == 0) begin : g_odd
         assign product = 33'($signed(r4_product));
@@ -119,7 +149,7 @@ module zrc_lane #(
 
     always_ff @(posedge clk) begin
       r5_carry <= low_sum[11];
-      r5_equal <= low_sum[10:6] == r4_pixel[4:0];
+      r5_equal <= low_sum[10:6] == r2_pixel[4:0];
       r5_middle <= {1'b0, row_base[21:11]} + {1'b0, product[21:11]};
       r5_high <= row_base[32:22] + product[32:22];
     end
@@ -142,6 +172,11 @@ module zrc_lane #(
 
   end
 
-  assign match = r7_match;
+  // two delays bring the match bit to the mask accumulator with its tag
+  always_ff @(posedge clk) begin
+    match_delay <= {match_delay[0], r7_match};
+  end
+
+  assign match = match_delay[1];
 
 endmodule

@@ -35,7 +35,7 @@ module zrc_mask_acc #(
     assign e2_group = {e2_pair, e2_half};
   end
 
-  // tag delay line from the entry stage to the match bits (R3 to R7)
+  // tag delay line beside R5 to R7 and the two match delays
   logic [TAG_STAGES-1:0] tag_valid;
   logic [TAG_STAGES-1:0] tag_last;
   logic [TAG_STAGES-1:0] tag_plane;

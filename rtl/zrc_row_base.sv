@@ -4,11 +4,11 @@ module zrc_row_base #(
   input  logic                  clk,
   // verilator lint_off UNUSEDSIGNAL
   input  logic                  scan_en,
-  input  logic                  e2_half,
+  input  logic                  q2_half,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [31:0]           bc_offset,
   input  logic [25:0]           bc_sy,
-  input  logic [1:0]            e2_pair,
+  input  logic [1:0]            q2_pair,
   output logic [LANES/8*35-1:0] rb
 );
 
@@ -44,7 +44,7 @@ module zrc_row_base #(
 
     // row 2p takes 2p * slope_y, row 2p+1 takes (2p+1) * slope_y
     always_comb begin
-      case (e2_pair)
+      case (q2_pair)
         2'd0: even_multiple = '0;
         2'd1: even_multiple = slope[27:0];
         2'd2: even_multiple = slope[27:0] << 1;
@@ -53,7 +53,7 @@ module zrc_row_base #(
     end
 
     always_comb begin
-      case (e2_pair)
+      case (q2_pair)
         2'd0: odd_multiple = slope;
         2'd1: odd_multiple = slope_3;
         2'd2: odd_multiple = slope_5;
@@ -82,7 +82,7 @@ module zrc_row_base #(
 
     // y = 2p + half
     always_comb begin
-      case ({e2_pair, e2_half})
+      case ({q2_pair, q2_half})
         3'd0: multiple = '0;
         3'd1: multiple = slope;
         3'd2: multiple = slope << 1;
