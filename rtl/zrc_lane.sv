@@ -6,10 +6,10 @@ module zrc_lane #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        r3_load,
-  input  logic        r4_load,
-  input  logic        r3_valid,
-  input  logic        r4_valid,
+  input  logic        load_r3,
+  input  logic        load_r4,
+  input  logic        valid_r3,
+  input  logic        valid_r4,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [23:0] pixel,
   // verilator lint_off UNUSEDSIGNAL
@@ -93,42 +93,42 @@ module zrc_lane #(
       logic [ODD_WIDTH-1:0] odd_product;
       logic [ODD_WIDTH-1:0] r3_product;
       logic [ODD_WIDTH-1:0] r4_product;
-      logic r3_clk;
-      logic r4_clk;
+      logic entry_clk;
+      logic hold_clk;
 
       // slope_x * odd, loaded once a candidate as its first read passes
       assign slope_wide = ODD_WIDTH'($signed(slope_x));
       assign odd_product = slope_wide * ODD_WIDTH'(ODD);
 
-      zrc_clock_gate u_r3_gate (
+      zrc_clock_gate u_entry_gate (
         .clk(clk),
-        .en(r3_load | ~rst_n),
+        .en(load_r3 | ~rst_n),
         .test_en(scan_en),
-        .gclk(r3_clk)
+        .gclk(entry_clk)
       );
 
-      always_ff @(posedge r3_clk) begin
+      always_ff @(posedge entry_clk) begin
         r3_product <= odd_product;
       end
 
       // The second register holds the product for the last reads of a
       // candidate while r3_product already takes the next one.
-      zrc_clock_gate u_r4_gate (
+      zrc_clock_gate u_hold_gate (
         .clk(clk),
-        .en(r4_load | ~rst_n),
+        .en(load_r4 | ~rst_n),
         .test_en(scan_en),
-        .gclk(r4_clk)
+        .gclk(hold_clk)
       );
 
-      always_ff @(posedge r4_clk) begin
+      always_ff @(posedge hold_clk) begin
         r4_product <= r3_product;
       end
 
       // every valid read finds the products that ungated registers would hold
       assert property (@(posedge clk) disable iff (!rst_n)
-        r3_valid |-> r3_product === $past(odd_product));
+        valid_r3 |-> r3_product === $past(odd_product));
       assert property (@(posedge clk) disable iff (!rst_n)
-        r4_valid |-> r4_product === $past(odd_product, 2));
+        valid_r4 |-> r4_product === $past(odd_product, 2));
 
       if (SHIFT == 0) begin : g_odd
         assign product = 33'($signed(r4_product));
