@@ -9,10 +9,13 @@
     assign tag_group[s] = f_tag_group[2*s+1:2*s];
   end
 
-  // monitors, cleared at every edge in reset: a reset seen, a plane staged, a read past e1, reads past
-  // e1 and past the last tag stage (mod 4), four reads past the last tag stage, and groups loaded
+  // monitors, cleared at every edge in reset: a reset seen, a plane staged, a read past q1, q2 and e1,
+  // reads past e1 and past the last tag stage (mod 4), four reads past the last tag stage, and groups
+  // loaded
   reg seen;
   reg staged;
+  reg read_past_q1;
+  reg read_past_q2;
   reg read_past_e1;
   reg [1:0] count_e1;
   reg [1:0] count_tags;
@@ -23,6 +26,8 @@
     seen <= seen | ~rst_n;
     if (!rst_n) begin
       staged <= 1'b0;
+      read_past_q1 <= 1'b0;
+      read_past_q2 <= 1'b0;
       read_past_e1 <= 1'b0;
       count_e1 <= 2'd0;
       count_tags <= 2'd0;
@@ -30,6 +35,8 @@
       group_loaded <= 4'd0;
     end else begin
       staged <= staged | f_stage_load;
+      read_past_q1 <= read_past_q1 | f_q1_valid;
+      read_past_q2 <= read_past_q2 | f_q2_valid;
       read_past_e1 <= read_past_e1 | f_e1_valid;
       count_e1 <= count_e1 + {1'b0, f_e1_valid};
       count_tags <= count_tags + {1'b0, tag_valid[4]};
@@ -49,12 +56,31 @@
   wire [1:0] in_tags = behind[0] + {1'b0, tag_valid[0]};
 
   wire staging_equal = f_staging == m_staging;
-  wire broadcast_equal = {f_bc_offset, f_bc_sy, f_bc_valid, f_bc_sx} == {m_bc_offset, m_bc_sy, m_bc_valid, m_bc_sx};
+  wire coefficients_equal = {f_bc_offset, f_bc_sy, f_bc_sx} == {m_bc_offset, m_bc_sy, m_bc_sx};
+  wire plane_valid_equal = f_bc_valid == m_bc_valid;
+  wire product3_equal = f_product3 == m_product3;
+  wire product4_equal = f_product4 == m_product4;
   wire [3:0] group_equal = {f_r8_group3 == m_r8_group3, f_r8_group2 == m_r8_group2,
     f_r8_group1 == m_r8_group1, f_r8_group0 == m_r8_group0};
   wire [4:0] stage_equal = {f_stage4 == m_stage4, f_stage3 == m_stage3, f_stage2 == m_stage2,
     f_stage1 == m_stage1, f_stage0 == m_stage0};
   wire [4:0] plane_equal = ~(f_tag_plane ^ m_tag_plane);
+
+  // match delays, bit 0 of every lane and then bit 1
+  wire [1:0] delay_equal;
+  for (genvar d = 0; d < 2; d++) begin : g_delay
+    wire [15:0] f_bits;
+    wire [15:0] m_bits;
+    for (genvar lane = 0; lane < 16; lane++) begin : g_bit
+      assign f_bits[lane] = f_delay[2*lane+d];
+      assign m_bits[lane] = m_delay[2*lane+d];
+    end
+    assign delay_equal[d] = f_bits == m_bits;
+  end
+
+  // a valid read in each lane stage: R3 and R4 hold the values of the reads in e1 and e2, R5 to R7 and
+  // the two match delays those of the reads in the tag stages
+  wire [4:0] lane_valid = {tag_valid[2:0], f_e2_valid, f_e1_valid};
   wire r9_equal = f_r9_mask == m_r9_mask;
   wire r10_equal = f_r10_mask == m_r10_mask;
   wire r11_equal = f_r11_wdata == m_r11_wdata;
@@ -73,18 +99,27 @@
 `ifdef FORMAL
   always @* begin
     // before the first reset the two designs are one
-    one_before_reset: assert (seen | (staging_equal & broadcast_equal & (&group_equal) & (&stage_equal) &
-      (&plane_equal) & r9_equal & r10_equal & r11_equal));
+    one_before_reset: assert (seen | (staging_equal & coefficients_equal & plane_valid_equal & product3_equal &
+      product4_equal & (&group_equal) & (&stage_equal) & (&delay_equal) & (&plane_equal) & r9_equal & r10_equal &
+      r11_equal));
     if (seen) begin
       // the staging register holds a plane read since the reset before a first read can enter
       staging_equal_once_staged: assert (!staged | staging_equal);
       plane_requested_is_staged: assert (!(f_plane_own | f_plane_next) | staged | f_plane_pending | f_stage_load);
-      q1_first_is_staged: assert (!(f_q1_valid & f_q1_first) | staged | f_plane_pending | f_stage_load);
-      q2_first_is_staged: assert (!(f_q2_valid & f_q2_first) | staged | f_stage_load);
+      q1_first_is_staged: assert (!(f_q1_valid & f_q1_first) | staged);
+      q2_first_is_staged: assert (!(f_q2_valid & f_q2_first) | staged);
       e1_first_is_staged: assert (!(f_e1_valid & f_e1_first) | staged);
-      // the broadcast registers hold a staged plane once a read has passed e1
-      broadcast_equal_after_read: assert (!read_past_e1 | broadcast_equal);
+      // the coefficients hold a staged plane once a read has passed q1, and the products and the plane
+      // valid bit once it has passed their load stage
+      coefficients_equal_after_read: assert (!read_past_q1 | coefficients_equal);
+      product3_equal_after_read: assert (!read_past_q2 | product3_equal);
+      product4_equal_after_read: assert (!read_past_e1 | product4_equal);
+      plane_valid_equal_after_read: assert (!read_past_e1 | plane_valid_equal);
+      q2_after_read: assert (!f_q2_valid | read_past_q1);
+      e1_after_read: assert (!f_e1_valid | read_past_q2);
       e2_after_read: assert (!f_e2_valid | read_past_e1);
+      past_q2_after_q1: assert (!read_past_q2 | read_past_q1);
+      past_e1_after_q2: assert (!read_past_e1 | read_past_q2);
       no_read_no_count: assert (read_past_e1 | (count_e1 == 2'd0));
       // reads keep their order, so the first read since a reset is a candidate's first
       read_index_counts: assert (f_read_index == count_e1 + {1'b0, f_e1_valid} + {1'b0, f_q2_valid} + {1'b0, f_q1_valid});
@@ -98,7 +133,9 @@
       e2_order: assert (!f_e2_valid | ((f_e2_pair == count_tags + in_tags) & (f_e2_last == (f_e2_pair == 2'd3))));
       tags_order: assert (&tag_order);
       // lanes and row base behind valid tags, then the mask accumulator and its transport
-      stages_equal_when_valid: assert (&(~tag_valid | (stage_equal & plane_equal)));
+      stages_equal_when_valid: assert (&(~lane_valid | stage_equal));
+      delays_equal_when_valid: assert (&(~tag_valid[4:3] | delay_equal));
+      planes_equal_when_valid: assert (&(~tag_valid | plane_equal));
       groups_loaded_count: assert (group_loaded == expected_loaded);
       groups_equal_once_loaded: assert (&(~group_loaded | group_equal));
       write_after_all_groups: assert (!f_r8_write | (&group_loaded));
