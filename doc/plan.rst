@@ -154,43 +154,87 @@ a candidate, row pair 0 to 3 (at 8 lanes, each row pair with half 0 then half
 1). Every read carries a tag down the pipeline: valid, first and last read of
 the candidate, row pair, half, candidate index and search slot.
 
+The tag stages q1, q2, e1 and e2 are valid while a read stands in the depth
+port's request register, in the macro, in R1 and in R2.
+
 The plane of the next candidate is read from the candidate macro into the
 staging register once the second read of the current candidate has been
-granted, and the first read of a candidate is not issued before its own plane
-read. When the first read of a candidate leaves the first pipeline register
-(stage 1), the broadcast registers load the staging register, so they hold
-that candidate's plane in the cycle in which its reads enter the lanes. The
-row base and the lanes take every coefficient they need in that entry cycle,
-and what they computed then travels with the read. A read delayed by a fill
-write or a fitter read therefore never mixes two planes. The broadcast
-registers change only when a first read enters.
+granted. A tile whose first plane no earlier read has taken reads it when the
+tile becomes active. When the first read of a candidate leaves q1, the
+coefficient registers (offset, slope_y and the slope_x copies) load the
+staging register, so the row base and the lane products are computed while
+the depth macros are read and are ready when the pixels reach R2. Each read
+takes its row base from its own tag in q2, and what was computed for it then
+travels with it. The plane valid bit has a register of its own, which loads
+from the staging register two cycles later, when the first read leaves e1,
+because the mask accumulator's tag line takes it beside each read in e2. A
+read delayed by a fill write or a fitter read therefore never mixes two
+planes. The coefficient registers change only when a first read leaves q1,
+and the valid bit only when one leaves e1.
+
+A plane read requested in cycle *P* is in the staging register from *P* + 3.
+A first read granted in cycle *G* leaves q1 at the end of *G* + 1, so its
+plane must have been requested by *G* - 2, and the sequencer holds a first
+read until its plane request is at least two cycles old. The cases are:
+
+- The next candidate's plane is requested in the cycle after the current
+  candidate's second read is granted (*G1*). The next first read follows the
+  current candidate's last read, at the earliest in *G1* + 3 at 16 lanes and
+  *G1* + 7 at 8 lanes, so it never waits.
+- A plane read that the tile's first read itself brings, at a tile start
+  with no fitted tile waiting, or at candidate 15 when the next tile is
+  fitted only after its second read, holds the first read for up to two
+  cycles. With fitted tiles queued neither happens, so the sustained rate
+  keeps 72 cycles a tile. In the testbench only tile starts on an idle
+  sequencer wait, and the workload run waits once, at its first tile.
+
+The staging register is written again only by the next candidate's plane
+read, requested no earlier than *G* + 2 and so loaded no earlier than the end
+of *G* + 4. The coefficient registers take it at the end of *G* + 1 and the
+valid bit at the end of *G* + 3, both before it changes.
 
 The pipeline runs exactly 12 cycles from a candidate's last depth read
-(cycle *t*, address sampled at its end) to its mask write (sampled at the
-end of *t* + 12), and it never stalls. There are eleven register stages:
+(granted in cycle *G*, address sampled at the end of *G* + 1) to its mask
+write (sampled at the end of *G* + 13), and it never stalls. The pixel passes
+eleven registers (R1, R2, R5 to R7, two match delays and R8 to R11), and the
+coefficient work in R3 and R4 runs beside the macro access and R1. The Loads
+column gives the end of the cycle in which a register takes a read granted in
+cycle *G*:
 
-=====  ==============  ===============================================================
-Reg    Unit            Work in the cycle before the register loads
-=====  ==============  ===============================================================
-R1     zrc_depth_port  macro output to the read register at the macro pins
-R2     zrc_lane        transport of the pixel into the lane
-R3     lane, row base  entry: slope_x * x; slope_y * y and offset + 32
-R4     row base        row base = (offset + 32) + slope_y * y
-R5     zrc_lane        the three 11-bit slices of row base + slope_x * x, each
-                       without carry in; value bits 10:6 against depth bits 4:0
-R6     zrc_lane        carry into bits 21:11, compared with depth bits 15:5
-R7     zrc_lane        carry into bits 32:22, compared with {3'b000, depth bits
-                       23:16}; match bit
-R8     zrc_mask_acc    match bits placed into the candidate's 64-bit mask
-R9     zrc_mask_acc    mask transport out of the lane channels
-R10    zrc_mask_acc    mask transport toward the mask macro
-R11    zrc_mask_acc    mask port request register (write data, address, enable)
-=====  ==============  ===============================================================
+=====  ==============  ======  ========================================================
+Reg    Unit            Loads   Work in the cycle before the register loads
+=====  ==============  ======  ========================================================
+R1     zrc_depth_port  G + 2   macro output to the read register at the macro pins
+R2     zrc_lane        G + 3   transport of the pixel into the lane
+R3     lane, row base  G + 2   slope_x * x (a candidate's first read only); slope_y * y
+                               and offset + 32
+R4     lane, row base  G + 3   row base = (offset + 32) + slope_y * y; the lane's
+                               product held (a candidate's first read only)
+R5     zrc_lane        G + 4   the three 11-bit slices of row base + slope_x * x, each
+                               without carry in; value bits 10:6 against depth bits
+                               4:0 from R2
+R6     zrc_lane        G + 5   carry into bits 21:11, compared with depth bits 15:5
+R7     zrc_lane        G + 6   carry into bits 32:22, compared with {3'b000, depth
+                               bits 23:16}; match bit
+D1,    zrc_lane        G + 7,  match bit delays (``match_delay``), which bring the
+D2                     G + 8   bit to the mask accumulator beside its tag
+R8     zrc_mask_acc    G + 9   match bits placed into the candidate's 64-bit mask
+R9     zrc_mask_acc    G + 10  mask transport out of the lane channels
+R10    zrc_mask_acc    G + 11  mask transport toward the mask macro
+R11    zrc_mask_acc    G + 12  mask port request register (write data, address,
+                               enable)
+=====  ==============  ======  ========================================================
+
+slope_x * x is the same for all reads of a candidate, so the lanes'
+``r3_product`` and ``r4_product`` sit behind clock gates that open only for a
+candidate's first read, and ``r4_product`` holds the product for the last
+reads of a candidate while ``r3_product`` already takes the next one. Assertions in the lane check that every valid read finds
+the value that ungated registers would hold.
 
 The value is below 2^32 in magnitude for every valid plane, so the lanes add
 33 bits. A pixel matches when the value's bits 32:30 are zero and bits 29:6
 equal its depth. The mask is ANDed with the plane valid bit, which travels in
-the tag from the entry stage, so an invalid candidate writes an all-zero mask.
+the tag from R5 on, so an invalid candidate writes an all-zero mask.
 
 Lane arithmetic takes five stages (R3 to R7). Each of R5 to R7 adds one
 11-bit slice and compares it, so no stage is much shallower than the others
@@ -200,9 +244,10 @@ Mask port wheel
 ---------------
 
 A mask write is booked when the last read of a candidate is granted and lands
-12 cycles later. The bookings are the valid bits of stages R1 to R10. The
-selector may read the mask macro in a cycle only when no booked write enters
-the mask request register, so the port never reads and writes in one cycle.
+12 cycles later. The bookings are the valid bits of the stages from R1 to
+R10. The selector may read the mask macro in a cycle only when no booked
+write enters the mask request register, so the port never reads and writes
+in one cycle.
 At 16 lanes a tile books 16 of its 72 mask cycles and leaves 56 for the
 selector, which needs 16.
 
