@@ -52,8 +52,8 @@ module zrc_bcast #(
     bc_sy <= staging[83:58];
   end
 
-  // plane valid bit, two cycles later, when the first read leaves e1 and the
-  // mask accumulator's tag line takes it
+  // plane valid bit, two cycles later as the first read leaves e1, for the
+  // mask accumulator's tag line
   assign valid_load = e1_valid & e1_first;
 
   always_ff @(posedge clk) begin
