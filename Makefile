@@ -708,6 +708,30 @@ bench-extra:
 	  fi ; \
 	done ; done ; test $$status = 0
 
+# the evaluation checks (tb/eval_checks.sv, bound into the design) on RTL copies with one fault each: a
+# first read that does not wait for its plane, staging a cycle late, and each product gate always open.
+# A run fails them when it stops with the checks' own message
+EVAL_CHECKS_BAD = build/eval_checks_bad
+EVAL_CHECKS_CASES = eval_first_no_wait eval_staging_late eval_entry_gate_open eval_hold_gate_open
+EVAL_CHECKS_RUN = +test=random +seed=2
+EVAL_CHECKS_FILE = tb/eval_checks.sv
+BENCH_WITH_CHECKS = $(filter-out $(EVAL_CHECKS_FILE),$(BENCH_FILES)) $(EVAL_CHECKS_FILE)
+rtl_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -p1 -d $(1) < tests/cases/$(2).patch
+.PHONY: eval-checks-bad
+eval-checks-bad:
+	@mkdir -p $(EVAL_CHECKS_BAD)
+	@status=0 ; for case in $(EVAL_CHECKS_CASES); do \
+	  copy=$(EVAL_CHECKS_BAD)/$$case ; log=$$copy.log ; \
+	  $(call rtl_copy,$$copy,$$case) || { echo "eval-checks-bad: $$case does not apply" >&2; status=1; continue; } ; \
+	  $(call simulate,$(wildcard tb/models/*.v) $(addprefix $$copy/,$(RTL_FILES)) $(BENCH_WITH_CHECKS),$(BENCH_TOP),$(EVAL_CHECKS_RUN),$$log) ; \
+	  result=$$? ; \
+	  if [ $$result != 0 ] && grep -q 'eval checks:' $$log; then \
+	    grep -m 1 'eval checks:' $$log; echo "eval-checks-bad: the checks stopped $$case, as they must" ; \
+	  else \
+	    tail -5 $$log; echo "eval-checks-bad: the checks passed $$case (exit $$result)" >&2; status=1 ; \
+	  fi ; \
+	done ; test $$status = 0
+
 # sign-off; the early run needs only the placed design
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
@@ -1151,7 +1175,7 @@ endif
 # continuous integration in lanes that run side by side, each a list of steps in order, so that the two
 # grades' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
 # no build product
-CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra
+CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra eval-checks-bad
 CI_FLOW = place place-checks place-checks-bad check-floorplan check-spares-placed check-spares-bad check-floorplan-bad \
   clock-tree-bad equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
