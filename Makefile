@@ -732,6 +732,50 @@ eval-checks-bad:
 	  fi ; \
 	done ; test $$status = 0
 
+# first reads held behind a plane read made late at candidate 15 or at a tile end, which the bench runs
+# never reach: a directed testbench over a sweep of the second tile's read delay, with the evaluation
+# checks bound, at 16 and 8 lanes. It checks every mask write against the plane written for it and fails
+# when either wait is not reached. Its bad input is the copy whose first read waits only for its own plane
+# read, which the checks must stop and, without them, the mask check must fail
+EVAL_FIRST_READ = build/eval_first_read
+EVAL_FIRST_READ_TB = tb/akagi_zrc_tb_pkg.sv tb/eval_first_read_tb.sv
+EVAL_FIRST_READ_LANES = 16 8
+.PHONY: eval-first-read-sim eval-first-read-sim-bad
+eval-first-read-sim:
+	@mkdir -p $(EVAL_FIRST_READ)
+	@status=0 ; for lanes in $(EVAL_FIRST_READ_LANES); do \
+	  log=$(EVAL_FIRST_READ)/lanes$$lanes.log ; \
+	  $(call simulate_lanes,$(wildcard tb/models/*.v) $(RTL_FILES) $(EVAL_CHECKS_FILE) $(EVAL_FIRST_READ_TB),eval_first_read_tb,,$$log,$$lanes) ; \
+	  result=$$? ; grep '^lanes\|^first read' $$log ; \
+	  if [ $$result = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|^ERROR\|^FATAL' $$log; then \
+	    echo "PASS eval_first_read_tb at $$lanes lanes" ; \
+	  else \
+	    tail -5 $$log ; echo "FAIL eval_first_read_tb at $$lanes lanes (exit $$result), see $$log" ; status=1 ; \
+	  fi ; \
+	done ; test $$status = 0
+
+eval-first-read-sim-bad:
+	@mkdir -p $(EVAL_FIRST_READ)
+	@copy=$(EVAL_FIRST_READ)/eval_first_own_plane ; \
+	$(call rtl_copy,$$copy,eval_first_own_plane) || { echo "eval-first-read-sim-bad: the patch does not apply" >&2; exit 1; } ; \
+	status=0 ; for lanes in $(EVAL_FIRST_READ_LANES); do \
+	  log=$$copy.lanes$$lanes.log ; \
+	  $(call simulate_lanes,$(wildcard tb/models/*.v) $(addprefix $$copy/,$(RTL_FILES)) $(EVAL_CHECKS_FILE) $(EVAL_FIRST_READ_TB),eval_first_read_tb,,$$log,$$lanes) ; \
+	  result=$$? ; \
+	  if [ $$result != 0 ] && grep -q 'eval checks:' $$log; then \
+	    grep -m 1 'eval checks:' $$log; echo "eval-first-read-sim-bad: the checks stopped the copy at $$lanes lanes, as they must" ; \
+	  else \
+	    tail -5 $$log; echo "eval-first-read-sim-bad: the checks passed the copy at $$lanes lanes (exit $$result)" >&2; status=1 ; \
+	  fi ; \
+	  log=$$copy.lanes$$lanes.unchecked.log ; \
+	  $(call simulate_lanes,$(wildcard tb/models/*.v) $(addprefix $$copy/,$(RTL_FILES)) $(EVAL_FIRST_READ_TB),eval_first_read_tb,,$$log,$$lanes) ; \
+	  if [ "$$(tail -1 $$log)" = "BENCH FAIL" ] && grep -q 'mask of candidate' $$log; then \
+	    grep -m 1 'mask of candidate' $$log; echo "eval-first-read-sim-bad: the mask check failed the copy at $$lanes lanes, as it must" ; \
+	  else \
+	    tail -5 $$log; echo "eval-first-read-sim-bad: the mask check did not fail the copy at $$lanes lanes" >&2; status=1 ; \
+	  fi ; \
+	done ; test $$status = 0
+
 # sign-off; the early run needs only the placed design
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
@@ -1175,7 +1219,8 @@ endif
 # continuous integration in lanes that run side by side, each a list of steps in order, so that the two
 # grades' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
 # no build product
-CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra eval-checks-bad
+CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra eval-checks-bad \
+  eval-first-read-sim eval-first-read-sim-bad
 CI_FLOW = place place-checks place-checks-bad check-floorplan check-spares-placed check-spares-bad check-floorplan-bad \
   clock-tree-bad equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
