@@ -690,23 +690,42 @@ sim:
 	$(call simulate,$(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP),+test=workload,build/sim/workload.log) ; status=$$? ; tail -5 build/sim/workload.log ; exit $$status
 
 # the bench runs that sign-off's twelve leave out (the plan, section Verification), at the period of
-# each grade. The simulator exits 0 on BENCH FAIL, so a run passes only when its last line is BENCH PASS
+# each grade. The simulator exits 0 on BENCH FAIL, so a run passes only when its last line is BENCH PASS,
+# and only when the simulator exits 0, which it does not after a failed assertion
 BENCH_EXTRA_RUNS = test=config,seed=10
 BENCH_PERIODS := $(shell python3 -c 'import json; print(" ".join(str(json.load(open(name))["clocks"][0]["period_ns"]) \
   for name in ("design.json", "design_1200.json")))')
-.PHONY: bench-extra
+bench_passed = [ $(2) = 0 ] && [ "$$(tail -1 $(1))" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|^ERROR' $(1)
+.PHONY: bench-extra bench-extra-bad
 bench-extra:
 	@mkdir -p build/sim
 	@status=0 ; for run in $(BENCH_EXTRA_RUNS); do for period in $(BENCH_PERIODS); do \
 	  log=build/sim/$$run,period_ns=$$period.log ; \
 	  $(call simulate,$(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP),+$$(echo $$run | sed 's/,/ +/g') +period_ns=$$period,$$log) ; \
 	  result=$$? ; \
-	  if [ $$result = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|^ERROR' $$log; then \
+	  if $(call bench_passed,$$log,$$result); then \
 	    echo "PASS $$run,period_ns=$$period" ; \
 	  else \
 	    tail -5 $$log ; echo "FAIL $$run,period_ns=$$period (exit $$result), see $$log" ; status=1 ; \
 	  fi ; \
 	done ; done ; test $$status = 0
+
+# the same verdict on a run whose last line is BENCH PASS while an RTL assertion failed: the copy whose
+# first read does not wait for its plane, on the bench without the evaluation checks
+BENCH_EXTRA_BAD = build/sim/bench_extra_bad
+bench-extra-bad:
+	@mkdir -p build/sim
+	@$(call rtl_copy,$(BENCH_EXTRA_BAD),eval_first_no_wait) || { echo "bench-extra-bad: the patch does not apply" >&2; exit 1; }
+	@log=$(BENCH_EXTRA_BAD).log ; \
+	$(call simulate,$(wildcard tb/models/*.v) $(addprefix $(BENCH_EXTRA_BAD)/,$(RTL_FILES)) $(filter-out $(EVAL_CHECKS_FILE),$(BENCH_FILES)),$(BENCH_TOP),+test=random +seed=2,$$log) ; \
+	result=$$? ; grep -m 1 '^ERROR' $$log ; tail -1 $$log ; \
+	if [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	  echo "bench-extra-bad: the bench itself failed the copy, so the verdict on the exit status is not tested" >&2; exit 1; \
+	elif $(call bench_passed,$$log,$$result); then \
+	  echo "bench-extra-bad: the verdict passed a run with a failed assertion (exit $$result)" >&2; exit 1; \
+	else \
+	  echo "bench-extra-bad: the verdict failed the run with a failed assertion (exit $$result), as it must"; \
+	fi
 
 # the evaluation checks (tb/eval_checks.sv, bound into the design) on RTL copies with one fault each: a
 # first read that does not wait for its plane, staging a cycle late, and each product gate always open.
@@ -1219,7 +1238,7 @@ endif
 # continuous integration in lanes that run side by side, each a list of steps in order, so that the two
 # grades' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
 # no build product
-CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra eval-checks-bad \
+CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra bench-extra-bad eval-checks-bad \
   eval-first-read-sim eval-first-read-sim-bad
 CI_FLOW = place place-checks place-checks-bad check-floorplan check-spares-placed check-spares-bad check-floorplan-bad \
   clock-tree-bad equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
