@@ -727,9 +727,27 @@ bench-extra-bad:
 	  echo "bench-extra-bad: the verdict failed the run with a failed assertion (exit $$result), as it must"; \
 	fi
 
-# the evaluation checks (tb/eval_checks.sv, bound into the design) on RTL copies with one fault each: a
-# first read that does not wait for its plane, staging a cycle late, and each product gate always open.
-# A run fails them when it stops with the checks' own message
+# the evaluation checks (tb/eval_checks.sv) bound into the design for each of the bench's runs in
+# design.json. Sign-off's bench takes no file that reaches inside the design, so they run here
+BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+EVAL_CHECKS = build/eval_checks
+.PHONY: eval-checks
+eval-checks:
+	@mkdir -p $(EVAL_CHECKS)
+	@status=0 ; for run in $(BENCH_PLUSARGS); do \
+	  log=$(EVAL_CHECKS)/$$(echo $$run | tr -d '+' | sed 's|/|_|g').log ; \
+	  $(call simulate,$(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_WITH_CHECKS),$(BENCH_TOP),$$(echo $$run | sed 's/,/ /g'),$$log) ; \
+	  result=$$? ; \
+	  if $(call bench_passed,$$log,$$result) && ! grep -q '^FATAL' $$log; then \
+	    echo "PASS $$(echo $$run | tr -d +)" ; \
+	  else \
+	    tail -5 $$log ; echo "FAIL $$(echo $$run | tr -d +) (exit $$result), see $$log" ; status=1 ; \
+	  fi ; \
+	done ; test $$status = 0
+
+# the evaluation checks on RTL copies with one fault each (a first read that does not wait for its plane,
+# staging a cycle late, and each product gate always open), where every run must stop with the checks'
+# own message
 EVAL_CHECKS_BAD = build/eval_checks_bad
 EVAL_CHECKS_CASES = eval_first_no_wait eval_staging_late eval_entry_gate_open eval_hold_gate_open
 EVAL_CHECKS_RUN = +test=random +seed=2
@@ -1238,7 +1256,7 @@ endif
 # continuous integration in lanes that run side by side, each a list of steps in order, so that the two
 # grades' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
 # no build product
-CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra bench-extra-bad eval-checks-bad \
+CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra bench-extra-bad eval-checks eval-checks-bad \
   eval-first-read-sim eval-first-read-sim-bad
 CI_FLOW = place place-checks place-checks-bad check-floorplan check-spares-placed check-spares-bad check-floorplan-bad \
   clock-tree-bad equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
