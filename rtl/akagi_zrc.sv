@@ -80,6 +80,7 @@ module akagi_zrc #(
   logic         pr_req;
   logic [7:0]   pr_addr;
   logic         pr_grant;
+  logic         pr_skip;
   logic [127:0] cand_rdata;
   logic         tile_fitted;
   logic         sslot_release;
@@ -253,6 +254,7 @@ module akagi_zrc #(
     .pr_req       (pr_req),
     .pr_addr      (pr_addr),
     .pr_grant     (pr_grant),
+    .pr_skip      (pr_skip),
     .cand_rdata   (cand_rdata),
     .stage_load   (stage_load),
     .q1_valid     (q1_valid),
@@ -404,6 +406,7 @@ module akagi_zrc #(
     .pr_req        (pr_req),
     .pr_addr       (pr_addr),
     .pr_grant      (pr_grant),
+    .pr_skip       (pr_skip),
     .cand_rdata    (cand_rdata),
     .sslot_release (sslot_release),
     .meta_valid    (meta_valid),

@@ -18,6 +18,7 @@ module zrc_eval_seq #(
   input  logic         pr_req,
   input  logic [7:0]   pr_addr,
   output logic         pr_grant,
+  input  logic         pr_skip,
   output logic [127:0] cand_rdata,
   output logic         stage_load,
   output logic         q1_valid,
@@ -208,6 +209,7 @@ module zrc_eval_seq #(
   logic [104:0] ram_wdata;
   logic address_clk;
   logic wdata_clk;
+  logic macro_ce;
 
   assign pr_grant = pr_req & ~plane_req;
   assign cw_grant = cw_req & ~plane_req & ~pr_req;
@@ -260,10 +262,13 @@ module zrc_eval_seq #(
     ram_wdata <= cw_data[104:0];
   end
 
+  // a packer read whose entry goes unused keeps its port cycle, macro idle
+  assign macro_ce = ram_ce & ~pr_skip;
+
   zrc_sram_256x128 u_cand_ram (
     .clk(clk),
     .scan_en(scan_en),
-    .ce(ram_ce),
+    .ce(macro_ce),
     .we(ram_we),
     .addr(ram_addr),
     .wdata({23'd0, ram_wdata}),
@@ -274,5 +279,6 @@ module zrc_eval_seq #(
   assert property (@(posedge clk) disable iff (!rst_n) eval_grant |-> eval_req);
   assert property (@(posedge clk) disable iff (!rst_n) eval_grant && read_index == '0 |-> plane_own && !plane_pending);
   assert property (@(posedge clk) disable iff (!rst_n) tile_fitted |-> fitted_count < 5'd16);
+  assert property (@(posedge clk) disable iff (!rst_n) pr_skip |-> ram_ce && !ram_we);
 
 endmodule

@@ -13,6 +13,7 @@ module zrc_pack (
   output logic         pr_req,
   output logic [7:0]   pr_addr,
   input  logic         pr_grant,
+  output logic         pr_skip,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [127:0] cand_rdata,
   // verilator lint_on UNUSEDSIGNAL
@@ -65,6 +66,12 @@ module zrc_pack (
     assign plane[j] = entry;
 
   end
+
+  // A read whose entry the record will not hold leaves the macro idle: a slot
+  // beyond the count, or a tile that is not full. Limit and error come from
+  // the first entry and are in place only from the third read on.
+  assign pr_skip = read_valid1 & (read_slot1 != 2'd0) &
+    (~res_full | (res_count <= {1'b0, read_slot1}) | (read_slot1[1] & (error | (res_count > limit))));
 
   // tag, limit and error from the first entry read
   zrc_clock_gate u_side_gate (
