@@ -61,6 +61,7 @@ module akagi_zrc #(
   logic         eval_req;
   logic [7:0]   eval_addr;
   logic         eval_grant;
+  logic         read_skip;
   logic [383:0] rd_q;
 
   // fetch to fitter
@@ -211,6 +212,7 @@ module akagi_zrc #(
     .eval_req   (eval_req),
     .eval_addr  (eval_addr),
     .eval_grant (eval_grant),
+    .read_skip  (read_skip),
     .rd_q       (rd_q)
   );
 
@@ -291,6 +293,7 @@ module akagi_zrc #(
     .q1_first   (q1_first),
     .e1_valid   (e1_valid),
     .e1_first   (e1_first),
+    .read_skip  (read_skip),
     .bc_offset  (bc_offset),
     .bc_sy      (bc_sy),
     .bc_valid   (bc_valid),
@@ -439,9 +442,16 @@ module akagi_zrc #(
     u_mask_acc.u_mask_ram.ce && u_mask_acc.u_mask_ram.we |-> $past(e1_valid && e1_last, 10);
   endproperty
 
+  // the mask takes a read's matches exactly when its depth read was not skipped
+  property plane_bit_from_read;
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
+    e2_valid |-> bc_valid == !$past(read_skip, 3);
+  endproperty
+
   assert property (read_behind_tag);
   assert property (last_read_to_mask_write);
   assert property (mask_write_from_last_read);
+  assert property (plane_bit_from_read);
 
   // read address payload holds while it waits
   property ar_payload_stable;

@@ -10,6 +10,7 @@ module zrc_bcast #(
   input  logic                      q1_first,
   input  logic                      e1_valid,
   input  logic                      e1_first,
+  output logic                      read_skip,
   output logic [31:0]               bc_offset,
   output logic [25:0]               bc_sy,
   output logic                      bc_valid,
@@ -19,8 +20,11 @@ module zrc_bcast #(
   localparam int COPIES = LANES / 4;
 
   logic staging_clk;
-  logic [84:0] staging;
+  logic [83:0] staging;
+  logic staging_valid;
+  logic candidate_valid;
   logic broadcast_load;
+  logic coefficient_load;
   logic broadcast_clk;
   logic valid_load;
 
@@ -33,16 +37,36 @@ module zrc_bcast #(
   );
 
   always_ff @(posedge staging_clk) begin
-    staging <= stage_data;
+    staging <= stage_data[83:0];
+  end
+
+  // The plane valid bit has a plain enable, because the depth macros' chip
+  // enable and R1 follow it and the coefficient gate does not.
+  always_ff @(posedge clk) begin
+    if (stage_load | ~rst_n) begin
+      staging_valid <= stage_data[84];
+    end
   end
 
   // The coefficients load when a candidate's first read leaves q1, so the row
-  // base and the products are computed while the macro is read.
+  // base and the products are computed while the macro is read. A candidate
+  // without a valid plane leaves the last valid plane in place.
   assign broadcast_load = q1_valid & q1_first;
+  assign coefficient_load = broadcast_load & staging_valid;
+
+  // validity of the candidate whose reads follow its first
+  always_ff @(posedge clk) begin
+    if (broadcast_load | ~rst_n) begin
+      candidate_valid <= staging_valid;
+    end
+  end
+
+  // evaluation read in q1 of a candidate without a valid plane
+  assign read_skip = q1_valid & ~(q1_first ? staging_valid : candidate_valid);
 
   zrc_clock_gate u_broadcast_gate (
     .clk(clk),
-    .en(broadcast_load | ~rst_n),
+    .en(coefficient_load | ~rst_n),
     .test_en(scan_en),
     .gclk(broadcast_clk)
   );
@@ -58,7 +82,7 @@ module zrc_bcast #(
 
   always_ff @(posedge clk) begin
     if (valid_load | ~rst_n) begin
-      bc_valid <= staging[84];
+      bc_valid <= staging_valid;
     end
   end
 
@@ -70,7 +94,7 @@ module zrc_bcast #(
 
     zrc_clock_gate u_copy_gate (
       .clk(clk),
-      .en(broadcast_load | ~rst_n),
+      .en(coefficient_load | ~rst_n),
       .test_en(scan_en),
       .gclk(copy_clk)
     );
@@ -83,10 +107,13 @@ module zrc_bcast #(
 
   end
 
-  // coefficients change only behind a first read in q1, the valid bit only
-  // behind one in e1, or either at an edge in reset
+  // coefficients change only behind a first read in q1 of a valid plane, the
+  // valid bit only behind a first read in e1, or either at an edge in reset
   assert property (@(posedge clk)
-    rst_n && !(q1_valid & q1_first) |=> ({bc_offset, bc_sy, bc_sx} === $past({bc_offset, bc_sy, bc_sx})));
+    rst_n && !coefficient_load |=> ({bc_offset, bc_sy, bc_sx} === $past({bc_offset, bc_sy, bc_sx})));
+  assert property (@(posedge clk)
+    rst_n && coefficient_load |=>
+      ({bc_offset, bc_sy, bc_sx} === $past({staging[31:0], staging[83:58], {COPIES{staging[57:32]}}})));
   assert property (@(posedge clk)
     rst_n && !(e1_valid & e1_first) |=> (bc_valid === $past(bc_valid)));
 

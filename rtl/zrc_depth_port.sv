@@ -14,6 +14,7 @@ module zrc_depth_port (
   input  logic         eval_req,
   input  logic [7:0]   eval_addr,
   output logic         eval_grant,
+  input  logic         read_skip,
 
   output logic [383:0] rd_q
 );
@@ -25,6 +26,7 @@ module zrc_depth_port (
   logic [383:0] port_wdata;
 
   // read register R1
+  logic         macro_ce;
   logic         r1_load;
   logic [127:0] macro_rdata [4];
 
@@ -51,12 +53,16 @@ module zrc_depth_port (
     end
   end
 
+  // an evaluation read of a candidate without a valid plane keeps its port
+  // cycle but leaves the macros idle and R1 holding
+  assign macro_ce = port_ce & ~read_skip;
+
   // read data is at the macro pins one cycle after the request register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_load <= 1'b0;
     end else begin
-      r1_load <= port_ce & ~port_we;
+      r1_load <= port_ce & ~port_we & ~read_skip;
     end
   end
 
@@ -102,7 +108,7 @@ module zrc_depth_port (
   zrc_sram_256x128 u_depth_ram0 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (port_ce),
+    .ce      (macro_ce),
     .we      (port_we),
     .addr    (port_addr),
     .wdata   ({32'h0, port_wdata[95:0]}),
@@ -112,7 +118,7 @@ module zrc_depth_port (
   zrc_sram_256x128 u_depth_ram1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (port_ce),
+    .ce      (macro_ce),
     .we      (port_we),
     .addr    (port_addr),
     .wdata   ({32'h0, port_wdata[191:96]}),
@@ -122,7 +128,7 @@ module zrc_depth_port (
   zrc_sram_256x128 u_depth_ram2 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (port_ce),
+    .ce      (macro_ce),
     .we      (port_we),
     .addr    (port_addr),
     .wdata   ({32'h0, port_wdata[287:192]}),
@@ -132,11 +138,14 @@ module zrc_depth_port (
   zrc_sram_256x128 u_depth_ram3 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (port_ce),
+    .ce      (macro_ce),
     .we      (port_we),
     .addr    (port_addr),
     .wdata   ({32'h0, port_wdata[383:288]}),
     .rdata   (macro_rdata[3])
   );
+
+  // only an evaluation read in the request register is ever skipped
+  assert property (@(posedge clk) disable iff (!rst_n) read_skip |-> port_ce && !port_we);
 
 endmodule
