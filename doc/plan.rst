@@ -57,7 +57,12 @@ Memories
 
 Every macro sits behind a wrapper that holds chip enable low while
 ``scan_en`` is high. A read presented in cycle *t* (address at the pins,
-sampled at the end of *t*) gives data in cycle *t* + 1.
+sampled at the end of *t*) gives data in cycle *t* + 1. Two kinds of read
+keep their port cycle with the macro idle: evaluation reads of a candidate
+without a valid plane (section Evaluation pipeline) and packer reads of
+entries that the record does not use (section Packer). The chip enable at
+the pins is then the request register's bit ANDed with the skip term of the
+same cycle.
 
 ==============  ===============  ================================================
 Instance        Macro            Contents and address
@@ -169,8 +174,30 @@ travels with it. The plane valid bit has a register of its own, which loads
 from the staging register two cycles later, when the first read leaves e1,
 because the mask accumulator's tag line takes it beside each read in e2. A
 read delayed by a fill write or a fitter read therefore never mixes two
-planes. The coefficient registers change only when a first read leaves q1,
-and the valid bit only when one leaves e1.
+planes. The coefficient registers load only for a valid plane and otherwise
+keep the last valid one, and the valid bit loads for every candidate when
+its first read leaves e1.
+
+A candidate without a valid plane (staging bit 84 clear) is evaluated
+without its reads being used. Its mask is zero whatever the lanes compute:
+every read of the candidate is in e2 with the valid bit of that candidate,
+by the staging argument below, so the tag line carries 0 beside each of its
+reads to R8, where the match bits are ANDed with the tag's plane bit before
+they load a group. The lanes may therefore compute anything for such a
+candidate. Its coefficients stay at the last valid plane, and its depth reads
+leave the macros idle and R1 holding. Each evaluation read keeps its grant,
+its tags and its port cycle. In the cycle a read stands in the depth port's
+request register (q1), the macros' chip enable and R1's load take the
+read's plane validity from registers that hold it then. A first read takes
+the staged bit, which holds its plane from *G* + 1 on (below). A later read
+takes the validity that a register in the broadcast took when the
+candidate's first read left q1, and that holds until the next candidate's
+first read leaves q1, which is after every later read has. Bit 84 is kept
+apart from the gated staging register in a register with a plain enable
+(``stage_load`` or reset), so the chip-enable path needs no term of the
+staging gate. A top-level assertion checks that a read's plane bit in e2
+equals the validity that decided its depth read, and one in the broadcast
+that the coefficients take every valid plane.
 
 A plane read requested in cycle *P* is in the staging register from *P* + 3.
 A first read granted in cycle *G* leaves q1 at the end of *G* + 1, so its
@@ -288,7 +315,17 @@ plane limit is 0 and the error bit is clear, so a read-error record never
 has it.
 
 Every record waits for the four entry reads, so the packer's sequence and
-its cycles up to the first beat are the same for every status. A
+its cycles up to the first beat are the same for every status. A read whose
+entry the record cannot hold keeps its request and grant, but the candidate
+macro's chip enable is low in the cycle its request register holds it. That
+is a read of slot 1 to 3 at or beyond the count, or of a tile whose cover is
+not full, both known from the selector's held result. The third and fourth
+reads are also skipped under a read error or a count above the plane limit,
+because entry 0's side fields are loaded two cycles after its grant and so
+before either of them reaches the request register. The second read of such
+a tile still reaches the macro. A skipped read leaves the macro's output
+unknown and the plane register takes it, which only a compressed record
+would send, and a compressed record skips no slot below its count. A
 compressed record then sends four beats and every other record one, and the
 beat counter is back at 0 for the next record. Records are sent from an
 output register at the west pins.

@@ -10,10 +10,13 @@
   end
 
   // monitors, cleared at every edge in reset: a reset seen, a plane staged, a read past q1, q2 and e1,
-  // reads past e1 and past the last tag stage (mod 4), four reads past the last tag stage, and groups
-  // loaded
+  // reads past e1 and past the last tag stage (mod 4), four reads past the last tag stage, groups
+  // loaded, and the coefficients and the two products loaded from a valid plane
   reg seen;
   reg staged;
+  reg coefficients_loaded;
+  reg product3_loaded;
+  reg product4_loaded;
   reg read_past_q1;
   reg read_past_q2;
   reg read_past_e1;
@@ -22,10 +25,32 @@
   reg full_round;
   reg [3:0] group_loaded;
 
+  // first reads in q1, q2 and e1, and the plane validity of each read from q1 to e2
+  wire first_in_q1 = f_q1_valid & f_q1_first;
+  wire first_in_q2 = f_q2_valid & f_q2_first;
+  wire first_in_e1 = f_e1_valid & f_e1_first;
+  wire plane_q1 = f_q1_first ? f_staging_valid : f_candidate_valid;
+  reg plane_q2;
+  reg plane_e1;
+  reg plane_e2;
+
+  always @(posedge clk) begin
+    plane_q2 <= plane_q1;
+    plane_e1 <= plane_q2;
+    plane_e2 <= plane_e1;
+  end
+
+  // a read of the latest candidate granted, with its first read in q1, q2, e1 or past it
+  wire started = (f_read_index != 2'd0) | (f_q1_valid & !f_q1_first) | (f_q2_valid & !f_q2_first) |
+    (f_e1_valid & !f_e1_first);
+
   always @(posedge clk) begin
     seen <= seen | ~rst_n;
     if (!rst_n) begin
       staged <= 1'b0;
+      coefficients_loaded <= 1'b0;
+      product3_loaded <= 1'b0;
+      product4_loaded <= 1'b0;
       read_past_q1 <= 1'b0;
       read_past_q2 <= 1'b0;
       read_past_e1 <= 1'b0;
@@ -35,6 +60,9 @@
       group_loaded <= 4'd0;
     end else begin
       staged <= staged | f_stage_load;
+      coefficients_loaded <= coefficients_loaded | (first_in_q1 & f_staging_valid);
+      product3_loaded <= product3_loaded | (first_in_q2 & coefficients_loaded);
+      product4_loaded <= product4_loaded | (first_in_e1 & product3_loaded);
       read_past_q1 <= read_past_q1 | f_q1_valid;
       read_past_q2 <= read_past_q2 | f_q2_valid;
       read_past_e1 <= read_past_e1 | f_e1_valid;
@@ -78,9 +106,9 @@
     assign delay_equal[d] = f_bits == m_bits;
   end
 
-  // a valid read in each lane stage: R3 and R4 hold the values of the reads in e1 and e2, R5 to R7 and
-  // the two match delays those of the reads in the tag stages
-  wire [4:0] lane_valid = {tag_valid[2:0], f_e2_valid, f_e1_valid};
+  // a valid read of a valid plane in each lane stage: R3 and R4 hold the values of the reads in e1 and
+  // e2, R5 to R7 and the two match delays those of the reads in the tag stages
+  wire [4:0] lane_valid = {tag_valid[2:0] & f_tag_plane[2:0], f_e2_valid & plane_e2, f_e1_valid & plane_e1};
   wire r9_equal = f_r9_mask == m_r9_mask;
   wire r10_equal = f_r10_mask == m_r10_mask;
   wire r11_equal = f_r11_wdata == m_r11_wdata;
@@ -109,12 +137,37 @@
       q1_first_is_staged: assert (!(f_q1_valid & f_q1_first) | staged);
       q2_first_is_staged: assert (!(f_q2_valid & f_q2_first) | staged);
       e1_first_is_staged: assert (!(f_e1_valid & f_e1_first) | staged);
-      // the coefficients hold a staged plane once a read has passed q1, and the products and the plane
-      // valid bit once it has passed their load stage
-      coefficients_equal_after_read: assert (!read_past_q1 | coefficients_equal);
-      product3_equal_after_read: assert (!read_past_q2 | product3_equal);
-      product4_equal_after_read: assert (!read_past_e1 | product4_equal);
+      // the coefficients hold a staged plane once a valid one has passed q1, and the products once they
+      // have loaded from such coefficients; the plane valid bit once a read has passed e1
+      coefficients_equal_once_loaded: assert (!coefficients_loaded | coefficients_equal);
+      product3_equal_once_loaded: assert (!product3_loaded | (product3_equal & coefficients_loaded));
+      product4_equal_once_loaded: assert (!product4_loaded | (product4_equal & product3_loaded));
       plane_valid_equal_after_read: assert (!read_past_e1 | plane_valid_equal);
+      // the staged plane stays until a candidate's first read has passed e1
+      q1_first_not_restaged: assert (!first_in_q1 | (!f_stage_load & !f_plane_pending));
+      q2_first_not_restaged: assert (!first_in_q2 | (!f_stage_load & !f_plane_pending &
+        (f_staging_valid == f_candidate_valid)));
+      e1_first_not_restaged: assert (!first_in_e1 | (f_staging_valid == f_candidate_valid));
+      // each read's plane validity against the held validity and the broadcast's valid bit
+      plane_q2_held: assert (!f_q2_valid | (plane_q2 == f_candidate_valid));
+      plane_e1_held: assert (!f_e1_valid | (plane_e1 == (f_e1_first ? f_candidate_valid : f_bc_valid)));
+      plane_e2_broadcast: assert (!f_e2_valid | (plane_e2 == f_bc_valid));
+      q1_later_broadcast: assert (!(f_q1_valid & !f_q1_first & !first_in_q2 & !first_in_e1) |
+        (f_bc_valid == f_candidate_valid));
+      q2_later_broadcast: assert (!(f_q2_valid & !f_q2_first & !first_in_e1) | (f_bc_valid == f_candidate_valid));
+      started_broadcast: assert (!(started & !first_in_q1 & !first_in_q2 & !first_in_e1) |
+        (f_bc_valid == f_candidate_valid));
+      // a read of a valid plane finds the coefficients and the products loaded from valid planes
+      held_valid_loaded: assert (!(read_past_q1 & f_candidate_valid) | coefficients_loaded);
+      started_product3: assert (!(started & f_candidate_valid & !first_in_q1 & !first_in_q2) | product3_loaded);
+      started_product4: assert (!(started & f_candidate_valid & !first_in_q1 & !first_in_q2 & !first_in_e1) |
+        product4_loaded);
+      q2_valid_loaded: assert (!(f_q2_valid & plane_q2) | coefficients_loaded);
+      q2_later_product3: assert (!(f_q2_valid & !f_q2_first & plane_q2) | product3_loaded);
+      q2_later_product4: assert (!(f_q2_valid & !f_q2_first & plane_q2 & !first_in_e1) | product4_loaded);
+      e1_valid_product3: assert (!(f_e1_valid & plane_e1) | product3_loaded);
+      e1_later_product4: assert (!(f_e1_valid & !f_e1_first & plane_e1) | product4_loaded);
+      e2_valid_product4: assert (!(f_e2_valid & plane_e2) | product4_loaded);
       q2_after_read: assert (!f_q2_valid | read_past_q1);
       e1_after_read: assert (!f_e1_valid | read_past_q2);
       e2_after_read: assert (!f_e2_valid | read_past_e1);
@@ -134,7 +187,7 @@
       tags_order: assert (&tag_order);
       // lanes and row base behind valid tags, then the mask accumulator and its transport
       stages_equal_when_valid: assert (&(~lane_valid | stage_equal));
-      delays_equal_when_valid: assert (&(~tag_valid[4:3] | delay_equal));
+      delays_equal_when_valid: assert (&(~(tag_valid[4:3] & f_tag_plane[4:3]) | delay_equal));
       planes_equal_when_valid: assert (&(~tag_valid | plane_equal));
       groups_loaded_count: assert (group_loaded == expected_loaded);
       groups_equal_once_loaded: assert (&(~group_loaded | group_equal));
