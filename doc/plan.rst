@@ -215,6 +215,16 @@ read until its plane request is at least two cycles old. The cases are:
   keeps 72 cycles a tile. In the testbench only tile starts on an idle
   sequencer wait, and the workload run waits once, at its first tile.
 
+The wait at an idle start is not removed by loading the staging register
+from the fitter's write of the tile's entry 0. That write comes at least 15
+cycles before the tile is fitted, because the fitter writes entries 0 to 15
+in order, and the sequencer can still be using the staging register then for
+the previous tile's last candidate. Reading the entry again on a free cycle of
+the candidate port fails in the same case, since the fitter's writes of
+entries 1 to 15 can fill every cycle up to the tile's start. Neither removes
+the wait at candidate 15 either, so the start stays two cycles behind the
+schedule without the wait.
+
 The staging register is written again only by the next candidate's plane
 read, requested no earlier than *G* + 2 and so loaded no earlier than the end
 of *G* + 4. The coefficient registers take it at the end of *G* + 1 and the
