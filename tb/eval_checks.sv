@@ -86,7 +86,7 @@ bind akagi_zrc akagi_zrc_eval_checks u_eval_checks (
   .plane_pending (u_eval_seq.plane_pending),
   .stage_load    (u_eval_seq.stage_load),
   .cand_rdata    (u_eval_seq.cand_rdata[84:0]),
-  .staging       (u_bcast.staging),
+  .staging       ({u_bcast.staging_valid, u_bcast.staging}),
   .q1_valid      (u_eval_seq.q1_valid),
   .q1_first      (u_eval_seq.q1_first),
   .q1_address    ({u_eval_seq.q1_search_slot, u_eval_seq.q1_candidate}),
