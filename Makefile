@@ -746,10 +746,11 @@ eval-checks:
 	done ; test $$status = 0
 
 # the evaluation checks on RTL copies with one fault each (a first read that does not wait for its plane,
-# staging a cycle late, and each product gate always open), where every run must stop with the checks'
+XX
 # own message
 EVAL_CHECKS_BAD = build/eval_checks_bad
-EVAL_CHECKS_CASES = eval_first_no_wait eval_staging_late eval_entry_gate_open eval_hold_gate_open
+EVAL_CHECKS_CASES = eval_first_no_wait eval_staging_late eval_entry_gate_open eval_hold_gate_open eval_depth_skip_off \
+  eval_coefficient_hold_off eval_packer_skip_off
 EVAL_CHECKS_RUN = +test=random +seed=2
 EVAL_CHECKS_FILE = tb/eval_checks.sv
 BENCH_WITH_CHECKS = $(filter-out $(EVAL_CHECKS_FILE),$(BENCH_FILES)) $(EVAL_CHECKS_FILE)

@@ -110,3 +110,85 @@ bind akagi_zrc akagi_zrc_eval_checks u_eval_checks (
                    g_lane[2].u_lane.g_product.g_multiply.u_hold_gate.en,
                    g_lane[1].u_lane.g_product.g_multiply.u_hold_gate.en})
 );
+
+module akagi_zrc_access_checks (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         e2_valid,
+  input logic         e2_first,
+  input logic         bc_valid,
+  input logic         depth_ce,
+  input logic         r1_load,
+  input logic [161:0] coefficients,
+  input logic         pack_read,
+  input logic [1:0]   pack_slot,
+  input logic         pack_full,
+  input logic [2:0]   pack_count,
+  input logic         candidate_ce
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Each check is stated at the macro pins and registers, apart from the skip
+  // terms, so that a skip which stops working fails it.
+  logic [2:0] depth_ce_past;
+  logic [1:0] r1_load_past;
+  logic [161:0] coefficients_past [3];
+  logic [2:0] known;
+
+  always @(posedge clk) begin
+    depth_ce_past <= {depth_ce_past[1:0], depth_ce};
+    r1_load_past <= {r1_load_past[0], r1_load};
+    coefficients_past[0] <= coefficients;
+    coefficients_past[1] <= coefficients_past[0];
+    coefficients_past[2] <= coefficients_past[1];
+    known <= rst_n ? {known[1:0], 1'b1} : 3'b000;
+  end
+
+  // depth macros enabled, and R1 loaded, exactly for reads of a valid plane
+  always @(posedge clk) begin
+    if (rst_n && &known && e2_valid) begin
+      if (depth_ce_past[2] !== bc_valid || r1_load_past[1] !== bc_valid) begin
+        $fatal(1, "eval checks: read with plane valid %b had depth enable %b and R1 load %b", bc_valid,
+          depth_ce_past[2], r1_load_past[1]);
+      end
+    end
+  end
+
+  // coefficients held through a first read of a plane that is not valid
+  always @(posedge clk) begin
+    if (rst_n && &known && e2_valid && e2_first && !bc_valid) begin
+      if (coefficients_past[1] !== coefficients_past[2]) begin
+        $fatal(1, "eval checks: coefficients loaded for a plane that is not valid");
+      end
+    end
+  end
+
+  // packer reads of slots that the record cannot hold leave the candidate macro idle
+  always @(posedge clk) begin
+    if (rst_n && pack_read && pack_slot != 2'd0 && (!pack_full || pack_count <= {1'b0, pack_slot})) begin
+      if (candidate_ce !== 1'b0) begin
+        $fatal(1, "eval checks: candidate macro enabled for packer slot %0d of a record of %0d planes", pack_slot,
+          pack_count);
+      end
+    end
+  end
+
+endmodule
+
+bind akagi_zrc akagi_zrc_access_checks u_access_checks (
+  .clk          (clk),
+  .rst_n        (reset_copy_n),
+  .e2_valid     (e2_valid),
+  .e2_first     (e2_first),
+  .bc_valid     (bc_valid),
+  .depth_ce     (u_depth_port.u_depth_ram0.ce),
+  .r1_load      (u_depth_port.r1_load),
+  .coefficients ({bc_offset, bc_sy, bc_sx}),
+  .pack_read    (u_pack.read_valid1),
+  .pack_slot    (u_pack.read_slot1),
+  .pack_full    (u_pack.res_full),
+  .pack_count   (u_pack.res_count),
+  .candidate_ce (u_eval_seq.u_cand_ram.ce)
+);
