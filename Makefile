@@ -746,8 +746,9 @@ eval-checks:
 	done ; test $$status = 0
 
 # the evaluation checks on RTL copies with one fault each (a first read that does not wait for its plane,
-XX
-# own message
+# staging a cycle late, each product gate always open, and the depth macros, the coefficients and the
+# candidate macro each working for a read whose result is not used), where every run must stop with the
+# checks' own message
 EVAL_CHECKS_BAD = build/eval_checks_bad
 EVAL_CHECKS_CASES = eval_first_no_wait eval_staging_late eval_entry_gate_open eval_hold_gate_open eval_depth_skip_off \
   eval_coefficient_hold_off eval_packer_skip_off
