@@ -25,7 +25,14 @@ S9 come from a review of release 1.4. Rows F1 to F6 come from a review of
 ECO 2 (PLANE_LIMIT 0, patches in ``eco/eco2``) that traced the patched RTL
 cycle by cycle and ran a testbench of its own on the simulator; it was made
 after the stage's first trial layouts, not before them. Rows M1 and M2 were
-found by the metal-only stage's trial runs (run 30).
+found by the metal-only stage's trial runs (run 30). Rows S10 to S13 come from a review
+of release 1.5. Rows A1 to A4 come from the review of release 1.6's change
+to the evaluation pipeline (the broadcast two cycles earlier, the lanes'
+pixel delays removed, gated products), and row B1 from the review of its
+change that idles the macros and holds the broadcast for candidates whose
+plane is not valid and for packer reads that a record does not use. Each of
+those reviews traced the RTL cycle by cycle, ran simulations of its own,
+and was made before the first layout that carried the change.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +482,85 @@ found by the metal-only stage's trial runs (run 30).
      - The plan gives the real reason: the clusters join after the chains
        are stitched, so a spare flop would be untested.
      - The plan, section Spare cells.
+   * - S10
+     - ECO 2's ``limit_zero`` run took the place of ``backpressure`` seed 11
+       among sign-off's twelve bench runs, leaving one backpressure run while
+       ``reset``, ``errors`` and ``config`` kept two.
+     - minor
+     - The twelve are chosen by what each reaches (the plan, section
+       Verification): ``backpressure`` seed 11 is back, and ``config`` seed
+       10, which reaches nothing that the others miss, runs in CI.
+     - ``make bench-extra`` and ``bench-extra-bad`` in ``make ci``; sign-off
+       ``bench``, ``coverage`` and ``mutants``.
+   * - S11
+     - ECO 2's change was reviewed after the stage's first trial layouts.
+     - minor
+     - Each RTL change of release 1.6 was reviewed before the first layout
+       that carried it (rows A1 to A4 and B1).
+     - Rows A1 to A4 and B1.
+   * - S12
+     - Five picture scripts repeated one LEF-reading preamble, two repeated
+       the display settings, and the metal-only ECO stage repeated the
+       base-layer stage's extraction and reports.
+     - minor
+     - One sourced file serves each block (``flow/lef.tcl``,
+       ``flow/picture_cells.tcl``, ``flow/eco_timing.tcl``).
+     - Every picture, and both ECO stages' databases and reports, byte for
+       byte equal before and after on release 1.5's layouts.
+   * - S13
+     - ``.ci/run`` took 25 minutes against the 20 that CI aims at.
+     - minor
+     - The CI steps run in lanes side by side (the two grades' flows, the
+       RTL's sign-off, each staging proof), each with its own log and
+       verdict.
+     - ``.ci/run`` on a clean clone (README, section Status).
+   * - A1
+     - The first read of a tile fitted during candidate 15, behind a late
+       plane read, waits for its plane; no bench run reached that wait, so
+       a sequencer that waited only for its own plane read passed all
+       twelve runs and wrote a wrong mask.
+     - moderate
+     - A directed testbench sweeps the second tile's read delay so that
+       both late waits occur, at 16 and 8 lanes, and checks every mask
+       write.
+     - ``make eval-first-read-sim`` and ``eval-first-read-sim-bad`` in
+       ``make ci``.
+   * - A2
+     - Nothing checked the staging timing itself: the RTL's assertions
+       restate its own conditions, and a staging register loaded a cycle
+       late failed only on records.
+     - moderate
+     - A checker bound into the design follows the plane's address from its
+       request to staging and holds the staged plane to the first read at
+       q1 and at e1.
+     - ``make eval-checks`` (the twelve runs with the checkers bound) and
+       ``eval-checks-bad``.
+   * - A3
+     - The product registers' clock gates could open on every cycle unseen,
+       since ungated registers hold the same values.
+     - moderate
+     - The checker allows each gate's enable only with a first read in its
+       stage, or in reset.
+     - ``make eval-checks`` and ``eval-checks-bad``.
+   * - A4
+     - An RTL assertion that fails makes the simulator exit non-zero while
+       the bench still prints ``BENCH PASS``, and sign-off's mutants carry no
+       assertions.
+     - minor
+     - The project's bench steps fail on a non-zero exit as well as on a
+       missing ``BENCH PASS``. Sign-off takes no checker bound into the
+       design (its ``design`` check refuses a bench that reaches inside), so
+       the checkers run in CI only.
+     - ``make bench-extra-bad``; the three equivalent mutant survivors
+       stand listed (README, section Status).
+   * - B1
+     - Undoing every part of the change that idles the macros and holds the
+       broadcast for unused work passed every check, since the RTL's
+       assertions are written in terms of the skip terms.
+     - moderate
+     - The checker states the intent at the macro pins and registers: depth
+       chip enable and R1 load equal the read's plane valid bit, the
+       coefficients hold for a plane that is not valid, and a packer read
+       of a slot that the record cannot hold leaves the candidate macro idle.
+     - ``make eval-checks`` and ``eval-checks-bad`` (one bad input for each
+       part).
