@@ -96,10 +96,13 @@ and was made before the first layout that carried the change.
        cycle behind.
      - serious if built
      - The row base and every lane take all coefficients in the entry cycle,
-       and the partial results travel with the read.
+       and the partial results travel with the read. Since release 1.6 the
+       entry cycle is the one after q1, in parallel with the depth macro
+       access, and the broadcast loads when a first read leaves q1.
      - Bench run ``test=backpressure`` (fill writes and fitter reads between
        a candidate's reads). Assertion in ``zrc_bcast`` that the broadcast
-       registers change only when a first read enters.
+       registers change only when a first read leaves q1; ``make
+       eval-checks`` (rows A2 and A3).
    * - R7
      - The fitter's 40 pixels and the write data do not stay on M4 inside
        the channels, so about 750 wires were missing from the M7 budget.
