@@ -1,5 +1,6 @@
 set design akagi_zrc
-set thread_count 8
+# threads of the layout tool; LAYOUT_THREADS in the environment sets another count for a run on fewer cores
+set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 # the speed grade in MHz, from make's GRADE: 1000 by default. The settings below are the 1,000 MHz grade's;
 # another grade's file, flow/settings_GRADE.tcl, is read at the end and overrides what differs. The clock
