@@ -100,7 +100,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(BUILD)/2_floorplan.odb
 
 # placement: first placement, scan stitching, timing-driven placement, repair, legalisation
-PLACE_INPUTS = $(GRADE_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+PLACE_INPUTS = $(GRADE_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.txt \
   constraints/func.sdc tools/tools.mk $(BUILD)/2_floorplan.odb
 
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE

@@ -106,6 +106,10 @@ set spare_pitch 30.0
 set spare_reach 30.0
 set spare_clusters_in_reach 3
 set spare_control_units {u_cmd u_fetch u_eval_seq u_select u_mask_acc u_pack}
+# the clusters of release 1.5, by name and place, from scripts/write_spare_sites.py; sites derived from the
+# regions moved with the netlist and gave the sources of ECO 2 26 clusters. A register out of reach of the
+# table's clusters still gets a site of its own, which the spare check then counts
+set spare_site_table flow/spare_sites.txt
 
 # clock tree
 set clock_wire_layer M5

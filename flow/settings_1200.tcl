@@ -20,6 +20,9 @@ set repair_max_slew 90
 # up to 3.9 ps optimistic against flat timing at TT (cmd_valid)
 lappend dont_use_cells FAx1_ASAP7_75t_*
 
+# this grade derives its spare clusters from its own units' regions, as release 1.5 did
+set spare_site_table ""
+
 # the outline is the 1,000 MHz grade's, fixed at RTL freeze from 48% starting utilization. This grade's
 # larger netlist fills it to what the floorplan check reports, which may be up to two points over that
 # target, as long as the routed layout passes sign-off's routing and placement checks

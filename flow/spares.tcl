@@ -16,6 +16,26 @@ proc spare_percentile {values fraction} {
   lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
 }
 
+# the cells of one cluster, in four rows of about equal width around its site
+set row_height [expr {round(0.27 * $dbu)}]
+set cluster_masters {}
+foreach {master_name count} $spare_cluster {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no cell $master_name"
+  }
+  for {set copy 0} {$copy < $count} {incr copy} {
+    lappend cluster_masters $master
+  }
+}
+set cluster_width 0
+foreach master $cluster_masters {
+  incr cluster_width [$master getWidth]
+}
+set row_width [expr {$cluster_width / 4 + 1}]
+set tie_low_master [$db findMaster $spare_tie_low]
+set tie_high_master [$db findMaster $spare_tie_high]
+
 # keep-outs: every macro with its halo, and a margin of half a cluster
 set cluster_half_width [expr {round(2.0 * $dbu)}]
 set cluster_half_height [expr {round(0.6 * $dbu)}]
@@ -61,50 +81,74 @@ proc spare_legal {x y} {
   error "spares: no free place near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
 }
 
-# each unit's region from its placed instances: registers and named cells carry the unit's name
-# (u_select.*, or g_lane[N].* for one lane), and the region is the span of their middle 90%
-set unit_points [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
+# sites from the site table when the settings name one, so that every netlist gets the clusters of the
+# layout that wrote it, under the same names; else from the units' regions below
+set sites {}
+set table_sites 0
+if {$spare_site_table ne ""} {
+  set channel [open $spare_site_table]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$} $line -> cluster left bottom]} {
+      error "spares: unread line in $spare_site_table: $line"
+    }
+    if {$cluster ne [format "%sc%02d" $spare_prefix [llength $sites]]} {
+      error "spares: $cluster of $spare_site_table is out of order"
+    }
+    lappend sites [list [expr {round($left * $dbu) + $row_width / 2}] [expr {round($bottom * $dbu) + 2 * $row_height}]]
   }
-  set name [$inst getName]
-  if {![regexp {^((u_[a-z_0-9]+)|(g_lane\[[0-9]+\]))\.} $name -> unit]} {
-    continue
-  }
-  dict lappend unit_points $unit [spare_center $inst]
-}
-if {[dict size $unit_points] == 0} {
-  error "spares: no placed instance carries a unit's name"
+  close $channel
+  set table_sites [llength $sites]
 }
 
-# sites on a grid of the pitch over each region, then merged where closer than half a pitch
-set sites {}
-proc spare_add_site {x y} {
-  upvar #0 sites sites pitch pitch
-  lassign [spare_legal $x $y] x y
-  foreach site $sites {
-    lassign $site site_x site_y
-    if {abs($site_x - $x) + abs($site_y - $y) < $pitch / 2} {
-      return 0
+if {$table_sites == 0} {
+  # each unit's region from its placed instances: registers and named cells carry the unit's name
+  # (u_select.*, or g_lane[N].* for one lane), and the region is the span of their middle 90%
+  set unit_points [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
     }
+    set name [$inst getName]
+    if {![regexp {^((u_[a-z_0-9]+)|(g_lane\[[0-9]+\]))\.} $name -> unit]} {
+      continue
+    }
+    dict lappend unit_points $unit [spare_center $inst]
   }
-  lappend sites [list $x $y]
-  return 1
-}
-foreach unit [lsort [dict keys $unit_points]] {
-  set xs [lmap point [dict get $unit_points $unit] { lindex $point 0 }]
-  set ys [lmap point [dict get $unit_points $unit] { lindex $point 1 }]
-  set left [spare_percentile $xs 0.05]
-  set right [spare_percentile $xs 0.95]
-  set bottom [spare_percentile $ys 0.05]
-  set top [spare_percentile $ys 0.95]
-  set columns [expr {max(1, round(double($right - $left) / $pitch))}]
-  set rows [expr {max(1, round(double($top - $bottom) / $pitch))}]
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      spare_add_site [expr {$left + round(($column + 0.5) * ($right - $left) / $columns)}] \
-        [expr {$bottom + round(($row + 0.5) * ($top - $bottom) / $rows)}]
+  if {[dict size $unit_points] == 0} {
+    error "spares: no placed instance carries a unit's name"
+  }
+
+  # sites on a grid of the pitch over each region, then merged where closer than half a pitch
+  set sites {}
+  proc spare_add_site {x y} {
+    upvar #0 sites sites pitch pitch
+    lassign [spare_legal $x $y] x y
+    foreach site $sites {
+      lassign $site site_x site_y
+      if {abs($site_x - $x) + abs($site_y - $y) < $pitch / 2} {
+        return 0
+      }
+    }
+    lappend sites [list $x $y]
+    return 1
+  }
+  foreach unit [lsort [dict keys $unit_points]] {
+    set xs [lmap point [dict get $unit_points $unit] { lindex $point 0 }]
+    set ys [lmap point [dict get $unit_points $unit] { lindex $point 1 }]
+    set left [spare_percentile $xs 0.05]
+    set right [spare_percentile $xs 0.95]
+    set bottom [spare_percentile $ys 0.05]
+    set top [spare_percentile $ys 0.95]
+    set columns [expr {max(1, round(double($right - $left) / $pitch))}]
+    set rows [expr {max(1, round(double($top - $bottom) / $pitch))}]
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        spare_add_site [expr {$left + round(($column + 0.5) * ($right - $left) / $columns)}] \
+          [expr {$bottom + round(($row + 0.5) * ($top - $bottom) / $rows)}]
+      }
     }
   }
 }
@@ -175,32 +219,13 @@ set added_sites 0
 foreach register [lsort -index 0 $control_registers] {
   spare_fill_near {*}$register
 }
-puts "spares: [llength $sites] clusters, $grid_sites from the units' regions and $added_sites for control registers out of reach"
+puts "spares: [llength $sites] clusters, $table_sites from $spare_site_table, [expr {$grid_sites - $table_sites}] from the units' regions and $added_sites for control registers out of reach"
 
-# clusters numbered in bands of half a pitch from south to north, and from west to east in each band
-set sites [lmap site [lsort -integer -index 1 [lsort -integer -index 0 [lmap site $sites {
+# clusters numbered in bands of half a pitch from south to north, and from west to east in each band;
+# the table's keep their numbers, and sites added for reach follow them
+set sites [concat [lrange $sites 0 [expr {$table_sites - 1}]] [lmap site [lsort -integer -index 1 [lsort -integer -index 0 [lmap site [lrange $sites $table_sites end] {
   list [lindex $site 0] [expr {[lindex $site 1] / ($pitch / 2)}] [lindex $site 1]
-}]]] { list [lindex $site 0] [lindex $site 2] }]
-
-# the cells of one cluster, in four rows of about equal width around its site
-set row_height [expr {round(0.27 * $dbu)}]
-set cluster_masters {}
-foreach {master_name count} $spare_cluster {
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "spares: no cell $master_name"
-  }
-  for {set copy 0} {$copy < $count} {incr copy} {
-    lappend cluster_masters $master
-  }
-}
-set cluster_width 0
-foreach master $cluster_masters {
-  incr cluster_width [$master getWidth]
-}
-set row_width [expr {$cluster_width / 4 + 1}]
-set tie_low_master [$db findMaster $spare_tie_low]
-set tie_high_master [$db findMaster $spare_tie_high]
+}]]] { list [lindex $site 0] [lindex $site 2] }]]
 
 set spare_area 0
 set spare_cells 0
