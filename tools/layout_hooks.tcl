@@ -1,13 +1,16 @@
 # laypnr's own commands and options, which the layout scripts reach through these procs;
 # another place-and-route tool supplies a file of its own under the same names
 
-# the tree builder spends skew on timing unless -max_skew bounds it
-proc build_clock_tree {buffers root_buffer max_skew max_sink_slew} {
+# the tree builder spends skew on timing unless -max_skew bounds it; -max_slew is the slew that the
+# leaves aim at, which it otherwise takes from the libraries
+proc build_clock_tree {buffers root_buffer max_skew max_sink_slew {leaf_slew ""}} {
+  set aim [expr {$leaf_slew eq "" ? {} : [list -max_slew $leaf_slew]}]
   clock_tree_synthesis \
     -buf_list $buffers \
     -root_buf $root_buffer \
     -max_skew $max_skew \
     -max_sink_slew $max_sink_slew \
+    {*}$aim \
     -apply_ndr none
 }
 
