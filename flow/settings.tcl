@@ -125,7 +125,11 @@ set macro_feed_candidates 12
 # drivers stiff enough for the top's M7 wires beside them; empty leaves the libraries' limits. The stages
 # from the tree on hand it to the constraints as ::repair_slew_limit
 set repair_max_slew ""
-set cts_setup_margin 0
+# setup repair aims at +70 ps at SS, as the 1,200 MHz grade's does. With a margin of 0 the repairs stop
+# wherever the last one leaves the worst path: the routed builds of release 1.5's netlist read 29 and 45 ps
+# without and with the spares, and ECO 2's netlist 23 ps, and the paths near the worst lose 14 to 28 ps to
+# the skew between their launch and capture branches
+set cts_setup_margin 40
 set cts_hold_margin 5
 # hold repair asks this much more of every input path: the largest change of a register's clock arrival
 # at FF between the top's M7 wires switching along and against the clock tree, 16.1 ps on the layout of run 08
@@ -133,14 +137,14 @@ set repair_input_hold_extra 16
 set hold_delay_cells */HB*xp67_ASAP7_75t_R
 
 # timing repair on global routes, and the worst slack from which detailed routing may start
-set route_setup_margin 0
+set route_setup_margin 70
 set route_setup_limit -30
 # global routes put the clock's skew 20 to 25 ps above what extraction finds, so hold reads that much worse here
 set route_hold_limit -50
 
 # timing repair on extracted wires after detailed routing; sign-off read hold up to 6 ps worse than the
 # flow on input ports, by its own extraction and its choice of the mean register over three corners
-set routed_setup_margin 0
+set routed_setup_margin 70
 set routed_hold_margin 10
 # bounds with the clock tree split (the top's wires on the reserved tracks, each branch of the tree at
 # its own factor) that the split ECO after detailed routing gives every endpoint. Paths whose clocks
