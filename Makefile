@@ -160,27 +160,38 @@ $(STAMPS)/detail_route.sha: $(DETAIL_ROUTE_INPUTS) FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha
 	$(call pinned_layout,$(BUILD),flow/detail_route.tcl,$(BUILD)/5_2_route.log)
 
+# power recovery on the routed wires: higher thresholds, smaller cells and fewer hold buffers where the
+# routed margins allow, the changed nets routed again, and repair of what falls short
+POWER_RECOVERY_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/power_recovery.tcl flow/reports.tcl \
+  constraints/func.sdc tools/tools.mk $(BUILD)/5_2_route.odb
+
+$(STAMPS)/power_recovery.sha: $(POWER_RECOVERY_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/5_2_power.odb: $(STAMPS)/power_recovery.sha
+	$(call pinned_layout,$(BUILD),flow/power_recovery.tcl,$(BUILD)/5_2_power.log)
+
 # split ECO: the clock tree split check on the routed database, whose bounds may fail here, then
 # uncertainty at the capture pins of the endpoints short of the targets, repair and routing of the
 # changes. The fill of the final stage makes no difference to the extraction of the check
 ROUTE_SPLIT = $(BUILD)/5_3_split
 $(STAMPS)/route_split.sha: $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl scripts/m7_coupling.tcl \
   scripts/ground_couplings.py scripts/m7_clock_split.tcl scripts/m7_clock_split.py constraints/func.sdc tools/tools.mk \
-  $(BUILD)/5_2_route.odb FORCE
+  $(BUILD)/5_2_power.odb FORCE
 	$(content_stamp)
 
 $(ROUTE_SPLIT)/m7_clock_split.txt: $(STAMPS)/route_split.sha
 	@mkdir -p $(ROUTE_SPLIT)/coupling
 	@rm -f $(ROUTE_SPLIT)/coupling/*.spef $@
-	-CHECK_DB=$(BUILD)/5_2_route.odb M7_COUPLING_DIR=$(ROUTE_SPLIT)/coupling \
+	-CHECK_DB=$(BUILD)/5_2_power.odb M7_COUPLING_DIR=$(ROUTE_SPLIT)/coupling \
 	  $(call pinned_layout,$(BUILD),scripts/m7_coupling.tcl,$(ROUTE_SPLIT)/coupling/m7_coupling.log)
-	-CHECK_DB=$(BUILD)/5_2_route.odb M7_COUPLING_DIR=$(ROUTE_SPLIT)/coupling M7_SPLIT_DIR=$(ROUTE_SPLIT) \
+	-CHECK_DB=$(BUILD)/5_2_power.odb M7_COUPLING_DIR=$(ROUTE_SPLIT)/coupling M7_SPLIT_DIR=$(ROUTE_SPLIT) \
 	  $(call pinned_layout,$(BUILD),scripts/m7_clock_split.tcl,$(ROUTE_SPLIT)/m7_clock_split.log)
 	@grep '^MET\|^MISS' $(ROUTE_SPLIT)/m7_clock_split.log
 	@test -s $@ && grep -q '^hold ' $@ && grep -q '^setup ' $@ || { tail -5 $(ROUTE_SPLIT)/m7_clock_split.log; echo "split eco: no bounds written" >&2; exit 1; }
 
 SPLIT_ECO_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/split_eco.tcl flow/reports.tcl \
-  constraints/func.sdc tools/tools.mk $(BUILD)/5_2_route.odb $(ROUTE_SPLIT)/m7_clock_split.txt
+  constraints/func.sdc tools/tools.mk $(BUILD)/5_2_power.odb $(ROUTE_SPLIT)/m7_clock_split.txt
 
 $(STAMPS)/split_eco.sha: $(SPLIT_ECO_INPUTS) FORCE
 	$(content_stamp)

@@ -146,6 +146,13 @@ set route_hold_limit -50
 # flow on input ports, by its own extraction and its choice of the mean register over three corners
 set routed_setup_margin 70
 set routed_hold_margin 10
+# power recovery on the routed wires: slack above these margins goes to higher thresholds and smaller cells,
+# and a hold buffer goes where hold keeps the removal guard above the margin once its delay is gone, since
+# the top's M7 wires took 3 ps of hold from the worst end of release 1.5 (10.10 to 7.15 ps)
+set power_setup_margin 75
+set power_hold_margin 10
+set hold_removal_guard 10
+
 # bounds with the clock tree split (the top's wires on the reserved tracks, each branch of the tree at
 # its own factor) that the split ECO after detailed routing gives every endpoint. Paths whose clocks
 # part at the root lost up to 24 ps of hold and 48 ps of setup that way, more than the margins above cover

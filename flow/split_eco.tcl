@@ -2,7 +2,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 
 source flow/corners.tcl
-read_db $results_dir/5_2_route.odb
+read_db $results_dir/5_2_power.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_touch [get_cells scan_enable_*]
