@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_sink_slew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_sink_slew $clock_leaf_slew
 write_db $results_dir/4_1_tree.odb
 
 # the tree from the clock port: each net with its driver, whether a clock gate lies above it,

@@ -117,6 +117,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_sink_slew 60
+# the leaves aim at 48 ps at SS, the most that the limit above lets the tree builder aim at, in place of the
+# libraries' 37.5 ps: the RVT scan flip-flops, 99% of the registers, draw the same clock pin power from 5 to
+# 80 ps of slew, so the slower edge costs them nothing, while each leaf drives more registers and the tree
+# needs fewer buffers and levels. Sign-off's clock slew limit is 60 ps at TT
+set clock_leaf_slew 48
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_feed_candidates 12
 
