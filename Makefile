@@ -161,14 +161,20 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha
 	$(call pinned_layout,$(BUILD),flow/detail_route.tcl,$(BUILD)/5_2_route.log)
 
 # power recovery on the routed wires: higher thresholds, smaller cells and fewer hold buffers where the
-# routed margins allow, the changed nets routed again, and repair of what falls short
+# routed margins allow with the top's M7 wires beside the block's, the changed nets routed again, and
+# repair of what falls short. The coupling check may miss here; the stage reads the parasitics it writes
+POWER_COUPLING = $(BUILD)/5_2_coupling
 POWER_RECOVERY_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/power_recovery.tcl flow/reports.tcl \
-  constraints/func.sdc tools/tools.mk $(BUILD)/5_2_route.odb
+  scripts/m7_coupling.tcl scripts/ground_couplings.py constraints/func.sdc tools/tools.mk $(BUILD)/5_2_route.odb
 
 $(STAMPS)/power_recovery.sha: $(POWER_RECOVERY_INPUTS) FORCE
 	$(content_stamp)
 
 $(BUILD)/5_2_power.odb: $(STAMPS)/power_recovery.sha
+	@mkdir -p $(POWER_COUPLING)
+	@rm -f $(POWER_COUPLING)/*.spef
+	-CHECK_DB=$(BUILD)/5_2_route.odb M7_COUPLING_DIR=$(POWER_COUPLING) \
+	  $(call pinned_layout,$(BUILD),scripts/m7_coupling.tcl,$(POWER_COUPLING)/m7_coupling.log)
 	$(call pinned_layout,$(BUILD),flow/power_recovery.tcl,$(BUILD)/5_2_power.log)
 
 # split ECO: the clock tree split check on the routed database, whose bounds may fail here, then

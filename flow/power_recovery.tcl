@@ -17,6 +17,16 @@ read_sdc constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 
+# a grade without the recovery passes the routed database on as it is
+if {!$power_recovery} {
+  puts "power recovery: not set for this grade"
+  write_db $results_dir/5_2_power.odb
+  extract_for_timing $rules_file
+  set stage 5_2_power
+  source flow/reports.tcl
+  exit
+}
+
 set block [ord::get_db_block]
 set_dont_touch [get_cells -quiet $spare_prefix*]
 
@@ -33,18 +43,32 @@ global_route -start_incremental
 set ::scan_enable_free 0
 read_sdc constraints/func.sdc
 
-# a cell takes another master where setup at SS and hold at every corner keep their margins through it;
+# the top's wires on the reserved M7 tracks switch against late paths and along early ones, as the
+# coupling check times them, with the clock factors of the slow and fast timing views (2 and 0), so that
+# no change spends slack that those wires take
+foreach {side spef} [list max $results_dir/5_2_coupling/late_clock2.spef min $results_dir/5_2_coupling/early_clock0.spef] {
+  if {![file readable $spef]} {
+    error "power recovery: cannot read $spef"
+  }
+  read_spef -$side $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# a cell takes another master where setup at SS and hold at every corner keep their margins through it
+# and its output slew stays within the recovery's limit, or within its own slew where that was higher;
 # each change is timed before the next and taken back if it costs too much. Clock tree cells, clock gates,
 # registers and the scan enable tree keep theirs, so the tree and the chains stay as they are
 proc try_master {inst master} {
-  upvar #0 power_setup_margin setup_margin power_hold_margin hold_margin
+  upvar #0 power_setup_margin setup_margin power_hold_margin hold_margin power_max_slew max_slew
   set name [$inst getName]
   set old [[$inst getMaster] getName]
-  replace_cell $name $master
   set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set slew_limit [expr {max($max_slew, [get_property $output slew_max])}]
+  replace_cell $name $master
   set setup [get_property $output slack_max]
   set hold [get_property $output slack_min]
-  if {$setup < $setup_margin || $hold < $hold_margin} {
+  if {$setup < $setup_margin || $hold < $hold_margin || [get_property $output slew_max] > $slew_limit} {
     replace_cell $name $old
     return 0
   }

@@ -154,9 +154,14 @@ set routed_hold_margin 10
 # power recovery on the routed wires: slack above these margins goes to higher thresholds and smaller cells,
 # and a hold buffer goes where hold keeps the removal guard above the margin once its delay is gone, since
 # the top's M7 wires took 3 ps of hold from the worst end of release 1.5 (10.10 to 7.15 ps)
+set power_recovery 1
 set power_setup_margin 75
 set power_hold_margin 10
 set hold_removal_guard 10
+# a smaller or slower cell may not take its output slew past 90 ps at SS, the data slew that the 1,200 MHz
+# grade's repairs keep for the top's M7 wires. A recovery without this bound, judged without the top's
+# wires, left setup with those wires at -62.9 ps on rst_n to u_fetch.axi_arvalid (make m7-coupling)
+set power_max_slew 90
 
 # bounds with the clock tree split (the top's wires on the reserved tracks, each branch of the tree at
 # its own factor) that the split ECO after detailed routing gives every endpoint. Paths whose clocks
