@@ -20,8 +20,11 @@ set repair_max_slew 90
 # up to 3.9 ps optimistic against flat timing at TT (cmd_valid)
 lappend dont_use_cells FAx1_ASAP7_75t_*
 
-# this grade derives its spare clusters from its own units' regions, as release 1.5 did
+# this grade keeps release 1.5's spare clusters derived from its own units' regions, its clock tree aim
+# and its layout without power recovery, since those changes were measured on the 1,000 MHz grade alone
 set spare_site_table ""
+set clock_leaf_slew ""
+set power_recovery 0
 
 # the outline is the 1,000 MHz grade's, fixed at RTL freeze from 48% starting utilization. This grade's
 # larger netlist fills it to what the floorplan check reports, which may be up to two points over that
