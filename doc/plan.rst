@@ -552,7 +552,11 @@ Clock tree and scan
 
 One tree is built from ``clk`` over the 9,838 registers, with BUFx24 at the
 root and BUFx4 to BUFx16f below it, for 30 ps skew and 60 ps slew at the
-sinks. Trunk nets, which drive only tree cells, are routed at double spacing.
+sinks. At 1,000 MHz the leaves aim at 48 ps of slew at SS, the most that
+the 60 ps limit lets the tree builder aim at, in place of the libraries'
+37.5 ps. The RVT scan flip-flops, 99% of the registers, draw the same clock
+pin power from 5 to 80 ps of slew, so each leaf drives more registers and
+the tree needs fewer buffers for the same skew. Trunk nets, which drive only tree cells, are routed at double spacing.
 The macros' clock pins are taken off the net while the tree is built, so that
 it balances registers alone. Each macro then gets a BUFx12 at its clock pin,
 fed from the ungated tree net among its twelve nearest whose arrival brings
@@ -647,6 +651,15 @@ wire (about 11.5 fF) takes 100 to 120 ps with 170 ps of slew by the
 library's tables, against the 90 ps data slew that the 1,200 MHz grade's
 repairs keep. A new net longer than 30 um is therefore driven by an x2
 gate, an INVx3 or one of the BUFx8, of which three clusters hold 6.
+
+The 1,000 MHz grade places its clusters from a site table
+(``flow/spare_sites.txt``), which ``scripts/write_spare_sites.py`` wrote
+from release 1.5's placement, so that a later netlist keeps the same 27
+clusters under the same names. The derivation below moved with the
+netlist and gave the sources with ECO 2 only 26 clusters. A control
+register out of reach of the table's clusters still gets a site of its own,
+which the spare check then counts. The 1,200 MHz grade derives its own
+clusters.
 
 A cluster's site is a point of a grid of 30 um over each unit's region. The
 region is found from the unit's placed instances: registers and named cells
@@ -805,6 +818,22 @@ delays its data. A port can't take a capture pin's uncertainty, so a port
 short of a target stops the stage. The split bounds after the final stage
 are in the records of runs 28 and 29.
 
+At 1,000 MHz a power recovery stage (``flow/power_recovery.tcl``) runs
+between detailed routing and the split check. It times the routed database
+in functional mode with the coupling check's parasitics (the top's wires
+against late paths at clock factor 2 and along early ones at clock factor
+0, as the slow and fast timing views take them) and changes cells
+off the clock tree one at a time, each timed before the next: a cell takes
+the next higher threshold, then the next smaller drive, where its output
+keeps 75 ps of setup at SS, 10 ps of hold at every corner and a slew of at
+most 90 ps (or its own, where that was higher), and a hold buffer goes
+where hold through it keeps 20 ps without its delay. Threshold swaps keep
+the footprint and the wires. The nets of resized cells and removed buffers
+are routed again, and what falls short is repaired as after detailed
+routing. With ``scan_en`` free, as the repairs time the design, a product
+path of the fitter read 19 ps faster than with it held low, so the stage
+judges its changes in functional mode, as sign-off does.
+
 The evaluation pipeline takes exactly 12 cycles from a candidate's last depth
 read to its mask write, the specification's limit, and the mask port's
 12-slot wheel depends on that figure. The project's latency check finds 11
@@ -958,8 +987,8 @@ limits. Both grades share:
   project's grade check compares the abstracts' size and pins
   (``make GRADE=1200 check-abstract-grades``).
 
-The 1,200 MHz grade's flow settings (``flow/settings_1200.tcl``) differ in
-three points, each from a report of runs 12 and 13:
+The 1,200 MHz grade's flow settings (``flow/settings_1200.tcl``) came from
+reports of runs 12 and 13:
 
 =============================  ===================  =================================================
 Setting                        1,200 MHz grade      Reason
@@ -968,8 +997,9 @@ clock period                   0.833 ns             the grade
 setup margin of timing repair  40 ps after the       the top's M7 wires took up to 90 ps from port
                                tree, 70 ps after     paths with weak drivers, and the split clock tree
                                global and detailed   up to 32 ps more on a path between units whose
-                               routing (0 at 1.0     branches part early; with margins of 30 and 50 ps
-                               GHz)                  the split bound still missed by 2.09 ps
+                               routing (the same     branches part early; with margins of 30 and 50 ps
+                               at 1.0 GHz after      the split bound still missed by 2.09 ps
+                               release 1.5)
 data slew in every repair      at most 90 ps         the same input nets ran at 118 and 380 ps slew
                                (the libraries'       and lost most to the added coupling
                                limit at 1.0 GHz)
@@ -977,6 +1007,10 @@ full-adder cells               not used              the view writer leaves out 
                                                      its inner carry to its sum, which left the
                                                      views' hold on ``cmd_valid`` 3.9 ps optimistic
 =============================  ===================  =================================================
+
+The grade also keeps release 1.5's spare clusters derived from its own
+regions, the libraries' leaf slew aim and no power recovery, since those
+changes were measured on the 1,000 MHz grade alone.
 
 The slowest path classes of the 1,000 MHz grade were read at placement, with
 the ideal clock and the placer's wire estimate, in both grades' placed
