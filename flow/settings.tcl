@@ -150,7 +150,10 @@ set route_hold_limit -50
 # timing repair on extracted wires after detailed routing; sign-off read hold up to 6 ps worse than the
 # flow on input ports, by its own extraction and its choice of the mean register over three corners
 set routed_setup_margin 70
-set routed_hold_margin 10
+# hold keeps 11 ps: the top's M7 wires, with the clock tree at their factor 2, took up to 3.5 ps from
+# register paths that the repairs had left at 10 ps (10.05 to 6.56 ps, make m7-coupling), and release 1.5
+# read 7.15 ps there
+set routed_hold_margin 11
 # power recovery on the routed wires: slack above these margins goes to higher thresholds and smaller cells,
 # and a hold buffer goes where hold keeps the removal guard above the margin once its delay is gone, since
 # the top's M7 wires took 3 ps of hold from the worst end of release 1.5 (10.10 to 7.15 ps)
