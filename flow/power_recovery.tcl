@@ -63,14 +63,15 @@ proc try_master {inst master} {
   upvar #0 power_setup_margin setup_margin power_hold_margin hold_margin power_max_slew max_slew
   set name [$inst getName]
   set old [[$inst getMaster] getName]
-  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set slew_limit [expr {max($max_slew, [get_property $output slew_max])}]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set slew_limits [lmap output $outputs { expr {max($max_slew, [get_property $output slew_max])} }]
   replace_cell $name $master
-  set setup [get_property $output slack_max]
-  set hold [get_property $output slack_min]
-  if {$setup < $setup_margin || $hold < $hold_margin || [get_property $output slew_max] > $slew_limit} {
-    replace_cell $name $old
-    return 0
+  foreach output $outputs slew_limit $slew_limits {
+    if {[get_property $output slack_max] < $setup_margin || [get_property $output slack_min] < $hold_margin
+        || [get_property $output slew_max] > $slew_limit} {
+      replace_cell $name $old
+      return 0
+    }
   }
   return 1
 }
@@ -83,11 +84,16 @@ proc recovery_candidates {} {
         || [regexp {^(clkbuf|clkload|scan_enable)} $name]} {
       continue
     }
-    set output [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
-    if {[llength $output] != 1} {
-      continue
+    set slack ""
+    foreach output [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+      set output_slack [get_property $output slack_max]
+      if {$slack eq "" || $output_slack < $slack} {
+        set slack $output_slack
+      }
     }
-    lappend candidates [list [get_property $output slack_max] $inst]
+    if {$slack ne ""} {
+      lappend candidates [list $slack $inst]
+    }
   }
   lmap entry [lsort -real -decreasing -index 0 $candidates] { lindex $entry 1 }
 }
