@@ -252,8 +252,8 @@ def read_register_power(path):
 
 
 PROBE_KEYS = [
-    "cycles", "depth_ce", "depth_write", "depth_read", "depth_eval_read", "depth_eval_plane", "depth_fit_read",
-    "cand_ce", "cand_write", "cand_write_empty", "cand_read", "cand_stage", "cand_broadcast", "cand_broadcast_empty",
+    "cycles", "depth_ce", "depth_macro_ce", "depth_write", "depth_read", "depth_eval_read", "depth_eval_plane", "depth_fit_read",
+    "cand_ce", "cand_macro_ce", "cand_write", "cand_write_empty", "cand_read", "cand_stage", "cand_broadcast", "cand_broadcast_empty",
     "cand_overwritten", "cand_pack_read",
     "cand_pack_used", "mask_ce", "mask_write", "mask_write_empty", "mask_read", "mask_select", "mask_select_empty", "bc_toggles", "bc_toggles_idle", "bc_toggles_invalid", "sx_toggles",
     "sx_toggles_idle", "sx_toggles_invalid", "rd_toggles", "rd_toggles_idle", "rd_toggles_invalid", "rd_toggles_fit",
@@ -680,8 +680,8 @@ def breakdown(arguments):
     mask_used = (probes["mask_write"] - probes["mask_write_empty"] + probes["mask_select"]
                  - probes["mask_select_empty"])
     ports = {
-        "depth": (probes["depth_ce"], depth_used),
-        "cand": (probes["cand_ce"], cand_used),
+        "depth": (probes["depth_macro_ce"], depth_used),
+        "cand": (probes["cand_macro_ce"], cand_used),
         "mask": (probes["mask_ce"], mask_used),
     }
     idle_internal = 0.0

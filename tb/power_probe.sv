@@ -18,6 +18,7 @@ module zrc_power_probe (
 
   // depth macros
   longint depth_ce;
+  longint depth_macro_ce;
   longint depth_write;
   longint depth_read;
   longint depth_eval_read;
@@ -26,6 +27,7 @@ module zrc_power_probe (
 
   // candidate macro
   longint cand_ce;
+  longint cand_macro_ce;
   longint cand_write;
   longint cand_write_empty;
   longint cand_read;
@@ -65,12 +67,14 @@ module zrc_power_probe (
   initial begin
     cycles = 0;
     depth_ce = 0;
+    depth_macro_ce = 0;
     depth_write = 0;
     depth_read = 0;
     depth_eval_read = 0;
     depth_eval_plane = 0;
     depth_fit_read = 0;
     cand_ce = 0;
+    cand_macro_ce = 0;
     cand_write = 0;
     cand_write_empty = 0;
     cand_read = 0;
@@ -112,6 +116,9 @@ module zrc_power_probe (
         if (u_depth_port.port_we) depth_write++;
         else depth_read++;
       end
+      // requests above, the macros' own chip enable here
+      if (u_depth_port.u_depth_ram0.ce) depth_macro_ce++;
+      if (u_eval_seq.u_cand_ram.ce) cand_macro_ce++;
       if (e1_valid) depth_eval_read++;
       if (e2_valid && bc_valid) depth_eval_plane++;
       if (u_fitter.rd3_valid) depth_fit_read++;
@@ -128,7 +135,7 @@ module zrc_power_probe (
       // staging is loaded at the edge of stage_load and read at the edge of a first read
       if (e1_valid && e1_first && staged) begin
         cand_broadcast++;
-        if (!u_bcast.staging[84]) cand_broadcast_empty++;
+        if (!u_bcast.staging_valid) cand_broadcast_empty++;
         staged = 1'b0;
       end
       if (u_eval_seq.stage_load) begin
@@ -179,12 +186,14 @@ module zrc_power_probe (
   final begin
     $display("PROBE cycles %0d", cycles);
     $display("PROBE depth_ce %0d", depth_ce);
+    $display("PROBE depth_macro_ce %0d", depth_macro_ce);
     $display("PROBE depth_write %0d", depth_write);
     $display("PROBE depth_read %0d", depth_read);
     $display("PROBE depth_eval_read %0d", depth_eval_read);
     $display("PROBE depth_eval_plane %0d", depth_eval_plane);
     $display("PROBE depth_fit_read %0d", depth_fit_read);
     $display("PROBE cand_ce %0d", cand_ce);
+    $display("PROBE cand_macro_ce %0d", cand_macro_ce);
     $display("PROBE cand_write %0d", cand_write);
     $display("PROBE cand_write_empty %0d", cand_write_empty);
     $display("PROBE cand_read %0d", cand_read);
