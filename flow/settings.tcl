@@ -29,6 +29,10 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 set target_utilization 0.48
 # core outline fixed at RTL freeze (the derivation at 48% gave it); later netlists keep it
 set frozen_core_size {158.382 159.840}
+# the netlist at RTL freeze (commit 4d641db) derived the outline at 48%, and release 1.5's filled it to
+# 47.97%. Release 1.6's power changes took 736 lane registers out, so its netlist fills the same outline
+# to less: the floorplan check reports that figure and bounds it from above
+set start_utilization_max 0.485
 set max_aspect_ratio 1.3
 set core_margin 2.16
 set macro_halo_x 2.16
@@ -170,7 +174,10 @@ set power_max_slew 90
 # its own factor) that the split ECO after detailed routing gives every endpoint. Paths whose clocks
 # part at the root lost up to 24 ps of hold and 48 ps of setup that way, more than the margins above cover
 set split_setup_target 10
-set split_hold_target 4
+# hold with the top's wires: the recovered layout of release 1.6's netlist read 5.54 ps at FF on the
+# candidate macro's write data (u_eval_seq.ram_wdata[100], make m7-coupling) against 7.15 ps in release
+# 1.5, with 4.39 ps at the split. A split bound of 7.5 ps holds both at or above release 1.5's figures
+set split_hold_target 7.5
 
 # final
 # each threshold voltage has its own fillers, which fill next to cells of that implant;

@@ -63,16 +63,14 @@ if {$synth_cells == 0} {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start_utilization [expr {100 * $synth_area / $core_area}]
-# the grade whose netlist derived the outline meets its target; another grade takes that outline, and
-# its utilization is reported and bounded from above
-if {[info exists start_utilization_max]} {
-  item utilization_start [expr {$start_utilization <= 100 * $start_utilization_max}] \
-    [format "%.2f%% of %.1f um2 core, %d cells, at most %.0f%% in the outline fixed at RTL freeze" $start_utilization \
-      $core_area $synth_cells [expr {100 * $start_utilization_max}]]
-} else {
-  item utilization_start [expr {abs($start_utilization - 100 * $target_utilization) <= 0.5}] \
-    [format "%.2f%% of %.1f um2 core, %d cells, target %.0f%%" $start_utilization $core_area $synth_cells [expr {100 * $target_utilization}]]
+# the netlist at RTL freeze derived the outline at the target utilization; later netlists and the other
+# grade take that outline, and their utilization is reported and bounded from above
+if {![info exists start_utilization_max]} {
+  error "check_floorplan: the settings give no start_utilization_max"
 }
+item utilization_start [expr {$start_utilization <= 100 * $start_utilization_max}] \
+  [format "%.2f%% of %.1f um2 core, %d cells, at most %.1f%% in the outline that %.0f%% of the RTL freeze netlist fixed" \
+    $start_utilization $core_area $synth_cells [expr {100 * $start_utilization_max}] [expr {100 * $target_utilization}]]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
