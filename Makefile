@@ -9,9 +9,11 @@ export GRADE
 ifeq ($(GRADE),1000)
 CONFIG = $(DESIGN)
 GRADE_SETTINGS = flow/settings.tcl
+SPARE_SITES = flow/spare_sites.txt
 else
 CONFIG = $(DESIGN)_$(GRADE)
 GRADE_SETTINGS = flow/settings.tcl flow/settings_$(GRADE).tcl
+SPARE_SITES = flow/spare_sites_$(GRADE).txt
 endif
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -100,7 +102,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(BUILD)/2_floorplan.odb
 
 # placement: first placement, scan stitching, timing-driven placement, repair, legalisation
-PLACE_INPUTS = $(GRADE_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.txt \
+PLACE_INPUTS = $(GRADE_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SPARE_SITES) \
   constraints/func.sdc tools/tools.mk $(BUILD)/2_floorplan.odb
 
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE

@@ -20,11 +20,16 @@ set repair_max_slew 90
 # up to 3.9 ps optimistic against flat timing at TT (cmd_valid)
 lappend dont_use_cells FAx1_ASAP7_75t_*
 
-# this grade keeps release 1.5's spare clusters derived from its own units' regions, its clock tree aim
-# and its layout without power recovery, since those changes were measured on the 1,000 MHz grade alone
-set spare_site_table ""
+# this grade places release 1.5's spare clusters of its own placement from a table, as the 1,000 MHz
+# grade does, and keeps its clock tree aim, which was measured on the 1,000 MHz grade alone
+set spare_site_table flow/spare_sites_1200.txt
 set clock_leaf_slew ""
-set power_recovery 0
+
+# setup with the top's wires: release 1.6's netlist placed the fetch unit's tag registers under the
+# reserved tracks, where those wires took up to 81 ps from u_fetch.fit_pointer to u_fetch.filled_tag
+# (make m7-coupling, +44.45 ps) and the split left +17.09 ps, against +65.83 and +44.77 ps in release
+# 1.5. The split ECO repairs every endpoint below this bound
+set split_setup_target 45
 
 # the outline is the 1,000 MHz grade's, fixed at RTL freeze from 48% starting utilization. This grade's
 # larger netlist fills it to what the floorplan check reports, which may be up to two points over that
