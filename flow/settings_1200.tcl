@@ -25,11 +25,12 @@ lappend dont_use_cells FAx1_ASAP7_75t_*
 set spare_site_table flow/spare_sites_1200.txt
 set clock_leaf_slew ""
 
-# setup with the top's wires: release 1.6's netlist placed the fetch unit's tag registers under the
-# reserved tracks, where those wires took up to 81 ps from u_fetch.fit_pointer to u_fetch.filled_tag
-# (make m7-coupling, +44.45 ps) and the split left +17.09 ps, against +65.83 and +44.77 ps in release
-# 1.5. The split ECO repairs every endpoint below this bound
-set split_setup_target 45
+# setup with the top's wires: on release 1.6's netlist those wires took up to 81 ps from the fetch unit's
+# tag paths (u_fetch.fit_pointer to u_fetch.filled_tag, make m7-coupling +44.45 ps, split +17.09 ps,
+# against +65.83 and +44.77 ps in release 1.5). The split ECO's one repair pass, judged without the
+# top's wires, stops 5 to 10 ps short of its bound: bounds of 45 and 50 ps gave +38.01 and +39.43 ps at
+# the split, and 60 ps gives +46.80 ps, with +74.01 ps on the whole tree
+set split_setup_target 60
 
 # the outline is the 1,000 MHz grade's, fixed at RTL freeze from 48% starting utilization. This grade's
 # larger netlist fills it to what the floorplan check reports, which may be up to two points over that

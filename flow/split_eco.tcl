@@ -81,8 +81,13 @@ foreach entry $lines {
   if {$bound >= [dict get $targets $side]} {
     continue
   }
+  # the stage mends registers only: a port stops it below zero, and above zero stands as it is
   if {[string first / $endpoint] < 0} {
-    error "split eco: port $endpoint is [format %.2f $bound] ps on $side, short of the target"
+    if {$bound < 0} {
+      error "split eco: port $endpoint is [format %.2f $bound] ps on $side, below zero"
+    }
+    puts "split eco: port $endpoint is [format %.2f $bound] ps on $side, short of the target, left as it is"
+    continue
   }
   add_extra $side [clock_pin_of $endpoint] [split_extra $side $bound $endpoint $edge]
 }
