@@ -652,14 +652,14 @@ library's tables, against the 90 ps data slew that the 1,200 MHz grade's
 repairs keep. A new net longer than 30 um is therefore driven by an x2
 gate, an INVx3 or one of the BUFx8, of which three clusters hold 6.
 
-The 1,000 MHz grade places its clusters from a site table
-(``flow/spare_sites.txt``), which ``scripts/write_spare_sites.py`` wrote
-from release 1.5's placement, so that a later netlist keeps the same 27
-clusters under the same names. The derivation below moved with the
-netlist and gave the sources with ECO 2 only 26 clusters. A control
-register out of reach of the table's clusters still gets a site of its own,
-which the spare check then counts. The 1,200 MHz grade derives its own
-clusters.
+Each grade places its clusters from a site table of its own
+(``flow/spare_sites.txt`` and ``flow/spare_sites_1200.txt``), which
+``scripts/write_spare_sites.py`` wrote from that grade's placement of
+release 1.5, so that a later netlist keeps the same 27 clusters under the
+same names. The derivation below moved with the netlist and gave the
+sources with ECO 2, and release 1.6's netlist in both grades, only 26
+clusters. A control register out of reach of the table's clusters still
+gets a site of its own, which the spare check then counts.
 
 A cluster's site is a point of a grid of 30 um over each unit's region. The
 region is found from the unit's placed instances: registers and named cells
@@ -815,10 +815,15 @@ raises that endpoint's slack by the shortfall, reroutes the changed nets
 and leaves the rest. Each register padded for hold also gets the setup
 uncertainty that keeps its setup bound at the target, since the padding
 delays its data. A port can't take a capture pin's uncertainty, so a port
-short of a target stops the stage. The split bounds after the final stage
-are in the records of runs 28 and 29.
+below zero stops the stage, and one above zero but short of a target is
+reported and left. Since release 1.6 the hold target is 7.5 ps in both
+grades and the setup target 60 ps at 1,200 MHz, so that the figures with
+the top's wires stay at or above release 1.5's; the single repair pass,
+timed without the top's wires, stops 5 to 10 ps short of the setup target
+(run 34). The split bounds after the final stage are in the release runs'
+records.
 
-At 1,000 MHz a power recovery stage (``flow/power_recovery.tcl``) runs
+In both grades a power recovery stage (``flow/power_recovery.tcl``) runs
 between detailed routing and the split check. It times the routed database
 in functional mode with the coupling check's parasitics (the top's wires
 against late paths at clock factor 2 and along early ones at clock factor
@@ -1008,9 +1013,11 @@ full-adder cells               not used              the view writer leaves out 
                                                      views' hold on ``cmd_valid`` 3.9 ps optimistic
 =============================  ===================  =================================================
 
-The grade also keeps release 1.5's spare clusters derived from its own
-regions, the libraries' leaf slew aim and no power recovery, since those
-changes were measured on the 1,000 MHz grade alone.
+The grade keeps the libraries' leaf slew aim, since the 1,000 MHz grade's
+aim of 48 ps was measured on that grade alone. It places release 1.5's
+spare clusters of its own placement from its site table, and runs the power
+recovery stage, without which its leakage read 0.8396 mW against release
+1.5's 0.8173 mW (run 34).
 
 The slowest path classes of the 1,000 MHz grade were read at placement, with
 the ideal clock and the placer's wire estimate, in both grades' placed
