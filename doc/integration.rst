@@ -1,8 +1,8 @@
 Akagi-ZRC integration notes
 ===========================
 
-Akagi-ZRC is one flat ASAP7 block of about 25,500 cells and six SRAM macros,
-closed at SS (0.63 V, 100 C) in two speed grades, 1,000 MHz and 1,200 MHz.
+Akagi-ZRC is one flat ASAP7 block of about 24,000 synthesized cells (27,000
+at 1,200 MHz) and six SRAM macros, closed at SS (0.63 V, 100 C) in two speed grades, 1,000 MHz and 1,200 MHz.
 Its die is 162.702 x 164.160 um in both. It has one clock, one synchronous
 reset and two modes, ``func`` and ``shift``. *Akagi-ZRC interface* defines
 the ports and their behaviour, and *Akagi-ZRC plan* the floorplan, power grid,
@@ -14,7 +14,39 @@ grade gives the second grade, from run 18 on the same commit, and what a top
 changes when it swaps grades. Release 1.3.1's layouts move none of those
 figures by more than the amounts that section Release 1.3.1 gives, and
 section Release 1.4 gives the figures of release 1.4, which is built again
-from the RTL.
+from the RTL. Section Release 1.6 gives what release 1.6, built again from
+the RTL with lower power, changes for a top.
+
+Release 1.6
+-----------
+
+Release 1.6 (runs 35 and 36) builds both grades again from the RTL, with
+ECO 2 in the sources and the standard cells' workload power cut by about a
+quarter (*Akagi-ZRC plan*, sections Evaluation pipeline, Memories, Packer,
+Spare cells and Timing budgets). What a top sees change, in either grade:
+
+- Function: every record and every port transfer is release 1.5's, with
+  one difference in time. A tile whose first candidate's plane is read
+  together with its first depth read (a tile that starts on an idle block,
+  or one fitted while the tile ahead evaluates its last candidate) starts
+  its evaluation up to two cycles later, and its record, and what follows
+  it, leaves that much later. *Akagi-ZRC interface* fixes no such latency,
+  and the sustained rate stays one tile in 72 cycles at 16 lanes.
+- Pins, outline and abstract: nothing. Each grade's abstract has the size
+  and every pin of release 1.5's abstract of that grade, and the same 848
+  reserved M7 tracks are open.
+- Scan: the same 16 chains on the same ports, now of 568 or 569 flip-flops
+  each (9,103 in all, against 9,838), since the lanes lost 768 pixel
+  registers and gained 32 match delay registers.
+- Power: standard cells 8.44 mW at 1,000 MHz and 10.74 mW at 1,200 MHz on
+  the workload at TT, against 11.49 and 14.45 mW; sign-off's ``power_mw``
+  43.7 and 52.9 mW. The macros' figure hardly moves (35.26 and 42.16 mW),
+  since their views charge the clock pin on every cycle.
+- Timing: every view is delivered again. Setup at SS is +86.9 and +84.4
+  ps, and the figures with the top's wires stay at or above release 1.5's
+  in both grades (run records 35 and 36).
+- Spares: the same 27 clusters of 999 cells under the same names in each
+  grade, placed from release 1.5's sites, all free.
 
 Release 1.5
 -----------
