@@ -1,21 +1,21 @@
 Akagi-ZRC integration notes
 ===========================
 
-Akagi-ZRC is one flat ASAP7 block of about 24,000 synthesized cells (27,000
-at 1,200 MHz) and six SRAM macros, closed at SS (0.63 V, 100 C) in two speed grades, 1,000 MHz and 1,200 MHz.
-Its die is 162.702 x 164.160 um in both. It has one clock, one synchronous
-reset and two modes, ``func`` and ``shift``. *Akagi-ZRC interface* defines
-the ports and their behaviour, and *Akagi-ZRC plan* the floorplan, power grid,
-clock tree, the grades and the ECO flow. The sections from Views to Estimates
-describe the 1,000 MHz grade, with figures from run 17, its release run of
-release 1.2 (commit fd333fd), unless another run is named; its layout is that
-of runs 09 and 11, and every figure equals run 11's. Section The 1,200 MHz
-grade gives the second grade, from run 18 on the same commit, and what a top
-changes when it swaps grades. Release 1.3.1's layouts move none of those
-figures by more than the amounts that section Release 1.3.1 gives, and
-section Release 1.4 gives the figures of release 1.4, which is built again
-from the RTL. Section Release 1.6 gives what release 1.6, built again from
-the RTL with lower power, changes for a top.
+Akagi-ZRC is one flat ASAP7 block of about 24,000 synthesized cells (27,000 at
+1,200 MHz) and six SRAM macros, closed at SS (0.63 V, 100 C) in two speed
+grades, 1,000 MHz and 1,200 MHz. Its die is 162.702 x 164.160 um in both. It
+has one clock, one synchronous reset and two modes, ``func`` and ``shift``.
+*Akagi-ZRC interface* defines the ports and their behaviour, and *Akagi-ZRC
+plan* the floorplan, power grid, clock tree, the grades and the ECO flow. The
+sections from Views to Estimates describe the 1,000 MHz grade, with figures
+from run 17, its release run of release 1.2 (commit fd333fd), unless another
+run is named; its layout is that of runs 09 and 11, and every figure equals
+run 11's. Section The 1,200 MHz grade gives the second grade, from run 18 on
+the same commit, and what a top changes when it swaps grades. Release 1.3.1's
+layouts move none of those figures by more than the amounts that section
+Release 1.3.1 gives, and section Release 1.4 gives the figures of release 1.4,
+which is built again from the RTL. Section Release 1.6 gives what release 1.6,
+built again from the RTL with lower power, changes for a top.
 
 Release 1.6
 -----------
