@@ -28,7 +28,8 @@ read_sdc constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer
+repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer \
+  $repair_setup_args
 finish_routes
 check_placement
 

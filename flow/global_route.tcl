@@ -28,7 +28,7 @@ global_route -start_incremental
 unset_dont_touch [get_cells scan_enable_*]
 repair_design
 set_dont_touch [get_cells scan_enable_*]
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$repair_setup_args
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $results_dir/5_1_grt_congestion.rpt
 check_placement

@@ -119,7 +119,8 @@ report_worst_slack -min
 
 # repair of the ends that now miss, then the changed nets routed and extracted again
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer
+repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer \
+  $repair_setup_args
 finish_routes
 check_placement
 report_worst_slack -max
