@@ -136,6 +136,8 @@ set macro_feed_candidates 12
 set repair_max_slew ""
 # further options of every setup repair from the tree on; none by default
 set repair_setup_args {}
+# whether the repairs keep the cells behind the broadcast registers as they are
+set keep_broadcast_loads 0
 # setup repair aims at +70 ps at SS, as the 1,200 MHz grade's does. With a margin of 0 the repairs stop
 # wherever the last one leaves the worst path: the routed builds of release 1.5's netlist read 29 and 45 ps
 # without and with the spares, and ECO 2's netlist 23 ps, and the paths near the worst lose 14 to 28 ps to

@@ -14,10 +14,12 @@ set cts_setup_margin 40
 set route_setup_margin 70
 set routed_setup_margin 70
 set repair_max_slew 90
-# setup repair makes no copies of gates: after the tree, copies of the row base's and the products'
-# gates took slope_y and slope_x copy 3 from 23 and 24 loads at placement to 26 on release 1.6's
-# netlist, past the specification's 24 (make check-fanout on each stage's database)
-set repair_setup_args {-skip_gate_cloning}
+# the cells behind the broadcast registers are kept as they are: after the tree, cones that setup repair
+# rebuilt in the row base and the products (remap cells) took slope_y and slope_x copy 3 from 23 and 24
+# loads at placement to 26 on release 1.6's netlist, past the specification's 24 (make check-fanout on
+# each stage's database). With no repair rebuilding or copying any gate, the top's wires took setup to
+# +10.93 ps on u_fetch.reads_outstanding to u_eval_seq.depth_slot (make m7-coupling)
+set keep_broadcast_loads 1
 
 # no full-adder cells: the view writer leaves out the arc from a full adder's inner carry output CON to
 # its sum output SN, which the timer follows, so a view whose hold paths pass a full adder's sum came out

@@ -6,6 +6,7 @@ read_db $results_dir/5_2_power.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_touch [get_cells scan_enable_*]
+source flow/broadcast_loads.tcl
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 set ::input_hold_extra $repair_input_hold_extra
