@@ -10,6 +10,7 @@ akagi_zrc,hold_slack_ns,0.009863
 akagi_zrc,period_ns,1
 akagi_zrc,power_mw,43.7076
 akagi_zrc,setup_slack_ns,0.086925
+akagi_zrc,standard_cell_power_mw,8.4432
 akagi_zrc,synth_cells,23966
 akagi_zrc,timed_endpoints,38308
 akagi_zrc,wire_length_um,216307
