@@ -25,6 +25,8 @@ for {set bit 0} {[$block findInst "u_bcast.g_copy\\\[3\\\].bc_sx_copy\\\[$bit\\\
     set from [output_net "u_bcast.g_copy\\\[$copy\\\].bc_sx_copy\\\[$bit\\\]\$_DFF_P_"]
     foreach iterm [$from getITerms] {
       if {[$iterm isInputSignal]} {
+        # the 1,200 MHz flow marks the cells behind the broadcast registers do-not-touch
+        [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $to
         incr moved
