@@ -44,6 +44,11 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 31     7554053  make signoff     +51.9     0         +8.5       0         0      5,703.7      PASS, release
 32     7554053  make signoff     +91.6     0         +8.5       0         0      6,593.6      PASS, release
 33     4ce9a56  power breakdown  --        --        --         --        --     --           analysis
+34     3c97826  route (trials)   +86.9     0         +9.9       --        --     5,418.6      trials
+35     3c97826  make signoff     +86.9     0         +9.9       0         0      5,418.6      FAIL, record
+36     3c97826  make signoff     +84.4     0         +9.6       0         0      6,088.3      FAIL, 2 checks
+37     f814c0a  make signoff     +86.9     0         +9.9       0         0      5,418.6      PASS, release
+38     c02da93  make signoff     +85.1     0         +9.5       0         0      6,209.3      FAIL, 1 goal
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Runs 12 to 14, 16, 18, 20, 22, 24, 26, 29 and 32 are of the 1,200 MHz grade (``GRADE=1200``, period
@@ -117,3 +122,5 @@ Records:
 - Run 31: release 1.5, the 1,000 MHz grade with ECO 2
 - Run 32: release 1.5, the 1,200 MHz grade with ECO 2
 - Run 33: where the power and area of release 1.5 go
+- Run 34: trial layouts of release 1.6's power recovery
+- Runs 35 to 38: release 1.6
