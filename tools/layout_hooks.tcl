@@ -20,13 +20,11 @@ proc extract_for_timing {rules_file} {
 }
 
 # repair on extracted wires, then route the changes and extract again. Hold repair pads only the ends
-# under the margin: by default it also pads those that meet it narrowly. setup_args go to each setup repair
-proc repair_routed {setup_margin hold_margin rules_file bottom_layer top_layer {setup_args {}}} {
-  set setup_repair [expr {[llength $setup_args] ? [list -repair_args $setup_args] : {}}]
+# under the margin: by default it also pads those that meet it narrowly
+proc repair_routed {setup_margin hold_margin rules_file bottom_layer top_layer} {
   repair_routed_timing \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
-    {*}$setup_repair \
     -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $rules_file] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
