@@ -143,7 +143,7 @@ clock-tree-bad: $(BUILD)/3_place.odb
 	fi
 
 # global route with setup repair; it stops before detailed routing on overflow or timing far off
-GLOBAL_ROUTE_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/broadcast_loads.tcl flow/global_route.tcl flow/reports.tcl \
+GLOBAL_ROUTE_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/global_route.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/4_cts.odb
 
 $(STAMPS)/global_route.sha: $(GLOBAL_ROUTE_INPUTS) FORCE
@@ -153,7 +153,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	$(call pinned_layout,$(BUILD),flow/global_route.tcl,$(BUILD)/5_1_grt.log)
 
 # detailed route on M2 to M7, then setup and hold repair on extracted wires
-DETAIL_ROUTE_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/broadcast_loads.tcl flow/detail_route.tcl flow/reports.tcl \
+DETAIL_ROUTE_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/detail_route.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/5_1_grt.odb
 
 $(STAMPS)/detail_route.sha: $(DETAIL_ROUTE_INPUTS) FORCE
@@ -166,7 +166,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha
 # routed margins allow with the top's M7 wires beside the block's, the changed nets routed again, and
 # repair of what falls short. The coupling check may miss here; the stage reads the parasitics it writes
 POWER_COUPLING = $(BUILD)/5_2_coupling
-POWER_RECOVERY_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/broadcast_loads.tcl flow/power_recovery.tcl flow/reports.tcl \
+POWER_RECOVERY_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/power_recovery.tcl flow/reports.tcl \
   scripts/m7_coupling.tcl scripts/ground_couplings.py constraints/func.sdc tools/tools.mk $(BUILD)/5_2_route.odb
 
 $(STAMPS)/power_recovery.sha: $(POWER_RECOVERY_INPUTS) FORCE
@@ -198,7 +198,7 @@ $(ROUTE_SPLIT)/m7_clock_split.txt: $(STAMPS)/route_split.sha
 	@grep '^MET\|^MISS' $(ROUTE_SPLIT)/m7_clock_split.log
 	@test -s $@ && grep -q '^hold ' $@ && grep -q '^setup ' $@ || { tail -5 $(ROUTE_SPLIT)/m7_clock_split.log; echo "split eco: no bounds written" >&2; exit 1; }
 
-SPLIT_ECO_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/broadcast_loads.tcl flow/split_eco.tcl flow/reports.tcl \
+SPLIT_ECO_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/split_eco.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/5_2_power.odb $(ROUTE_SPLIT)/m7_clock_split.txt
 
 $(STAMPS)/split_eco.sha: $(SPLIT_ECO_INPUTS) FORCE

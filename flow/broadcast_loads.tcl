@@ -1,5 +1,6 @@
 # the first logic cells behind each broadcast register, through buffers and inverters, kept as they are
-# where the grade asks for it, so that no repair rebuilds or copies them and adds loads to the register
+# where the grade asks for it, so that no repair rebuilds or copies them and adds loads to the register.
+# The tree stage sets the mark, and the database keeps it through the later stages
 if {$keep_broadcast_loads} {
   set broadcast_loads [dict create]
   set broadcast_block [ord::get_db_block]

@@ -150,7 +150,7 @@ repair_design
 set_dont_touch [get_cells scan_enable_*]
 
 # setup first, then hold with the delay cells, which the platform bars elsewhere, as cheaper padding
-repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_setup_args
+repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

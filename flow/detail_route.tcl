@@ -6,7 +6,6 @@ read_db $results_dir/5_1_grt.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_touch [get_cells scan_enable_*]
-source flow/broadcast_loads.tcl
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 set ::input_hold_extra $repair_input_hold_extra
@@ -29,8 +28,7 @@ read_sdc constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer \
-  $repair_setup_args
+repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer
 finish_routes
 check_placement
 

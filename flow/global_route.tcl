@@ -7,7 +7,6 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_touch [get_cells scan_enable_*]
-source flow/broadcast_loads.tcl
 
 # global route; without -allow_congestion an overflow stops the stage here
 global_route -verbose -congestion_report_file $results_dir/5_1_grt_congestion.rpt
@@ -29,7 +28,7 @@ global_route -start_incremental
 unset_dont_touch [get_cells scan_enable_*]
 repair_design
 set_dont_touch [get_cells scan_enable_*]
-repair_timing -setup -setup_margin $route_setup_margin {*}$repair_setup_args
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $results_dir/5_1_grt_congestion.rpt
 check_placement

@@ -134,8 +134,6 @@ set macro_feed_candidates 12
 # drivers stiff enough for the top's M7 wires beside them; empty leaves the libraries' limits. The stages
 # from the tree on hand it to the constraints as ::repair_slew_limit
 set repair_max_slew ""
-# further options of every setup repair from the tree on; none by default
-set repair_setup_args {}
 # whether the repairs keep the cells behind the broadcast registers as they are
 set keep_broadcast_loads 0
 # setup repair aims at +70 ps at SS, as the 1,200 MHz grade's does. With a margin of 0 the repairs stop
