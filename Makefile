@@ -166,7 +166,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha
 # routed margins allow with the top's M7 wires beside the block's, the changed nets routed again, and
 # repair of what falls short. The coupling check may miss here; the stage reads the parasitics it writes
 POWER_COUPLING = $(BUILD)/5_2_coupling
-POWER_RECOVERY_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/power_recovery.tcl flow/reports.tcl \
+POWER_RECOVERY_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/power_recovery.tcl flow/thresholds.tcl flow/reports.tcl \
   scripts/m7_coupling.tcl scripts/ground_couplings.py constraints/func.sdc tools/tools.mk $(BUILD)/5_2_route.odb
 
 $(STAMPS)/power_recovery.sha: $(POWER_RECOVERY_INPUTS) FORCE
@@ -198,7 +198,7 @@ $(ROUTE_SPLIT)/m7_clock_split.txt: $(STAMPS)/route_split.sha
 	@grep '^MET\|^MISS' $(ROUTE_SPLIT)/m7_clock_split.log
 	@test -s $@ && grep -q '^hold ' $@ && grep -q '^setup ' $@ || { tail -5 $(ROUTE_SPLIT)/m7_clock_split.log; echo "split eco: no bounds written" >&2; exit 1; }
 
-SPLIT_ECO_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/split_eco.tcl flow/reports.tcl \
+SPLIT_ECO_INPUTS = $(GRADE_SETTINGS) tools/layout_hooks.tcl flow/corners.tcl flow/split_eco.tcl flow/thresholds.tcl flow/reports.tcl \
   constraints/func.sdc tools/tools.mk $(BUILD)/5_2_power.odb $(ROUTE_SPLIT)/m7_clock_split.txt
 
 $(STAMPS)/split_eco.sha: $(SPLIT_ECO_INPUTS) FORCE

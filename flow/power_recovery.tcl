@@ -28,6 +28,14 @@ if {!$power_recovery} {
 }
 
 set block [ord::get_db_block]
+# the cells that the tree stage kept behind the broadcast registers, taken before the spares are marked
+set broadcast_kept [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && ![string match $spare_prefix* [$inst getName]] && ![string match scan_enable* [$inst getName]]} {
+    dict set broadcast_kept [$inst getName] 1
+  }
+}
+puts "power recovery: [dict size $broadcast_kept] cells kept behind the broadcast registers are candidates"
 set_dont_touch [get_cells -quiet $spare_prefix*]
 
 # each cell's master and place before the recovery
@@ -55,33 +63,15 @@ foreach {side spef} [list max $results_dir/5_2_coupling/late_clock2.spef min $re
 report_worst_slack -max
 report_worst_slack -min
 
-# a cell takes another master where setup at SS and hold at every corner keep their margins through it
-# and its output slew stays within the recovery's limit, or within its own slew where that was higher;
-# each change is timed before the next and taken back if it costs too much. Clock tree cells, clock gates,
-# registers and the scan enable tree keep theirs, so the tree and the chains stay as they are
-proc try_master {inst master} {
-  upvar #0 power_setup_margin setup_margin power_hold_margin hold_margin power_max_slew max_slew
-  set name [$inst getName]
-  set old [[$inst getMaster] getName]
-  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set slew_limits [lmap output $outputs { expr {max($max_slew, [get_property $output slew_max])} }]
-  replace_cell $name $master
-  foreach output $outputs slew_limit $slew_limits {
-    if {[get_property $output slack_max] < $setup_margin || [get_property $output slack_min] < $hold_margin
-        || [get_property $output slew_max] > $slew_limit} {
-      replace_cell $name $old
-      return 0
-    }
-  }
-  return 1
-}
+source flow/thresholds.tcl
+
 proc recovery_candidates {} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE" || [regexp {^(SDF|ICG|TAP|FILL|DECAP|TIE)} $master]
-        || [regexp {^(clkbuf|clkload|scan_enable)} $name]} {
+    if {([$inst isDoNotTouch] && ![dict exists $::broadcast_kept $name]) || [[$inst getMaster] getType] ne "CORE"
+        || [regexp {^(SDF|ICG|TAP|FILL|DECAP|TIE)} $master] || [regexp {^(clkbuf|clkload|scan_enable)} $name]} {
       continue
     }
     set slack ""
@@ -101,13 +91,7 @@ proc recovery_candidates {} {
 # higher thresholds first, one step at a time: the footprint and pins stay, and so do the wires
 set swapped 0
 foreach step {SL L} {
-  set higher [dict get {SL L L R} $step]
-  foreach inst [recovery_candidates] {
-    set master [[$inst getMaster] getName]
-    if {[regexp "^(.*)_$step\$" $master -> base] && [get_lib_cells -quiet */${base}_$higher] ne ""} {
-      incr swapped [try_master $inst ${base}_$higher]
-    }
-  }
+  incr swapped [raise_thresholds [recovery_candidates] $step]
 }
 puts "power recovery: $swapped threshold swaps"
 report_worst_slack -max

@@ -76,6 +76,19 @@ if {[llength $lines] == 0} {
 
 # endpoints short of a target; a port can't take a capture pin's uncertainty, so one short stops the stage
 set extras [dict create setup {} hold {}]
+# what the split takes from each register's setup, the session's slack less the bound, for the threshold
+# steps after the repair
+set split_losses [dict create]
+foreach entry $lines {
+  lassign $entry side bound endpoint edge
+  if {$side eq "setup" && [string first / $endpoint] >= 0} {
+    set loss [expr {[get_property [get_pins $endpoint] slack_max_$edge] - $bound}]
+    set clock_pin [clock_pin_of $endpoint]
+    if {![dict exists $split_losses $clock_pin] || [dict get $split_losses $clock_pin] < $loss} {
+      dict set split_losses $clock_pin $loss
+    }
+  }
+}
 foreach entry $lines {
   lassign $entry side bound endpoint edge
   if {$bound >= [dict get $targets $side]} {
@@ -118,10 +131,60 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair of the ends that now miss, then the changed nets routed and extracted again
+# each cell's master before the repair, for the threshold steps below
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer
 finish_routes
 check_placement
+report_worst_slack -max
+report_worst_slack -min
+
+# the repair lowers thresholds path by path before it sizes and buffers, and a later step can leave an
+# earlier lowering unneeded. On the 1,200 MHz grade of release 1.6 (run 39) it lowered 1,474 thresholds and took
+# the SLVT cells from 551 to 2,611. Each cell whose threshold the repair lowered goes back up one step at a
+# time, with the bounds still held at the capture pins, where the power recovery's margins, the repair's
+# hold margin and the slew limit keep. A threshold alone keeps the footprint, pins and wires
+# Every register, not only those padded above, is timed here with the split's loss beyond the gap between
+# the recovery's margin and the split's target added at its clock pin, so that a step that keeps the
+# recovery's margin keeps both the margin without the split and the split's target
+source flow/thresholds.tcl
+set power_hold_margin [expr {max($power_hold_margin, $routed_hold_margin)}]
+set setup_extras [dict get $extras setup]
+dict for {clock_pin loss} $split_losses {
+  set extra [expr {$loss - ($power_setup_margin - $split_setup_target)}]
+  if {$extra > 0 && (![dict exists $setup_extras $clock_pin] || [dict get $setup_extras $clock_pin] < $extra)} {
+    dict set setup_extras $clock_pin $extra
+  }
+}
+dict for {clock_pin extra} $setup_extras {
+  set_clock_uncertainty -setup [expr {[dict get $clock_uncertainty setup] + $extra}] [get_pins $clock_pin]
+}
+dict set extras setup $setup_extras
+report_worst_slack -max
+set vt_rank [dict create R 0 L 1 SL 2]
+set raised 0
+foreach step {SL L} {
+  set lowered {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [$inst isDoNotTouch] == 0
+        && [regexp {^(.*)_(R|L|SL)$} [dict get $before $name] -> old_base old_vt]
+        && [regexp {^(.*)_(R|L|SL)$} $master -> base vt]
+        && $base eq $old_base && $vt eq $step && [dict get $vt_rank $vt] > [dict get $vt_rank $old_vt]} {
+      set slack [get_property [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0] slack_max]
+      lappend lowered [list $slack $inst]
+    }
+  }
+  incr raised [raise_thresholds [lmap entry [lsort -real -decreasing -index 0 $lowered] { lindex $entry 1 }] $step]
+}
+puts "split eco: $raised threshold steps taken back"
 report_worst_slack -max
 report_worst_slack -min
 dict for {side side_extras} $extras {
