@@ -16,16 +16,16 @@ akagi_zrc,timed_endpoints,38308
 akagi_zrc,wire_length_um,216307
 akagi_zrc_1200,bench_cycles,23140
 akagi_zrc_1200,bench_cycles_per_tile,72
-akagi_zrc_1200,cell_area_um2,6209.34
+akagi_zrc_1200,cell_area_um2,6203.76
 akagi_zrc_1200,core_area_um2,25315.8
 akagi_zrc_1200,die_area_um2,26709.2
 akagi_zrc_1200,excepted_endpoints,0
 akagi_zrc_1200,exceptions,2
-akagi_zrc_1200,hold_slack_ns,0.009549
+akagi_zrc_1200,hold_slack_ns,0.009794
 akagi_zrc_1200,period_ns,0.833
-akagi_zrc_1200,power_mw,52.9639
-akagi_zrc_1200,setup_slack_ns,0.085125
-akagi_zrc_1200,standard_cell_power_mw,10.8153
+akagi_zrc_1200,power_mw,52.9331
+akagi_zrc_1200,setup_slack_ns,0.083667
+akagi_zrc_1200,standard_cell_power_mw,10.7848
 akagi_zrc_1200,synth_cells,27020
 akagi_zrc_1200,timed_endpoints,38308
-akagi_zrc_1200,wire_length_um,228206
+akagi_zrc_1200,wire_length_um,228091
