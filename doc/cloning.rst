@@ -3,17 +3,22 @@ Akagi-ZRC cloning and stage balance
 
 Each candidate plane reaches the evaluation lanes through the broadcast
 registers of ``zrc_bcast``: a 32-bit offset, a 26-bit slope_y, a valid bit
-and a 26-bit slope_x. They load together when a candidate's first depth read
-enters the lanes and drive the row base and all 16 lanes for the 12 cycles of
-the evaluation. This record gives the loads of each broadcast register and the
-balance of the lane arithmetic stages on the routed database of each speed
-grade of release 1.4 (commit 09c4296): the 1,000 MHz grade of run 28 and the
-1,200 MHz grade of run 29. *Akagi-ZRC plan*, section Cloning and stage
-balance, derives the sizes. Both grades have the same RTL, and so the same
-registers and copies; their loads differ because synthesis builds the
-arithmetic behind them differently at each period, and from release 1.3.1's
-because release 1.4 synthesizes the constant record with the rest and
-places the spare cells among the lanes.
+and a 26-bit slope_x. The coefficients load when a candidate's first depth
+read leaves q1, two cycles before that read enters the lanes, so the row
+base and the products are formed while the macro is read; they then drive
+the row base and all 16 lanes for the 12 cycles of the evaluation. The
+valid bit loads two cycles later, and ``candidate_valid`` holds the
+validity of the candidate whose reads follow its first. This record gives
+the loads of each broadcast register and the balance of the lane
+arithmetic stages on the routed database of each speed grade of release
+1.6: the 1,000 MHz grade of run 40 and the 1,200 MHz grade of run 41.
+*Akagi-ZRC plan*, section Cloning and stage balance, derives the sizes.
+Both grades have the same RTL, and so the same registers and copies; their
+loads differ because synthesis builds the arithmetic behind them
+differently at each period. At 1,200 MHz the layout keeps the logic cells
+behind the broadcast registers as synthesis left them, so that no repair
+copies or rebuilds them and adds loads (*Akagi-ZRC plan*, section Speed
+grades).
 
 Cloning
 -------
@@ -32,48 +37,55 @@ netlist holds the four copies as 104 registers.
 
 The loads of each register are counted on the routed netlist through buffers
 and hold delay cells to the first logic cell (``make check-fanout``). Bits are
-listed from bit 0 upward. The 1,000 MHz grade (run 28):
+listed from bit 0 upward. The 1,000 MHz grade (run 40, whose routed DEF is
+run 37's):
 
 ==================  ====  =====  ===========================================================================
 Register            Bits  Most   Loads by bit
 ==================  ====  =====  ===========================================================================
-offset              32    4      2 2 2 2 2 4 3 3 4 4 3 3 4 3 4 3 4 3 4 3 4 4 3 3 4 3 3 4 4 3 3 3
-slope_y             26    20     9 8 10 11 8 13 13 14 18 17 16 16 16 15 15 14 10 13 11 17 13 13 20 14 13 8
-valid               1     1      1
+offset              32    4      2 2 2 2 2 4 3 3 4 4 3 3 4 3 4 3 4 3 4 3 4 4 3 4 3 3 3 4 4 4 3 3
+slope_y             26    18     8 8 10 11 9 12 15 14 16 18 16 15 15 15 14 13 13 10 11 14 11 14 17 16 13 10
+valid               1     3      3
+candidate_valid     1     3      3
 slope_x, copy 0     26    2      2 in every bit
-slope_x, copy 1     26    8      6 7 6 6 6 7 8 7 7 5 4 4 4 4 4 7 6 4 4 6 7 4 4 4 4 4
-slope_x, copy 2     26    10     5 4 5 4 4 4 5 4 5 7 6 9 7 6 7 4 8 7 10 9 6 9 4 9 4 7
-slope_x, copy 3     26    15     8 7 7 8 7 12 9 7 11 12 11 12 13 12 9 11 13 11 14 12 8 15 10 5 7 5
+slope_x, copy 1     26    11     5 6 5 6 4 4 4 7 6 4 7 6 7 11 10 7 7 6 7 6 6 10 11 10 7 4
+slope_x, copy 2     26    12     5 4 5 4 4 6 6 8 10 8 10 8 11 8 9 9 10 12 9 11 10 9 11 8 7 8
+slope_x, copy 3     26    18     6 6 7 7 5 5 10 11 9 11 9 9 13 10 12 14 11 11 12 11 13 11 18 11 8 6
 ==================  ====  =====  ===========================================================================
 
-No broadcast register drives more than 20 loads, against the limit of 24
-(slope_y bit 22). Copy 0 has the fewest loads because x = 0 takes no
-product and x = 1 takes slope_x itself. Copies 1 to 3 also feed the products
-by 3, 5 and 7 (x = 3, 5, 6 and 7), whose adders take each bit of the slope
-several times. With copies 1 and 2 merged into copy 3 on a copy of the
-routed database, five registers drive more than 24 loads, the worst 28, and
-the check fails (``make check-fanout-bad``).
+No broadcast register drives more than 18 loads, against the limit of 24
+(slope_y bit 9 and slope_x copy 3 bit 22). Copy 0 has the fewest loads
+because x = 0 takes no product and x = 1 takes slope_x itself. Copies 1 to
+3 also feed the products by 3, 5 and 7 (x = 3, 5, 6 and 7), whose adders
+take each bit of the slope several times. With copies 1 and 2 merged into
+copy 3 on a copy of the routed database (193 loads moved), 15 registers
+drive more than 24 loads, the worst 40, and the check fails (``make
+check-fanout-bad``).
 
-The 1,200 MHz grade (run 29, ``make GRADE=1200 check-fanout``):
+The 1,200 MHz grade (run 41, ``make GRADE=1200 check-fanout``):
 
 ==================  ====  =====  ===========================================================================
 Register            Bits  Most   Loads by bit
 ==================  ====  =====  ===========================================================================
-offset              32    5      2 2 2 2 2 5 4 3 3 3 3 3 4 4 5 3 3 3 4 4 5 4 5 5 5 3 3 3 3 3 3 3
-slope_y             26    21     11 16 18 16 15 17 16 21 21 17 20 16 15 16 16 19 17 17 16 16 20 18 20 18 16 18
-valid               1     2      2
+offset              32    5      2 2 2 2 2 4 3 3 3 3 4 3 4 4 5 4 3 4 4 4 5 4 3 4 4 3 3 3 3 3 3 3
+slope_y             26    23     8 12 12 15 15 18 19 22 18 19 20 18 16 15 18 16 17 18 19 16 18 20 23 18 14 16
+valid               1     3      3
+candidate_valid     1     3      3
 slope_x, copy 0     26    2      2 in every bit
-slope_x, copy 1     26    12     6 7 6 6 6 6 6 6 8 9 8 9 10 9 11 11 12 11 9 10 9 11 10 12 11 7
-slope_x, copy 2     26    13     6 5 11 7 13 9 8 10 9 9 10 9 11 10 12 10 11 11 9 10 9 10 11 8 11 10
-slope_x, copy 3     26    23     12 15 18 12 15 17 17 13 17 15 16 17 17 15 18 17 21 19 23 18 20 17 18 12 13 9
+slope_x, copy 1     26    10     6 7 6 6 6 6 5 10 6 8 8 9 9 10 9 9 9 8 10 8 10 9 9 9 9 6
+slope_x, copy 2     26    10     5 6 7 9 8 10 9 8 9 8 8 7 10 10 8 8 10 9 9 8 8 9 8 10 10 9
+slope_x, copy 3     26    24     12 15 16 14 14 15 17 16 14 17 15 15 15 14 18 19 14 17 16 16 18 14 24 14 14 8
 ==================  ====  =====  ===========================================================================
 
-No broadcast register drives more than 23 loads (slope_x copy 3, bit 18).
-Without full-adder cells, and with the wider carry networks that synthesis
-builds at 0.833 ns, the products' and the row base's adders take each bit
-more often than at 1.0 GHz. Copy 3 has one load less than the limit there;
-slope_y, at 21, is not cloned. With copies 1 and 2 merged into copy 3, 25
-registers drive more than 24 loads, the worst 44, and the check fails.
+slope_x copy 3, bit 22, drives 24 loads, the limit, and slope_y bit 22
+drives 23. Without full-adder cells, and with the wider carry networks
+that synthesis builds at 0.833 ns, the products' and the row base's adders
+take each bit more often than at 1.0 GHz. Synthesis gives these two bits 23
+and 24 loads at placement; the layout keeps the cells behind them as they
+are, since setup repair that rebuilt those cones took them to 26 (*Akagi-ZRC
+plan*, section Speed grades). With copies 1 and 2 merged into copy 3 (154
+loads moved), 24 registers drive more than 24 loads, the worst 41, and the
+check fails.
 
 Stage balance
 -------------
@@ -81,37 +93,37 @@ Stage balance
 The lane arithmetic runs in five register stages, R3 to R7. Each row is
 listed with its endpoint count, its worst path and the slack of that path at
 SS with the parasitics that sign-off extracted (``make check-lane-stages``).
-The 1,000 MHz grade (run 28):
+Since release 1.6 the lanes carry no pixel delay registers at R3 and R4, so
+those stages have fewer endpoints. The 1,000 MHz grade (run 40):
 
 =====  =========  =================  ==========  ================================================================
 Stage  Endpoints  Worst path (ps)    Slack (ps)  Worst path
 =====  =========  =================  ==========  ================================================================
-R3     666        788.7              51.9        ``g_copy[2].bc_sx_copy[0]`` to ``g_lane[5]`` product ``r3_product[26]``
-R4     642        786.0              69.5        ``u_row_base.r3_offset[0]`` to ``u_row_base.g_pairs.r4_odd[32]``
-R5     700        703.0              123.1       ``r4_odd[22]`` to ``g_lane[14].u_lane.g_product.r5_high[10]``
-R6     334        629.4              157.1       ``g_lane[12]`` carry of R5 to ``g_lane[12].u_lane.r6_equal``
-R7     16         697.7              132.4       ``g_lane[9]`` carry of R6 to ``g_lane[9].u_lane.r7_match``
+R3     282        782.4              95.7        ``g_copy[1].bc_sx_copy[3]`` to ``g_lane[3]`` product ``r3_product[24]``
+R4     258        781.0              95.1        ``u_row_base.g_pairs.r3_odd[0]`` to ``u_row_base.g_pairs.r4_odd[15]``
+R5     700        749.7              98.6        ``r4_odd[3]`` to ``g_lane[15].u_lane.r5_equal``
+R6     334        676.3              134.7       ``g_lane[1]`` carry of R5 to ``g_lane[1].u_lane.r6_equal``
+R7     16         704.6              101.8       ``g_lane[9]`` carry of R6 to ``g_lane[9].u_lane.r7_match``
 =====  =========  =================  ==========  ================================================================
 
-The worst paths lie between 629.4 and 788.7 ps, a spread of 159.3 ps against
-the limit of 250 ps (116.7 ps in release 1.3.1). R3 is the longest stage and
-holds the grade's worst setup path, a slope_x product of lane 5. With the
-cells ahead of R6 slowed by 60%, the spread is 254.0 ps and the check fails
-(``make check-lane-stages-bad``).
+The worst paths lie between 676.3 and 782.4 ps, a spread of 106.1 ps against
+the limit of 250 ps (159.3 ps in release 1.4). R3 is the longest stage, a
+slope_x product of lane 3. With the cells ahead of R6 slowed by 60%, the
+spread is 324.4 ps and the check fails (``make check-lane-stages-bad``).
 
-The 1,200 MHz grade (run 29, ``make GRADE=1200 check-lane-stages``):
+The 1,200 MHz grade (run 41, ``make GRADE=1200 check-lane-stages``):
 
 =====  =========  =================  ==========  ================================================================
 Stage  Endpoints  Worst path (ps)    Slack (ps)  Worst path
 =====  =========  =================  ==========  ================================================================
-R3     666        611.6              100.5       ``bc_sy[2]`` to ``u_row_base.g_pairs.r3_odd[25]``
-R4     642        581.6              98.7        ``u_row_base.r3_offset[5]`` to ``u_row_base.g_pairs.r4_even[32]``
-R5     700        577.3              96.9        ``r4_odd[11]`` to ``g_lane[15].u_lane.g_product.r5_middle[10]``
-R6     334        529.7              140.7       ``g_lane[7]`` carry of R5 to ``g_lane[7].u_lane.r6_equal``
-R7     16         538.3              125.0       ``g_lane[11]`` carry of R6 to ``g_lane[11].u_lane.r7_match``
+R3     282        621.5              98.3        ``g_copy[2].bc_sx_copy[0]`` to ``g_lane[5]`` product ``r3_product[22]``
+R4     258        588.9              88.8        ``u_row_base.g_pairs.r3_even[1]`` to ``u_row_base.g_pairs.r4_even[32]``
+R5     700        603.1              109.0       ``r4_even[22]`` to ``g_lane[4].u_lane.g_product.r5_high[10]``
+R6     334        571.1              89.1        ``g_lane[14]`` carry of R5 to ``g_lane[14].u_lane.r6_equal``
+R7     16         573.7              104.2       ``g_lane[4]`` carry of R6 to ``g_lane[4].u_lane.r7_match``
 =====  =========  =================  ==========  ================================================================
 
-The worst paths lie between 529.7 and 611.6 ps, a spread of 81.9 ps against
-the limit of 250 ps. R3 is again the longest stage and starts at slope_y.
-With the cells ahead of R6 slowed by 60%, the spread is 265.6 ps and the
-check fails.
+The worst paths lie between 571.1 and 621.5 ps, a spread of 50.4 ps against
+the limit of 250 ps (81.9 ps in release 1.4). R3 is again the longest stage,
+a slope_x product. With the cells ahead of R6 slowed by 60%, the spread is
+307.5 ps and the check fails.

@@ -20,7 +20,7 @@ built again from the RTL with lower power, changes for a top.
 Release 1.6
 -----------
 
-Release 1.6 (runs 37 and 38) builds both grades again from the RTL, with
+Release 1.6 (runs 40 and 41) builds both grades again from the RTL, with
 ECO 2 in the sources and the standard cells' workload power cut by about a
 quarter (*Akagi-ZRC plan*, sections Evaluation pipeline, Memories, Packer,
 Spare cells and Timing budgets). What a top sees change, in either grade:
@@ -38,13 +38,15 @@ Spare cells and Timing budgets). What a top sees change, in either grade:
 - Scan: the same 16 chains on the same ports, now of 568 or 569 flip-flops
   each (9,103 in all, against 9,838), since the lanes lost 768 pixel
   registers and gained 32 match delay registers.
-- Power: standard cells 8.44 mW at 1,000 MHz and 10.82 mW at 1,200 MHz on
+- Power: standard cells 8.44 mW at 1,000 MHz and 10.79 mW at 1,200 MHz on
   the workload at TT, against 11.49 and 14.45 mW; sign-off's ``power_mw``
-  43.7 and 53.0 mW. The macros' figure hardly moves (35.26 and 42.16 mW),
+  43.7 and 52.9 mW. The macros' figure hardly moves (35.26 and 42.15 mW),
   since their views charge the clock pin on every cycle.
-- Timing: every view is delivered again. Setup at SS is +86.9 and +85.1
-  ps, and the figures with the top's wires stay at or above release 1.5's
-  in both grades (runs 37 and 38).
+- Timing: every view is delivered again. Setup at SS is +86.9 and +83.7
+  ps, and the figures with the top's wires and with the tree split stay at
+  or above release 1.5's in both grades (runs 40 and 41).
+- Leakage: 0.788 and 0.805 mW with the macros, against release 1.5's
+  0.790 and 0.817 mW; SLVT cells are 1.62% and 3.02% of the cells.
 - Spares: the same 27 clusters of 999 cells under the same names in each
   grade, placed from release 1.5's sites, all free.
 

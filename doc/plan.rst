@@ -823,6 +823,20 @@ timed without the top's wires, stops 5 to 10 ps short of the setup target
 (run 34). The split bounds after the final stage are in the release runs'
 records.
 
+The repair lowers thresholds path by path before it sizes cells and buffers
+nets, and its later steps leave many of those lowerings unneeded. At
+1,200 MHz it lowered 1,474 thresholds and took the SLVT cells from 551,
+after power recovery, to 2,611 (run 39). After the repair the split ECO
+therefore times every register with the split's loss at its clock pin, less
+the gap between the recovery's setup margin and the split's setup target,
+and steps each cell whose threshold the repair lowered back up, one step at
+a time, where the power recovery's bounds below keep. A step that keeps
+75 ps of setup then keeps both that margin without the split and the
+split's target with it. At 1,200 MHz 3,231 steps were taken back, SLVT
+cells fell to 3.02% and leakage from 0.8215 to 0.8046 mW; the split bound
+read +52.50 ps and the figures with the top's wires +76.19 / +9.10 ps
+(run 39). The 1,000 MHz grade's split ECO lowers no threshold.
+
 In both grades a power recovery stage (``flow/power_recovery.tcl``) runs
 between detailed routing and the split check. It times the routed database
 in functional mode with the coupling check's parasitics (the top's wires
@@ -1017,7 +1031,14 @@ The grade keeps the libraries' leaf slew aim, since the 1,000 MHz grade's
 aim of 48 ps was measured on that grade alone. It places release 1.5's
 spare clusters of its own placement from its site table, and runs the power
 recovery stage, without which its leakage read 0.8396 mW against release
-1.5's 0.8173 mW (run 34).
+1.5's 0.8173 mW (run 34). Its repairs from the tree on keep the logic cells
+behind the broadcast registers as synthesis built them: on release 1.6's
+netlist, setup repair rebuilt cones of the row base and the products and
+took slope_y and slope_x copy 3 from 23 and 24 loads at placement to 26,
+past the specification's 24 (run 36). The tree stage marks those cells, and
+the database keeps the mark through the later stages; the recovery stages
+may still give them another threshold or a smaller drive, which adds no
+load.
 
 The slowest path classes of the 1,000 MHz grade were read at placement, with
 the ideal clock and the placer's wire estimate, in both grades' placed

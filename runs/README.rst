@@ -47,8 +47,11 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 34     3c97826  route (trials)   +86.9     0         +9.9       --        --     5,418.6      trials
 35     3c97826  make signoff     +86.9     0         +9.9       0         0      5,418.6      FAIL, record
 36     3c97826  make signoff     +84.4     0         +9.6       0         0      6,088.3      FAIL, 2 checks
-37     f814c0a  make signoff     +86.9     0         +9.9       0         0      5,418.6      PASS, release
+37     f814c0a  make signoff     +86.9     0         +9.9       0         0      5,418.6      PASS, superseded
 38     c02da93  make signoff     +85.1     0         +9.5       0         0      6,209.3      FAIL, 1 goal
+39     4f64c29  route (1200)     +83.7     0         +9.8       --        --     6,203.8      trials
+40     d13d6ad  make signoff     +86.9     0         +9.9       0         0      5,418.6      PASS, release
+41     d13d6ad  make signoff     +83.7     0         +9.8       0         0      6,203.8      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Runs 12 to 14, 16, 18, 20, 22, 24, 26, 29 and 32 are of the 1,200 MHz grade (``GRADE=1200``, period
@@ -124,3 +127,4 @@ Records:
 - Run 33: where the power and area of release 1.5 go
 - Run 34: trial layouts of release 1.6's power recovery
 - Runs 35 to 38: release 1.6
+- Runs 39 to 41: the 1,200 MHz grade's leakage, and release 1.6 signed off
