@@ -138,6 +138,15 @@ macros' figure is run 33's Liberty power and limits' figure, 20.547 +
 21.600 mW); a dash marks a figure that those records do not give. The
 breakdown of run 33 was not made again on this layout.
 
+Cell counts by kind on the routed databases, spares left out, release 1.5
+(the ECO 2 builds of each grade) against runs 40 and 41: buffers and
+inverters off the clock tree 7,764 -> 7,173 at 1,000 MHz and 14,545 ->
+12,123 at 1,200 MHz; hold delay cells 1,929 -> 2,426 (138.8 -> 173.5 um2)
+and 2,376 -> 2,912 (158.6 -> 196.6 um2); clock tree buffers 605 -> 470 and
+523 -> 426. The hold delay cells grew with the routed hold margin of 11 ps
+and the split hold bound of 7.5 ps, which keep the figures with the top's
+wires above release 1.5's.
+
 CI
 --
 
