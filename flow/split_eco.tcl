@@ -130,7 +130,6 @@ dict for {side side_extras} $extras {
 report_worst_slack -max
 report_worst_slack -min
 
-# repair of the ends that now miss, then the changed nets routed and extracted again
 # each cell's master before the repair, for the threshold steps below
 set block [ord::get_db_block]
 set before [dict create]
@@ -138,6 +137,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# repair of the ends that now miss, then the changed nets routed and extracted again
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_routed $routed_setup_margin $routed_hold_margin $rules_file $min_routing_layer $max_routing_layer
 finish_routes
@@ -146,10 +146,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # the repair lowers thresholds path by path before it sizes and buffers, and a later step can leave an
-# earlier lowering unneeded. On the 1,200 MHz grade of release 1.6 (run 39) it lowered 1,474 thresholds and took
-# the SLVT cells from 551 to 2,611. Each cell whose threshold the repair lowered goes back up one step at a
-# time, with the bounds still held at the capture pins, where the power recovery's margins, the repair's
-# hold margin and the slew limit keep. A threshold alone keeps the footprint, pins and wires
+# earlier lowering unneeded. On the 1,200 MHz grade of release 1.6 (run 39) it lowered 1,474 thresholds
+# and took the SLVT cells from 551 to 2,611. Each cell whose threshold the repair lowered goes back up
+# one step at a time, with the bounds still held at the capture pins, where the power recovery's margins,
+# the repair's hold margin and the slew limit keep. A threshold alone keeps the footprint, pins and wires.
+#
 # Every register, not only those padded above, is timed here with the split's loss beyond the gap between
 # the recovery's margin and the split's target added at its clock pin, so that a step that keeps the
 # recovery's margin keeps both the margin without the split and the split's target
