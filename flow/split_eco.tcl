@@ -156,17 +156,12 @@ report_worst_slack -min
 # recovery's margin keeps both the margin without the split and the split's target
 source flow/thresholds.tcl
 set power_hold_margin [expr {max($power_hold_margin, $routed_hold_margin)}]
-set setup_extras [dict get $extras setup]
 dict for {clock_pin loss} $split_losses {
-  set extra [expr {$loss - ($power_setup_margin - $split_setup_target)}]
-  if {$extra > 0 && (![dict exists $setup_extras $clock_pin] || [dict get $setup_extras $clock_pin] < $extra)} {
-    dict set setup_extras $clock_pin $extra
-  }
+  add_extra setup $clock_pin [expr {$loss - ($power_setup_margin - $split_setup_target)}]
 }
-dict for {clock_pin extra} $setup_extras {
+dict for {clock_pin extra} [dict get $extras setup] {
   set_clock_uncertainty -setup [expr {[dict get $clock_uncertainty setup] + $extra}] [get_pins $clock_pin]
 }
-dict set extras setup $setup_extras
 report_worst_slack -max
 set vt_rank [dict create R 0 L 1 SL 2]
 set raised 0
