@@ -32,7 +32,14 @@ pixel delays removed, gated products), and row B1 from the review of its
 change that idles the macros and holds the broadcast for candidates whose
 plane is not valid and for packer reads that a record does not use. Each of
 those reviews traced the RTL cycle by cycle, ran simulations of its own,
-and was made before the first layout that carried the change.
+and was made before the first layout that carried the change. Rows W1 to
+W7 come from the review of the wide-memory derivative's plan (two 256x256
+depth macros), by reading the requirements, the plan, the kit's macro
+views and the grades' RTL. It worked the cases of a fill beat against a
+read of the same macro, a fill and a read of one slot, the fitter's anchor
+reads, reset in mid-tile, the macro edge against its channel, the drop at
+6 mW a macro and the spares' reach, and it came before the derivative's
+RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -567,3 +574,75 @@ and was made before the first layout that carried the change.
        of a slot that the record cannot hold leaves the candidate macro idle.
      - ``make eval-checks`` and ``eval-checks-bad`` (one bad input for each
        part).
+   * - W1
+     - The row-1 lane of each x adds the row-0 lane's product (26 to 29
+       bits) in R5. With the lanes of the even row in channel A and those
+       of the odd row in channel B, 192 product bits would cross the centre
+       column inside a lane stage, and the plan counted only the 192 write
+       data bits that cross.
+     - moderate
+     - The plan no longer assigns lanes to channels by row. The placer puts
+       each lane where its wires draw it, so either the pixels cross on the
+       R1 to lane transport or the products cross inside R4 to R5, and the
+       plan counts up to 384 crossing bits beyond the write data.
+     - Global route overflow of the derivative's placement, the lane-stage
+       check (within 250 ps) and setup on the routed layout.
+   * - W2
+     - The generate block that holds the four 256x128 macros renames them
+       in the grades' netlists, which the sources had kept since release
+       1.4.
+     - moderate
+     - The rename is kept, since a top-level parameter chooses the store.
+       Synthesis gives the grades' netlists of release 1.6 with only the
+       four macro instances renamed, and the 1,000 MHz routed layout of
+       those sources equals run 40's with only those names and the names of
+       the macros' clock buffers changed. No release ECO reads the names:
+       ECO 2 is part of the sources, and release 1.6 has none.
+     - The grades' release runs from the derivative's commit, with their
+       netlists and routed DEFs compared with release 1.6's after the names
+       are mapped back.
+   * - W3
+     - The derivative departs from the specification's item 2 (four 256x128
+       depth macros, six macros) and from its 3 mW a macro, and the plan
+       did not say so.
+     - moderate
+     - The plan's section Wide-memory derivative states the departure; the
+       derivative's limits draw 6 mW from each 256x256 macro.
+     - The derivative's sign-off, whose ``ir`` check uses its limits.
+   * - W4
+     - R1, write data and anchor registers stay grouped by channel half, so
+       each clock gate clocks registers beside both macros, and grouping by
+       row would cost nothing in enables.
+     - minor
+     - Not changed in the RTL: regrouping would rename the grades'
+       registers. The plan states the cost, a gated net across the centre
+       column.
+     - The derivative's clock tree report and sign-off's hold and setup.
+   * - W5
+     - The write data map into the wide words was not stated, and a map
+       written by analogy with the read data (even ``wd_in`` =
+       ``port_wdata[191:0]``) stores the odd row's x 0-3 where the even
+       row's x 4-7 belongs.
+     - minor
+     - The plan states both macros' ``wd_in`` and R1's map. The bench model
+       of the 256x256 macro replaces the word on a write, and sign-off
+       corrects the kit's model, which ORs it.
+     - The locked bench's twelve runs on the derivative's RTL (sign-off's
+       ``bench`` check of the derivative), whose vectors and workload
+       compare every tile with the reference model.
+   * - W6
+     - Six of the 27 spare sites of the 1,000 MHz grade lie inside the
+       wide macros or their halos (c12, c15, c18, c21, c25, c26), so the
+       count of 27 was asserted, not derived.
+     - minor
+     - The derivative writes its own site table from its own first
+       placement, with the same kinds and reach.
+     - The derivative's spare check.
+   * - W7
+     - Text: the macro has 523 signal pins on its edge, not 525; it is
+       0.19 um short of twice the 256x128 macro's width; a read cannot
+       follow a fill of its own slot; and the top byte of a pixel is not the
+       stencil, which is kept elsewhere.
+     - minor
+     - The plan is corrected.
+     - None needed.

@@ -1080,6 +1080,196 @@ reset and test       50%     416.5         386.5
 every port, shift    --      3,000         6,970
 ===================  ======  ============  ===========
 
+Wide-memory derivative
+----------------------
+
+The derivative ``akagi_zrc_wide`` is the 1,000 MHz grade with its depth
+store in two 256x256 macros (``fakeram7_256x256``) in place of the four
+256x128 depth macros. A top sees the same block: the function, every port,
+the 72-cycle throughput, the outline and every pin of the 1,000 MHz
+abstract are unchanged, so a top can take either block without moving a
+wire. ``make GRADE=wide`` builds it into ``build/akagi_zrc_wide`` and signs
+it off with its own configuration and limits. It departs from the
+specification's item 2, which plans four 256x128 depth macros and six
+macros in all, and from its 3 mW a macro for the drop analysis: the
+derivative has five macros, and its limits draw 6 mW from each 256x256
+macro, which reads and writes twice the bits of a 256x128 macro in an
+access.
+
+The RTL is the same for all three builds. The top-level parameter
+``WIDE_DEPTH_STORE`` chooses the depth store, and the derivative's design
+file sets it through the define ``ZRC_WIDE_DEPTH_STORE``, since sign-off
+reads the RTL without parameter overrides. The 256x256 macro sits behind
+its own wrapper (``zrc_sram_256x256``), which gates chip enable with
+``scan_en`` like the others. The four 256x128 instances move into a
+generate block (``g_pairs``), which renames them in the two grades'
+netlists and leaves every other instance and net as it was.
+
+Depth store
+~~~~~~~~~~~
+
+==================  ================  ==========================================
+Instance            Macro             Contents and address
+==================  ================  ==========================================
+u_depth_ram_even    fakeram7_256x256  address {depth slot, row pair p}; row 2p,
+                                      x 0-7
+u_depth_ram_odd     fakeram7_256x256  row 2p+1, x 0-7
+==================  ================  ==========================================
+
+A word holds one pixel row, pixel *x* at bits 24x+23:24x. Bits 255:192 are
+written as 0 and never read. The top byte of each 32-bit pixel is unused
+by the depth format and dropped at the R channel in every build, so a row
+needs 192 of the word's 256 bits, as it needs 2 x 96 of 2 x 128 in the
+1,000 MHz grade. The capacity (131,072 bits, 64 tiles) and the read width
+(512 bits a cycle, 384 of them depth) are unchanged.
+
+The port schedule of section Port schedules holds as it is. Both macros
+take the address, write enable and chip enable of the one request register,
+so they are accessed together on every port cycle:
+
+==============  ====================================  ==========================
+Access          1,000 MHz grade                       Derivative
+==============  ====================================  ==========================
+fill write      the odd beat and the waiting even     the waiting even beat to
+                beat, each split in halves x 0-3 and  the even macro and the
+                x 4-7 over a pair, four macros        odd beat to the odd
+                                                      macro, one cycle
+fitter read     one row pair from four macros         one row pair from two
+evaluation      one row pair from four macros         one row pair from two
+read
+skipped read    four macros idle, R1 holds            two macros idle, R1 holds
+==============  ====================================  ==========================
+
+A 256-bit beat therefore writes one macro and not a pair, and the two beats
+of a row pair are still written in one cycle at one address. A tile takes
+4 + 4 + 64 = 72 port cycles as before. No cycle can write one macro while
+reading the other, because they share the request register. A fill write
+takes the port from a fitter or evaluation read of another slot by the
+priority of section Port schedules, and the read follows one cycle later. A
+slot is read only after its fill pointer has passed it (section Depth slots
+and search slots), so a read of a slot being written cannot occur.
+
+The request register's write data (``port_wdata``) keeps the grades'
+order by channel half: bits 95:0 the even row's x 0-3, 191:96 the odd row's
+x 0-3, 287:192 the even row's x 4-7 and 383:288 the odd row's x 4-7. The
+macros' pins take it as follows, and R1 takes the read data back into the
+same places as in the grades:
+
+==================  ===============================================  ======================================
+Macro               ``wd_in``                                        R1 of channel half *h*
+==================  ===============================================  ======================================
+u_depth_ram_even    {64'b0, ``port_wdata[287:192]``,                 ``r1_row_even`` = ``rd_out[96h+95:96h]``
+                    ``port_wdata[95:0]``}
+u_depth_ram_odd     {64'b0, ``port_wdata[383:288]``,                 ``r1_row_odd`` = ``rd_out[96h+95:96h]``
+                    ``port_wdata[191:96]``}
+==================  ===============================================  ======================================
+
+The R1 and write data registers, and their clock gates, stay grouped by
+channel half (x 0-3 and x 4-7 of both rows) as in the grades, so that the
+grades' registers keep their names. Both halves' gates have the same
+enable, so in the derivative each gate clocks registers beside both
+macros, and its gated net spans the centre column; the run reports the
+tree's skew. R1 holds the same bits in the same places in every build, so
+the fitter's anchor reads, the row base and the lanes are unchanged. A reset in mid-tile acts on the
+request register and R1's load as in the grades. The macros hold no state
+that outlives it, because every slot is filled again before it is read.
+
+Floorplan
+~~~~~~~~~
+
+The 256x256 macro is 33.25 x 84.0 um. All 523 signal pins lie on one long
+edge, on M4 at a 0.144 um pitch, three M4 tracks: ``rd_out`` over the lower
+36.8 um of that edge (bits 191:0 over the lower 27.6 um), ``wd_in`` over
+the next 36.8 um from 39.7 um (bits 191:0 up to 67.4 um), then address,
+write enable, chip enable and clock. It is exactly as tall as the 256x128
+macro and 0.19 um less than twice as wide, and has the same M4 rails across
+it at the same pitch.
+
+The two macros take the places of the outer macros of the two pairs,
+against the north edge, with their pins facing the centre:
+
+==================  ======  ================  =======================
+Instance            Orient  Lower left (um)   Pins face
+==================  ======  ================  =======================
+u_depth_ram_even    MY      18.442, 78.000    east, channel A
+u_depth_ram_odd     R0      127.292, 78.000   west, channel B
+u_cand_ram          R0      81.132, 2.160     west, selector and
+                                              packer
+u_mask_ram          MY      2.160, 2.160      east, selector
+==================  ======  ================  =======================
+
+The north row is 158.382 = 16.282 + 2 x 33.25 + 2 x 27.0 + 21.6 um: the
+west strip, the two macros, two channels and the centre column, so the
+channels and the centre keep their widths and the west strip grows by
+0.38 um. Channel A (x 51.692 to 78.692 um) takes the even macro's R1 and
+write data bits, and channel B (x 100.292 to 127.292 um) the odd macro's.
+Each channel receives the 384 signal wires of one macro's edge, the same
+count as the two facing edges of a pair gave it, plus 11 control pins and
+64 write pins tied low.
+
+The lanes are placed where their wires draw them. A lane reads its pixel
+from R1 of its row's macro, and the lane of row 1 of each x adds the
+product slope_x * x of the row-0 lane of the same x (26 to 29 bits) in its
+R5 stage, so the two lanes of one x are drawn together. Either the pixels
+of one row cross the centre column on their way from R1 to the lane (24
+bits a lane, a whole cycle of transport), or, where the two lanes of an x
+stand in different channels, the products cross inside R4 to R5. The first
+placement shows which, and the routed stage report bounds the lane stages
+within 250 ps as in the grades. The read
+bits use 192 of the 575 M4 tracks along the lower 27.6 um of the edge and
+the write bits 192 of 577 along the band above it, one track in three, and
+the channel's other side is the centre column, which has no pins.
+
+The AXI pins stay where the pin table puts them: read data bits 0 to 127
+(x 0-3) at x 36.94 to 59.62 um, over the even macro and channel A, and bits
+128 to 255 (x 4-7) at x 118.98 to 141.66 um, over channel B and the odd
+macro. Each macro needs all eight pixels of its row, so half of its write
+data comes from the far group of pins: 96 bits of the even row (x 4-7) run
+west and 96 bits of the odd row (x 0-3) run east, about 70 to 90 um each.
+Each crossing has a whole cycle, from the R channel register at the pins to
+the waiting or write data register, or from there to the macro pins. The
+crossing runs horizontally over the centre column in the band of the write
+pins (y 117.7 to 145.4 um) and above it: 192 wires against 577 M4 and 433
+M6 tracks in that 27.7 um band alone, less the M6 straps (0.672 um of each
+5.4 um), so 20% of those tracks. With the lanes' pixels or products
+crossing too, up to 384 more bits cross over the macros' read band and the
+core below it, which global routing reports as overflow if they do not
+fit.
+
+The floorplan script finds the depth macros by their wrapper instances.
+It places four of them as two facing pairs and two as the outer pair of
+that arrangement; every other step (outline, reserved M7 tracks, taps, grid,
+pins and scan swap) is the one script of both grades.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the grades' grid. The macro grid takes ``fakeram7_256x256`` as
+well, so its M5 straps at 2.16 um cross each wide macro's M4 rails, about 15
+straps a macro where a 256x128 macro has about 7. The rail-end pairs of M5 are
+found by query at the halos of whatever macros stand, which gives the
+derivative its own set. Sign-off draws 6 mW from each wide macro and 3 mW
+from the others, 12 + 6 = 18 mW in macros against 4 x 3 + 6 = 18 mW in the
+grades. A wide macro draws twice the current of a 256x128 macro over twice
+as many straps, so each strap carries the same current as in the 1,000 MHz
+grade, whose drop is 1.57% (VDD, run 40). The derivative is planned at
+under 2% on each rail against the specification's 3%. The drop at each
+macro is read from sign-off's node voltages of the routed layout and
+reported with the run.
+
+Spare cells and flow
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds spare clusters of the same kinds, at the same reach of
+the control registers: every control register has a cluster within 30 um
+and three within 60 um. Six of the 1,000 MHz grade's 27 sites fall inside
+the wide macros or their halos, so the derivative has its own table,
+written from its own first placement, and the spare check holds it to the
+table's count, which is 27 if the regions and the reach give that many. It keeps the reserved M7 tracks, the power
+recovery stage and the split ECO of release 1.6 with the 1,000 MHz grade's
+settings. Ideas are judged at placement and global route, and detailed
+routing starts only with no overflow and setup nearly met.
+
 ECO flow
 --------
 
