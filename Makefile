@@ -1,20 +1,24 @@
 DESIGN = akagi_zrc
 LANES ?= 16
 
-# the speed grade in MHz: 1000 by default, or 1200. Each grade has its own sign-off configuration, flow
-# settings (flow/settings.tcl, with flow/settings_GRADE.tcl over it) and build folder; both take the
-# same RTL, the same constraints and the same outline and pins
+# the speed grade in MHz: 1000 by default, or 1200; or wide, the 1,000 MHz grade with its depth store in two
+# 256x256 macros. Each has its own design file, sign-off configuration, flow settings (flow/settings.tcl,
+# with flow/settings_GRADE.tcl over it) and build folder; all take the same RTL, the same constraints and
+# the same outline and pins
 GRADE ?= 1000
 export GRADE
 ifeq ($(GRADE),1000)
 CONFIG = $(DESIGN)
 GRADE_SETTINGS = flow/settings.tcl
 SPARE_SITES = flow/spare_sites.txt
+DESIGN_FILE = design.json
 else
 CONFIG = $(DESIGN)_$(GRADE)
 GRADE_SETTINGS = flow/settings.tcl flow/settings_$(GRADE).tcl
-SPARE_SITES = flow/spare_sites_$(GRADE).txt
+SPARE_SITES = $(wildcard flow/spare_sites_$(GRADE).txt)
+DESIGN_FILE = design_$(GRADE).json
 endif
+DEPTH_MACRO_COUNT = $(if $(filter wide,$(GRADE)),2,4)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -36,7 +40,11 @@ ifneq ($(LANES),16)
 BUILD = build/$(CONFIG)_lanes$(LANES)
 endif
 STAMPS = $(BUILD)/stamps
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# the defines that choose the build's RTL, and its SRAM macros
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{name}={value}" for name, value in \
+  (json.load(open("$(DESIGN_FILE)")).get("defines") or {}).items()))')
+MACRO_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
 
 ifneq ($(ECO),)
 ECO_SOURCE = $(BUILD)/src
@@ -79,7 +87,7 @@ eco-source: $(STAMPS)/eco_source.done
 endif
 
 # synthesis
-$(STAMPS)/synth.sha: tools/synth.tcl $(GRADE_SETTINGS) tools/tools.mk constraints/func.sdc design.json $(RTL_FILES) FORCE
+$(STAMPS)/synth.sha: tools/synth.tcl $(GRADE_SETTINGS) tools/tools.mk constraints/func.sdc $(DESIGN_FILE) $(RTL_FILES) FORCE
 	$(content_stamp)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -425,7 +433,7 @@ endif
 # and stay empty cells, which sign-off takes as black boxes
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_INPUTS = flow/stream_gds.py tools/tools.mk $(BUILD)/6_final.def
 
 $(STAMPS)/gds.sha: $(GDS_INPUTS) FORCE
@@ -610,15 +618,20 @@ check-floorplan-bad: $(FLOORPLAN_BAD_START) $(BUILD)/scan_chains.txt
 	  tail -5 $(BUILD)/bad/check_floorplan.log; echo "check-floorplan-bad: the check stopped before judging the broken layout" >&2; exit 1; \
 	fi
 
-# the 1,200 MHz grade's design file is design.json with the grade's period and settings, made by
-# scripts/grade_design.py (make design-grades) and held to it in CI
+# the 1,200 MHz grade's design file is design.json with the grade's period and settings, and the wide
+# derivative's is design.json with its define, wrapper, macro and settings; scripts/grade_design.py makes
+# both (make design-grades), and CI holds them to it
 GRADE_DESIGN = python3 scripts/grade_design.py design.json design_1200.json --period-ns 0.833 --settings flow/settings_1200.tcl
+WIDE_DESIGN = python3 scripts/grade_design.py design.json design_wide.json --settings flow/settings_wide.tcl \
+  --define ZRC_WIDE_DEPTH_STORE=1 --add-file rtl/zrc_sram_256x64.sv:rtl/zrc_sram_256x256.sv --macro fakeram7_256x256
 .PHONY: design-grades check-design-grades check-design-grades-bad
 design-grades:
 	$(GRADE_DESIGN)
+	$(WIDE_DESIGN)
 
 check-design-grades:
 	$(GRADE_DESIGN) --check
+	$(WIDE_DESIGN) --check
 
 # the same check on a copy of design.json without its last RTL file must fail
 check-design-grades-bad:
@@ -964,19 +977,19 @@ place-checks-bad: $(BUILD)/3_place.odb
 
 # targets of the specification that sign-off does not measure
 SS_LIBS = --lib '$(PLATFORM_DIR)/lib/NLDM/*_RVT_SS*' --lib '$(PLATFORM_DIR)/lib/NLDM/*_LVT_SS*' \
-  --lib '$(PLATFORM_DIR)/lib/NLDM/*_SLVT_SS*' --lib '$(PLATFORM_DIR)/lib/NLDM/fakeram_256x*.lib'
+  --lib '$(PLATFORM_DIR)/lib/NLDM/*_SLVT_SS*' $(foreach macro,$(MACRO_MASTERS),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_DB ?= $(BUILD)/6_final.odb
 CHECK_SPEF ?= build/signoff/$(CONFIG)/parasitics/SS.spef
 
 check-latency:
-	python3 scripts/check_eval_latency.py $(CHECK_NETLIST) $(SS_LIBS)
+	python3 scripts/check_eval_latency.py $(CHECK_NETLIST) $(SS_LIBS) --source-count $(DEPTH_MACRO_COUNT)
 
 # a pipeline of thirteen cycles, and one in which a single macro's data takes a register more, must fail
 check-latency-bad:
 	@for netlist in tests/cases/latency_13_stages.v tests/cases/latency_one_lane_long.v; do \
-	  if python3 scripts/check_eval_latency.py $$netlist $(SS_LIBS) > build/check_latency_bad.log 2>&1; then \
+	  if python3 scripts/check_eval_latency.py $$netlist $(SS_LIBS) --source-count 4 > build/check_latency_bad.log 2>&1; then \
 	    cat build/check_latency_bad.log; echo "check-latency-bad: $$netlist passed" >&2; exit 1; \
 	  elif grep -q '^FAIL evaluation latency 13 cycles' build/check_latency_bad.log; then \
 	    grep '^register\|^FAIL' build/check_latency_bad.log; echo "check-latency-bad: the check failed on $$netlist, as it must"; \
@@ -1122,13 +1135,32 @@ GRADE_CHECKS_BAD = check-abstract-grades-bad
 endif
 
 checks: check-floorplan check-floorplan-routed check-spares check-latency check-slvt check-fanout check-lane-stages m7-coupling \
-  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof $(GRADE_CHECKS)
+  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof macro-drop $(GRADE_CHECKS)
 
 # each check of the routed design on its bad input, which must fail
 checks-bad: check-floorplan-bad check-spares-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
   m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad \
-  staging-proof-bad $(GRADE_CHECKS_BAD)
+  staging-proof-bad macro-drop-bad $(GRADE_CHECKS_BAD)
 CHECKS = checks checks-bad
+
+# the static drop at each SRAM macro, from the node voltages of sign-off's IR analysis, which the sign-off run
+# before the checks leaves; a copy of the VDD voltages without the macros' nodes must fail
+MACRO_DROP_IR = build/signoff/$(CONFIG)/ir
+.PHONY: macro-drop macro-drop-bad
+macro-drop:
+	python3 scripts/macro_drop.py $(MACRO_DROP_IR) --def $(BUILD)/6_final.def
+
+macro-drop-bad:
+	@mkdir -p $(BUILD)/macro_drop_bad
+	@cp $(MACRO_DROP_IR)/VSS.voltage.csv $(BUILD)/macro_drop_bad/
+	@grep -v 'u_macro' $(MACRO_DROP_IR)/VDD.voltage.csv > $(BUILD)/macro_drop_bad/VDD.voltage.csv
+	@if python3 scripts/macro_drop.py $(BUILD)/macro_drop_bad --def $(BUILD)/6_final.def > $(BUILD)/macro_drop_bad/check.log 2>&1; then \
+	  cat $(BUILD)/macro_drop_bad/check.log; echo "macro-drop-bad: voltages without the macros' nodes passed" >&2; exit 1; \
+	elif grep -q '^FAIL macro_drop: .* has no node on VDD' $(BUILD)/macro_drop_bad/check.log; then \
+	  grep '^FAIL' $(BUILD)/macro_drop_bad/check.log; echo "macro-drop-bad: the report failed on voltages without the macros' nodes, as it must"; \
+	else \
+	  cat $(BUILD)/macro_drop_bad/check.log; echo "macro-drop-bad: the report stopped before reading the macros' nodes" >&2; exit 1; \
+	fi
 
 # an ECO's checks: those of the routed layout, its abstract against the release's of its grade, and its
 # [frozen] table; the placed design's checks and the staging proof belong to the release, whose placement
@@ -1266,6 +1298,14 @@ ci-grade-1200:
 grade-1200-%:
 	$(MAKE) --no-print-directory GRADE=1200 $*
 
+# the wide-memory derivative in continuous integration with the same steps
+.PHONY: ci-grade-wide
+ci-grade-wide:
+	$(MAKE) --no-print-directory GRADE=wide $(CI_GRADE_STEPS)
+
+grade-wide-%:
+	$(MAKE) --no-print-directory GRADE=wide $*
+
 signoff-ci-grade:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out $(CI_SIGNOFF)
 
@@ -1274,15 +1314,16 @@ ifneq ($(ECO),)
 signoff-ci signoff-ci-grade: $(STAMPS)/eco_source.done
 endif
 
-# continuous integration in lanes that run side by side, each a list of steps in order, so that the two
-# grades' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
+# continuous integration in lanes that run side by side, each a list of steps in order, so that the three
+# builds' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
 # no build product
 CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra bench-extra-bad eval-checks eval-checks-bad \
   eval-first-read-sim eval-first-read-sim-bad
 CI_FLOW = place place-checks place-checks-bad check-floorplan check-spares-placed check-spares-bad check-floorplan-bad \
   clock-tree-bad equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad
-CI_LANES = "$(CI_FLOW)" "$(addprefix grade-1200-,$(CI_GRADE_STEPS))" "$(CI_FUNCTION)" staging-proof staging-proof-bad
+CI_LANES = "$(CI_FLOW)" "$(addprefix grade-1200-,$(CI_GRADE_STEPS))" "$(addprefix grade-wide-,$(CI_GRADE_STEPS))" \
+  "$(CI_FUNCTION)" staging-proof staging-proof-bad
 
 ci:
 	scripts/run_steps.sh $(CI_LANES)

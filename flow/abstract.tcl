@@ -11,8 +11,9 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
 read_db $results_dir/6_final.odb
 
 # netlist, parasitics and the constraints of both modes as the timer holds them

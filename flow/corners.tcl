@@ -12,8 +12,9 @@ foreach {corner process} $timing_corners {
     read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
   }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
 }
 
 set_dont_use $dont_use_cells

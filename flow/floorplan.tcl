@@ -5,8 +5,9 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
 source flow/libraries.tcl
 
 read_verilog $results_dir/1_synth.v
@@ -39,7 +40,12 @@ proc find_macro {wrapper} {
   }
   error "no macro inside $wrapper"
 }
-set depth_macros [lmap index {0 1 2 3} { find_macro u_depth_ram$index }]
+set depth_macros {}
+foreach {name orientation} $depth_row {
+  if {$name ni {channel centre}} {
+    lappend depth_macros [find_macro $name]
+  }
+}
 set candidate_macro [find_macro u_cand_ram]
 set mask_macro [find_macro u_mask_ram]
 set depth_master [[lindex $depth_macros 0] getMaster]
@@ -57,7 +63,15 @@ puts [format "floorplan: derived core %.3f x %.3f um" $core_width $core_height]
 lassign $frozen_core_size core_width core_height
 set aspect_ratio [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 set centre_width [expr {max($centre_width, [[$candidate_macro getMaster] getWidth] / double($dbu) + 2 * $macro_halo_x)}]
-set west_strip [expr {$core_width - 4 * $macro_width - 2 * $channel_width - $centre_width}]
+set row_width 0.0
+foreach {name orientation} $depth_row {
+  switch $name {
+    channel { set row_width [expr {$row_width + $channel_width}] }
+    centre { set row_width [expr {$row_width + $centre_width}] }
+    default { set row_width [expr {$row_width + $macro_width}] }
+  }
+}
+set west_strip [expr {$core_width - $row_width}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, aspect %.3f" \
   $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $aspect_ratio]
 puts [format "floorplan: west strip %.2f um, channels %.2f um, centre %.2f um" $west_strip $channel_width $centre_width]
@@ -78,20 +92,29 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-# depth macros: two facing pairs against the north edge, pins toward their channel,
-# with the fitter and broadcast logic in the centre between the pairs
+# depth macros against the north edge, from the west strip eastward as the grade's row lists them,
+# pins toward their channel, with the fitter and broadcast logic in the centre column
 set depth_bottom [expr {$core_top - $macro_height}]
-set depth3_left [expr {$core_right - $macro_width}]
-set depth2_left [expr {$depth3_left - $channel_width - $macro_width}]
-set depth1_left [expr {$depth2_left - $centre_width - $macro_width}]
-set depth0_left [expr {$depth1_left - $channel_width - $macro_width}]
-place_macro -macro_name [[lindex $depth_macros 0] getName] -location [list $depth0_left $depth_bottom] -orientation MY
-place_macro -macro_name [[lindex $depth_macros 1] getName] -location [list $depth1_left $depth_bottom] -orientation R0
-place_macro -macro_name [[lindex $depth_macros 2] getName] -location [list $depth2_left $depth_bottom] -orientation MY
-place_macro -macro_name [[lindex $depth_macros 3] getName] -location [list $depth3_left $depth_bottom] -orientation R0
+set x [expr {$core_left + $west_strip}]
+foreach {name orientation} $depth_row {
+  switch $name {
+    channel {
+      set x [expr {$x + $channel_width}]
+    }
+    centre {
+      set centre_left $x
+      set x [expr {$x + $centre_width}]
+    }
+    default {
+      place_macro -macro_name [[find_macro $name] getName] -location [list $x $depth_bottom] -orientation $orientation
+      set x [expr {$x + $macro_width}]
+    }
+  }
+}
 
 # candidate macro against the south edge, under the centre, pins toward the selector and packer
-set candidate_left [expr {$depth1_left + $macro_width + ($centre_width - $macro_width) / 2}]
+set candidate_width [expr {double([[$candidate_macro getMaster] getWidth]) / $dbu}]
+set candidate_left [expr {$centre_left + ($centre_width - $candidate_width) / 2}]
 place_macro -macro_name [$candidate_macro getName] -location [list $candidate_left $core_bottom] -orientation R0
 
 # mask macro in the south-west corner, pins toward the selector

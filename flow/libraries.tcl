@@ -6,7 +6,8 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
 
 set_dont_use $dont_use_cells

@@ -86,7 +86,7 @@ add_pdn_connect -grid core -layers {M7 M8} -max_rows 20
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid: M5 straps across each macro's M4 rails, joined to the core's M6
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}

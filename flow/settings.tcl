@@ -11,6 +11,8 @@ set ::clock_period_ps 1000
 # synthesis: options of its build command, and the margin over the sign-off derates for what placement
 # adds to wires
 set synth_options {}
+# defines of the RTL, which choose what the top-level parameters do not
+set rtl_defines {}
 set synth_wire_derate 0.05
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
@@ -19,6 +21,9 @@ set results_dir $::env(RESULTS_DIR)
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
+
+# the SRAM macros, whose views every stage reads
+set macro_masters {fakeram_256x128 fakeram_256x64}
 
 # floorplan
 # halos: 40 sites beside a macro leave room for the macro grid's edge straps and the M4 pin
@@ -39,6 +44,17 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 set channel_width 27.0
 set centre_width 21.6
+# the north row from the west strip eastward: each depth macro by its wrapper with its orientation, and
+# the lane channels and the centre column between them
+set depth_row {
+  u_depth_ram0 MY
+  channel -
+  u_depth_ram1 R0
+  centre -
+  u_depth_ram2 MY
+  channel -
+  u_depth_ram3 R0
+}
 
 # cells left out, as in synthesis; scan flip-flops come in by swap only
 set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQNx1_ASAP7_75t_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -191,7 +207,7 @@ set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
 set small_picture_width 600
 set large_picture_width 1800
 
-# the other grade's settings
+# the other grade's or the derivative's settings
 if {$grade != 1000} {
   source flow/settings_$grade.tcl
 }

@@ -8,8 +8,9 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
 read_db $results_dir/6_final.odb
 source $platform_dir/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {

@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--source", default="u_depth_ram")
+parser.add_argument("--source-count", type=int, default=4, help="the depth macros that the design holds")
 parser.add_argument("--sink", default="u_mask_ram")
 parser.add_argument("--limit", type=int, default=12)
 arguments = parser.parse_args()
@@ -30,8 +31,8 @@ netlist = Netlist(arguments.netlist, library)
 macros = {name: cell for name, (cell, _) in netlist.instances.items() if cell.startswith("fakeram")}
 sources = [name for name in macros if arguments.source in name]
 sinks = [name for name in macros if arguments.sink in name]
-if len(sources) != 4 or len(sinks) != 1:
-    sys.exit(f"FAIL expected four depth macros and one mask macro, found {sorted(sources)} and {sorted(sinks)}")
+if len(sources) != arguments.source_count or len(sinks) != 1:
+    sys.exit(f"FAIL expected {arguments.source_count} depth macros and one mask macro, found {sorted(sources)} and {sorted(sinks)}")
 # taps, fill and decap have no logic view
 missing = sorted(cell for cell in {cell for cell, _ in netlist.instances.values()} - set(library.outputs)
                  if not re.match(r"(TAPCELL|FILLER|DECAP)", cell))

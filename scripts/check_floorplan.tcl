@@ -23,8 +23,9 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
 read_def $layout_def
 
 set db [ord::get_db]
@@ -84,32 +85,86 @@ set aspect [expr {max([$core dx], [$core dy]) / double(min([$core dx], [$core dy
 item aspect_ratio [expr {$aspect <= $max_aspect_ratio}] \
   [format "%.3f (core %.3f x %.3f um, die %.3f x %.3f um)" $aspect [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]]]
 
-# macros: orientation and facing pairs
+# macros: the depth macros by the grade's north row, the candidate and mask macros by the plan
+set expected_orient {}
+foreach {name orientation} $depth_row {
+  if {$name ni {channel centre}} {
+    dict set expected_orient $name $orientation
+  }
+}
+dict set expected_orient u_cand_ram R0
+dict set expected_orient u_mask_ram MY
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    foreach wrapper {u_depth_ram0 u_depth_ram1 u_depth_ram2 u_depth_ram3 u_cand_ram u_mask_ram} {
+    foreach wrapper [dict keys $expected_orient] {
       if {[regexp "(^|\\.)$wrapper\\." [$inst getName]]} {
         dict set macros $wrapper $inst
       }
     }
   }
 }
-if {[dict size $macros] != 6} {
-  error "check_floorplan: found [dict size $macros] of the six macros"
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
 }
-set expected_orient {u_depth_ram0 MY u_depth_ram1 R0 u_depth_ram2 MY u_depth_ram3 R0 u_cand_ram R0 u_mask_ram MY}
+if {[dict size $macros] != [dict size $expected_orient] || $macro_count != [dict size $expected_orient]} {
+  error "check_floorplan: found [dict size $macros] of the [dict size $expected_orient] macros by their wrappers, and $macro_count macros"
+}
 dict for {wrapper inst} $macros {
   set box [$inst getBBox]
   item "orientation $wrapper" [expr {[$inst getOrient] eq [dict get $expected_orient $wrapper]}] \
     [format "%s at %.3f %.3f, %s" [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [$inst getPlacementStatus]]
 }
-foreach {west east} {u_depth_ram0 u_depth_ram1 u_depth_ram2 u_depth_ram3} {
-  set west_box [[dict get $macros $west] getBBox]
-  set east_box [[dict get $macros $east] getBBox]
-  set channel [um [expr {[$east_box xMin] - [$west_box xMax]}]]
-  item "channel $west-$east" [expr {abs($channel - $channel_width) < 0.01 && [$west_box yMax] == [$core yMax] && [$east_box yMax] == [$core yMax]}] \
-    [format "%.2f um wide, pins facing, both against the north edge" $channel]
+
+# the north row: every depth macro against the north edge where the row puts it, the row ending at the
+# east edge of the core, and the channels and the centre column at their widths between
+set row_width 0
+foreach {name orientation} $depth_row {
+  switch $name {
+    channel { incr row_width [expr {round($channel_width * $dbu)}] }
+    centre { incr row_width [expr {round($centre_width * $dbu)}] }
+    default { incr row_width [[[dict get $macros $name] getMaster] getWidth] }
+  }
+}
+set x [expr {[$core xMax] - $row_width}]
+set names {}
+foreach {name orientation} $depth_row {
+  lappend names $name
+}
+set channels {}
+foreach {name orientation} $depth_row {
+  switch $name {
+    channel - centre {
+      set width [expr {round(($name eq "channel" ? $channel_width : $centre_width) * $dbu)}]
+      if {$name eq "channel"} {
+        # a channel between two macros holds a facing pair's pins on both sides
+        set index [lsearch -exact $names channel]
+        set names [lreplace $names $index $index used]
+        set neighbours [list [lindex $names [expr {$index - 1}]] [lindex $names [expr {$index + 1}]]]
+        set kind [expr {[llength [lsearch -all -inline -not -regexp $neighbours {^(channel|centre|used)$}]] == 2 ? "pair" : "side"}]
+        lappend channels [list $x [expr {$x + $width}] $kind]
+      }
+      set x [expr {$x + $width}]
+    }
+    default {
+      set box [[dict get $macros $name] getBBox]
+      item "row $name" [expr {abs([$box xMin] - $x) <= 1 && [$box yMax] == [$core yMax]}] \
+        [format "west edge at %.3f um (row %.3f um), north edge %s the core's" [um [$box xMin]] [um $x] \
+          [expr {[$box yMax] == [$core yMax] ? "on" : "off"}]]
+      set x [$box xMax]
+    }
+  }
+}
+foreach channel $channels {
+  lassign $channel x0 x1 kind
+  puts [format "%-5s %-28s %.3f to %.3f um, %s" INFO "channel" [um $x0] [um $x1] \
+    [expr {$kind eq "pair" ? "between a facing pair" : "between a macro and the centre column"}]]
+}
+if {[llength $channels] != 2} {
+  error "check_floorplan: the north row has [llength $channels] channels, not two"
 }
 
 # keep-outs: no cell inside a macro's halo
@@ -153,9 +208,21 @@ foreach {pattern side} $port_sides {
   }
   item "pins $pattern" [expr {$count > 0 && [llength $wrong] == 0}] "[expr {$count - [llength $wrong]}] of $count on the $side edge [lrange $wrong 0 4]"
 }
-foreach {first last west east} {0 127 u_depth_ram0 u_depth_ram1 128 255 u_depth_ram2 u_depth_ram3} {
-  set x0 [[[dict get $macros $west] getBBox] xMax]
-  set x1 [[[dict get $macros $east] getBBox] xMin]
+# the AXI read data of pixels x 0-3 and x 4-7: over the channel of a facing pair, or else on that
+# channel's side of the centre column
+foreach {first last} {0 127 128 255} channel $channels side {west east} {
+  lassign $channel x0 x1 kind
+  if {$kind ne "pair"} {
+    set centre_x0 [lindex $channels 0 1]
+    set centre_x1 [lindex $channels 1 0]
+    if {$side eq "west"} {
+      set x0 [$core xMin]
+      set x1 $centre_x0
+    } else {
+      set x0 $centre_x1
+      set x1 [$core xMax]
+    }
+  }
   set outside {}
   for {set bit $first} {$bit <= $last} {incr bit} {
     set box [[$block findBTerm "axi_rdata\[$bit\]"] getBBox]
@@ -163,7 +230,9 @@ foreach {first last west east} {0 127 u_depth_ram0 u_depth_ram1 128 255 u_depth_
       lappend outside "axi_rdata\[$bit\] at [um [$box xMin]]"
     }
   }
-  item "pins axi_rdata $first-$last" [expr {[llength $outside] == 0}] "[llength $outside] outside the channel of $west and $east [lrange $outside 0 3]"
+  item "pins axi_rdata $first-$last" [expr {[llength $outside] == 0}] \
+    [format "%d outside %.3f to %.3f um, %s %s" [llength $outside] [um $x0] [um $x1] \
+      [expr {$kind eq "pair" ? "the channel of a pair" : "the $side side of the centre column"}] [lrange $outside 0 3]]
 }
 
 # scan chains, traced through the netlist from each scan_in to its scan_out; repairs may put

@@ -7,15 +7,22 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
 read_def $good_def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# depth macro 1 turned away from its channel
+# the second depth macro of the north row turned away from its channel
+set depth_wrappers {}
+foreach {name orientation} $depth_row {
+  if {$name ni {channel centre}} {
+    lappend depth_wrappers $name
+  }
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match *u_depth_ram1.* [$inst getName]]} {
+  if {[[$inst getMaster] isBlock] && [string match "*[lindex $depth_wrappers 1].*" [$inst getName]]} {
     $inst setPlacementStatus PLACED
     $inst setOrient MY
     $inst setPlacementStatus FIRM

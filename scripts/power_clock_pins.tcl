@@ -16,8 +16,9 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
 read_db $::env(POWER_DB)
 read_spef $::env(POWER_SPEF)
 

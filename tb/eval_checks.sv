@@ -183,7 +183,7 @@ bind akagi_zrc akagi_zrc_access_checks u_access_checks (
   .e2_valid     (e2_valid),
   .e2_first     (e2_first),
   .bc_valid     (bc_valid),
-  .depth_ce     (u_depth_port.u_depth_ram0.ce),
+  .depth_ce     (u_depth_port.macro_ce),
   .r1_load      (u_depth_port.r1_load),
   .coefficients ({bc_offset, bc_sy, bc_sx}),
   .pack_read    (u_pack.read_valid1),

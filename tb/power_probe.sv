@@ -117,7 +117,7 @@ module zrc_power_probe (
         else depth_read++;
       end
       // requests above, the macros' own chip enable here
-      if (u_depth_port.u_depth_ram0.ce) depth_macro_ce++;
+      if (u_depth_port.macro_ce) depth_macro_ce++;
       if (u_eval_seq.u_cand_ram.ce) cand_macro_ce++;
       if (e1_valid) depth_eval_read++;
       if (e2_valid && bc_valid) depth_eval_plane++;
