@@ -18,8 +18,9 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
 
 # wire estimate from the kit's layers
 read_lef -tech $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -34,7 +35,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n
 
-read_rtl -top akagi_zrc -parameter LANES=$lanes {*}$rtl_files
+set define_options {}
+foreach define $rtl_defines {
+  lappend define_options -define $define
+}
+read_rtl -top akagi_zrc -parameter LANES=$lanes {*}$define_options {*}$rtl_files
 link_design
 
 # instantiated clock gates stay, an always-enabled one too

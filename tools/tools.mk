@@ -23,14 +23,14 @@ picture = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscree
 
 # simulation: poppy runs the testbench on the RTL, one plusarg set a run
 SIM_TOOL = poppy
-simulate = $(SIM_TOOL) sim $(1) --top $(2) --threads 8 $(3) > $(4) 2>&1
+simulate = $(SIM_TOOL) sim $(1) --top $(2) --threads 8 $(addprefix -D,$(RTL_DEFINES)) $(3) > $(4) 2>&1
 # the same with the top's LANES parameter set to $(5)
-simulate_lanes = $(SIM_TOOL) sim $(1) --top $(2) --threads 8 -G LANES=$(5) $(3) > $(4) 2>&1
+simulate_lanes = $(SIM_TOOL) sim $(1) --top $(2) --threads 8 -G LANES=$(5) $(addprefix -D,$(RTL_DEFINES)) $(3) > $(4) 2>&1
 
 # gate-level and four-state runs of the verification scripts, which fill in the file list, top and log;
 # the netlist runs from X on the kit's cell models without timing
 VERIFY_SIM_THREADS = 2
-verify_simulator = $(SIM_TOOL) sim -nospecify --threads $(VERIFY_SIM_THREADS) -f {files} --top {top} > {log} 2>&1
+verify_simulator = $(SIM_TOOL) sim -nospecify --threads $(VERIFY_SIM_THREADS) $(addprefix -D,$(RTL_DEFINES)) -f {files} --top {top} > {log} 2>&1
 
 # equivalence: gatesyn writes the RTL as a reference without scan_out, and eqcheck proves a netlist
 # against it in the real folder $(1), which holds its inputs one folder below; every target passes
@@ -42,8 +42,8 @@ EQUIV_BUDGET_S = 900
 EQUIV_LIBERTY = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-equivalence_reference = $(REF_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) -G LANES=$(2) \
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+equivalence_reference = $(REF_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) -G LANES=$(2) $(addprefix -D,$(RTL_DEFINES)) \
   --remove-port scan_out --findings $(1)/ref_findings.txt -o $(1)/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
 equivalence_job = python3 tools/eqcheck_job.py $(1) --reference $(2) --netlist $(3) --stages $(4) --top $(DESIGN) \
   --clock clk --reset rst_n=0 --reset-cycles 3 --hold scan_en=0 --remove-output scan_out \
