@@ -15,7 +15,7 @@ DESIGN_FILE = design.json
 else
 CONFIG = $(DESIGN)_$(GRADE)
 GRADE_SETTINGS = flow/settings.tcl flow/settings_$(GRADE).tcl
-SPARE_SITES = $(wildcard flow/spare_sites_$(GRADE).txt)
+SPARE_SITES = flow/spare_sites.txt $(wildcard flow/spare_sites_$(GRADE).txt)
 DESIGN_FILE = design_$(GRADE).json
 endif
 DEPTH_MACRO_COUNT = $(if $(filter wide,$(GRADE)),2,4)

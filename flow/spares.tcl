@@ -97,7 +97,22 @@ if {$spare_site_table ne ""} {
     if {$cluster ne [format "%sc%02d" $spare_prefix [llength $sites]]} {
       error "spares: $cluster of $spare_site_table is out of order"
     }
-    lappend sites [list [expr {round($left * $dbu) + $row_width / 2}] [expr {round($bottom * $dbu) + 2 * $row_height}]]
+    set site [list [expr {round($left * $dbu) + $row_width / 2}] [expr {round($bottom * $dbu) + 2 * $row_height}]]
+    # a table written for other macros can put a site inside a macro or its halo: the site then moves to
+    # the nearest free point
+    set legal $site
+    foreach box $keep_outs {
+      lassign $box box_left box_bottom box_right box_top
+      lassign $site x y
+      if {$x > $box_left && $x < $box_right && $y > $box_bottom && $y < $box_top} {
+        set legal [spare_legal {*}$site]
+      }
+    }
+    if {$legal ne $site} {
+      puts [format "spares: %s moved from %.3f %.3f to %.3f %.3f um, clear of the macros" $cluster \
+        {*}[lmap value [concat $site $legal] { expr {double($value) / $dbu} }]]
+    }
+    lappend sites $legal
   }
   close $channel
   set table_sites [llength $sites]

@@ -1,5 +1,11 @@
+// the wide-memory derivative's build defines ZRC_WIDE_DEPTH_STORE, since its design file sets no parameter
 module akagi_zrc #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+`ifdef ZRC_WIDE_DEPTH_STORE
+  parameter bit WIDE_DEPTH_STORE = 1'b1
+`else
+  parameter bit WIDE_DEPTH_STORE = 1'b0
+`endif
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -199,7 +205,9 @@ module akagi_zrc #(
     .slot_release (slot_release)
   );
 
-  zrc_depth_port u_depth_port (
+  zrc_depth_port #(
+    .WIDE_STORE (WIDE_DEPTH_STORE)
+  ) u_depth_port (
     .clk        (clk),
     .rst_n      (reset_copy_n),
     .scan_en    (scan_en),

@@ -1,4 +1,6 @@
-module zrc_depth_port (
+module zrc_depth_port #(
+  parameter bit WIDE_STORE = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -104,46 +106,78 @@ module zrc_depth_port (
     assign rd_q[192 + 96 * h +: 96] = r1_row_odd;
   end
 
-  // depth macros, rows 2p in 0 and 2, rows 2p+1 in 1 and 3
-  zrc_sram_256x128 u_depth_ram0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (macro_ce),
-    .we      (port_we),
-    .addr    (port_addr),
-    .wdata   ({32'h0, port_wdata[95:0]}),
-    .rdata   (macro_rdata[0])
-  );
+  if (WIDE_STORE) begin : g_wide
+    logic [255:0] rdata_even;
+    logic [255:0] rdata_odd;
 
-  zrc_sram_256x128 u_depth_ram1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (macro_ce),
-    .we      (port_we),
-    .addr    (port_addr),
-    .wdata   ({32'h0, port_wdata[191:96]}),
-    .rdata   (macro_rdata[1])
-  );
+    // one pixel row a word: row 2p in the even macro, row 2p+1 in the odd one
+    zrc_sram_256x256 u_depth_ram_even (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (port_we),
+      .addr    (port_addr),
+      .wdata   ({64'h0, port_wdata[287:192], port_wdata[95:0]}),
+      .rdata   (rdata_even)
+    );
 
-  zrc_sram_256x128 u_depth_ram2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (macro_ce),
-    .we      (port_we),
-    .addr    (port_addr),
-    .wdata   ({32'h0, port_wdata[287:192]}),
-    .rdata   (macro_rdata[2])
-  );
+    zrc_sram_256x256 u_depth_ram_odd (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (port_we),
+      .addr    (port_addr),
+      .wdata   ({64'h0, port_wdata[383:288], port_wdata[191:96]}),
+      .rdata   (rdata_odd)
+    );
 
-  zrc_sram_256x128 u_depth_ram3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (macro_ce),
-    .we      (port_we),
-    .addr    (port_addr),
-    .wdata   ({32'h0, port_wdata[383:288]}),
-    .rdata   (macro_rdata[3])
-  );
+    // read data by channel half, as the pairs give it
+    assign macro_rdata[0] = {32'h0, rdata_even[95:0]};
+    assign macro_rdata[1] = {32'h0, rdata_odd[95:0]};
+    assign macro_rdata[2] = {32'h0, rdata_even[191:96]};
+    assign macro_rdata[3] = {32'h0, rdata_odd[191:96]};
+  end else begin : g_pairs
+    // depth macros, rows 2p in 0 and 2, rows 2p+1 in 1 and 3
+    zrc_sram_256x128 u_depth_ram0 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (port_we),
+      .addr    (port_addr),
+      .wdata   ({32'h0, port_wdata[95:0]}),
+      .rdata   (macro_rdata[0])
+    );
+
+    zrc_sram_256x128 u_depth_ram1 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (port_we),
+      .addr    (port_addr),
+      .wdata   ({32'h0, port_wdata[191:96]}),
+      .rdata   (macro_rdata[1])
+    );
+
+    zrc_sram_256x128 u_depth_ram2 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (port_we),
+      .addr    (port_addr),
+      .wdata   ({32'h0, port_wdata[287:192]}),
+      .rdata   (macro_rdata[2])
+    );
+
+    zrc_sram_256x128 u_depth_ram3 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (port_we),
+      .addr    (port_addr),
+      .wdata   ({32'h0, port_wdata[383:288]}),
+      .rdata   (macro_rdata[3])
+    );
+  end
 
   // only an evaluation read in the request register is ever skipped
   assert property (@(posedge clk) disable iff (!rst_n) read_skip |-> port_ce && !port_we);
