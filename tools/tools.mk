@@ -23,9 +23,10 @@ picture = RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscree
 
 # simulation: poppy runs the testbench on the RTL, one plusarg set a run
 SIM_TOOL = poppy
-simulate = $(SIM_TOOL) sim $(1) --top $(2) --threads 8 $(addprefix -D,$(RTL_DEFINES)) $(3) > $(4) 2>&1
+SIM_THREADS ?= 8
+simulate = $(SIM_TOOL) sim $(1) --top $(2) --threads $(SIM_THREADS) $(addprefix -D,$(RTL_DEFINES)) $(3) > $(4) 2>&1
 # the same with the top's LANES parameter set to $(5)
-simulate_lanes = $(SIM_TOOL) sim $(1) --top $(2) --threads 8 -G LANES=$(5) $(addprefix -D,$(RTL_DEFINES)) $(3) > $(4) 2>&1
+simulate_lanes = $(SIM_TOOL) sim $(1) --top $(2) --threads $(SIM_THREADS) -G LANES=$(5) $(addprefix -D,$(RTL_DEFINES)) $(3) > $(4) 2>&1
 
 # gate-level and four-state runs of the verification scripts, which fill in the file list, top and log;
 # the netlist runs from X on the kit's cell models without timing
