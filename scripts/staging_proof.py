@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 # The frozen RTL and a patched copy start from one arbitrary state, take the same inputs in every cycle
 # (a reset at any time, scan_en held 0) and read the same macro data; they must agree at the ports and
-# at the macro pins that a macro samples. Exit 0 on a proof, 1 on a failed or unknown one, 2 when the
-# proof could not run.
+# at the macro pins that a macro samples. Registers outside the fan-out of the changed registers (--root)
+# are proved equal first; the invariants (--invariants, over the nets of --probes) then carry the proof
+# by induction. With --gated the invariants drive compare, and the outputs are compared only where it is
+# 1, such as after the first reset. Exit 0 on a proof, 1 on a failed or unknown one, 2 when the proof
+# could not run.
 
 import argparse
 import itertools
@@ -27,7 +30,15 @@ arguments.add_argument("patch")
 arguments.add_argument("folder")
 arguments.add_argument("--depth", type=int, default=2)
 arguments.add_argument("--timeout", type=int, default=3600)
+arguments.add_argument("--probes", default="tests/proof/staging_probes.txt")
+arguments.add_argument("--invariants", default="tests/proof/staging_invariants.svh")
+arguments.add_argument("--root", action="append", help="a net as in the probe list, repeated for more")
+arguments.add_argument("--root-name", default="the staging register's fan-out")
+arguments.add_argument("--title", default="staging proof")
+arguments.add_argument("--gated", action="store_true")
 options = arguments.parse_args()
+roots = options.root or ["u_bcast.staging"]
+title = options.title
 
 out = Path(options.folder).resolve()
 shutil.rmtree(out, ignore_errors=True)
@@ -37,9 +48,9 @@ files = design["files"]
 shutil.copytree(root / "rtl", out / "mutant" / "rtl")
 patch = Path(options.patch).resolve()
 if subprocess.run(["patch", "-s", "-p1", "-d", str(out / "mutant")], stdin=open(patch)).returncode:
-    fail(f"staging proof: {patch.name} does not apply")
+    fail(f"{title}: {patch.name} does not apply")
 if all((root / f).read_text() == (out / "mutant" / f).read_text() for f in files):
-    fail("staging proof: the patch changed no RTL file")
+    fail(f"{title}: the patch changed no RTL file")
 
 # clock gate cells stay as boxes, whose registers become registers with an enable below
 (out / "clock_gate_box.v").write_text(
@@ -52,10 +63,10 @@ for side, source in (("frozen", root), ("mutant", out / "mutant")):
     (out / f"{side}.ys").write_text("\n".join(script) + "\n")
     if subprocess.run(["yosys", "-q", "-l", str(out / f"{side}.log"), str(out / f"{side}.ys")],
                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode:
-        fail(f"staging proof: reading the {side} RTL failed, see {side}.log")
+        fail(f"{title}: reading the {side} RTL failed, see {side}.log")
 
 probes = []
-for line in (root / "tests/proof/staging_probes.txt").read_text().splitlines():
+for line in (root / options.probes).read_text().splitlines():
     label, net = line.split(None, 1)
     probes.append((label, net))
 
@@ -100,7 +111,7 @@ def prepare(side):
     kinds = {cell["type"] for cell in cells.values()}
     unexpected = {k for k in kinds if k.startswith("$") and ("ff" in k or "latch" in k or "mem" in k)} - {"$dff"}
     if unexpected:
-        fail(f"staging proof: {side} has storage of kinds {sorted(unexpected)}")
+        fail(f"{title}: {side} has storage of kinds {sorted(unexpected)}")
 
     # a gate's register takes its enable as sampled before the edge, with the zero-delay clock
     gates = {}
@@ -108,21 +119,21 @@ def prepare(side):
         if cell["type"] == "ICGx1_ASAP7_75t_R":
             c = cell["connections"]
             if c["CLK"] != [clock]:
-                fail(f"staging proof: clock gate {name} is not on clk")
+                fail(f"{title}: clock gate {name} is not on clk")
             for reader, pin in readers.get(c["GCLK"][0], []):
                 if cells[reader]["type"] != "$dff" or pin != "CLK":
-                    fail(f"staging proof: the gated clock of {name} reaches {reader}.{pin}")
+                    fail(f"{title}: the gated clock of {name} reaches {reader}.{pin}")
             gates[c["GCLK"][0]] = (c["ENA"][0], c["SE"][0])
             del cells[name]
     registers = [name for name, cell in cells.items() if cell["type"] == "$dff"]
     for name in registers:
         c = cells[name]["connections"]
         if int(cells[name]["parameters"]["CLK_POLARITY"], 2) != 1:
-            fail(f"staging proof: {name} is not on the rising edge")
+            fail(f"{title}: {name} is not on the rising edge")
         if c["CLK"] == [clock]:
             continue
         if c["CLK"][0] not in gates:
-            fail(f"staging proof: {name} has a clock that is neither clk nor a gate's")
+            fail(f"{title}: {name} has a clock that is neither clk nor a gate's")
         gate_enable, test_enable = gates[c["CLK"][0]]
         enable = new_bits(1)
         add_cell("$or", {"A_SIGNED": width(0), "B_SIGNED": width(0), "A_WIDTH": width(1), "B_WIDTH": width(1),
@@ -142,7 +153,7 @@ def prepare(side):
             del cells[name]
             boxes += 1
     if boxes != 6:
-        fail(f"staging proof: {side} has {boxes} macro boxes, not 6")
+        fail(f"{title}: {side} has {boxes} macro boxes, not 6")
 
     # one start state: until the first edge every register shows an input that both designs share
     started = new_bits(1)
@@ -152,10 +163,10 @@ def prepare(side):
         c = cells[name]["connections"]
         first = bit_name.get(c["Q"][0])
         if first is None:
-            fail(f"staging proof: {name} has no named output")
+            fail(f"{title}: {name} has no named output")
         label = "start_" + re.sub(r"[^A-Za-z0-9]+", "_", first[0]) + f"_{first[1]}_{len(c['Q'])}"
         if label in ports:
-            fail(f"staging proof: two registers named {label}")
+            fail(f"{title}: two registers named {label}")
         ports[label] = {"direction": "input", "bits": new_bits(len(c["Q"]))}
         raw = new_bits(len(c["Q"]))
         add_cell("$mux", {"WIDTH": width(len(c["Q"]))},
@@ -163,22 +174,30 @@ def prepare(side):
         labels.append((label, c["Q"]))
         c["Q"] = raw
 
-    # probes for the invariants
-    for label, net in probes:
+    # a net by name, its first bits (NAME:COUNT) or every net that a pattern matches (=PATTERN)
+    def net_bits(net):
         if net.startswith("="):
             names = sorted(n for n in netnames if re.fullmatch(net[1:], n))
-            bits = [b for n in names for b in netnames[n]["bits"]]
-        else:
-            name, _, count = net.partition(":")
-            bits = netnames[name]["bits"] if name in netnames else []
-            bits = bits[:int(count)] if count else bits
+            return [b for n in names for b in netnames[n]["bits"]]
+        name, _, count = net.partition(":")
+        bits = netnames[name]["bits"] if name in netnames else []
+        return bits[:int(count)] if count else bits
+
+    # probes for the invariants
+    for label, net in probes:
+        bits = net_bits(net)
         if not bits or any(not isinstance(b, int) for b in bits):
-            fail(f"staging proof: probe {label} ({net}) matches no net or holds constants")
+            fail(f"{title}: probe {label} ({net}) matches no net or holds constants")
         ports[f"probe_{label}"] = {"direction": "output", "bits": bits}
 
-    # the staging register's fan-out; every register outside it is one in both designs
+    # the fan-out of the changed registers; every register outside it is one in both designs
     readers = readers_of_bits()
-    fanout = set(netnames["u_bcast.staging"]["bits"])
+    fanout = set()
+    for net in roots:
+        bits = net_bits(net)
+        if not bits or any(not isinstance(b, int) for b in bits):
+            fail(f"{title}: root {net} matches no net or holds constants")
+        fanout.update(bits)
     todo = list(fanout)
     while todo:
         for name, _ in readers.get(todo.pop(), []):
@@ -187,23 +206,29 @@ def prepare(side):
                     fresh = [b for b in bits if isinstance(b, int) and b not in fanout]
                     fanout.update(fresh)
                     todo += fresh
-    outside = [b for _, q in labels if not set(q) & fanout for b in q]
+    # in the order of their labels, since the two netlists need not list their registers alike
+    kept = sorted((label, q) for label, q in labels if not set(q) & fanout)
+    outside = [b for _, q in kept for b in q]
     ports["probe_outside"] = {"direction": "output", "bits": outside}
 
     netlist["modules"] = {side: module}
     json.dump(netlist, open(out / f"{side}_proof.json", "w"))
-    return ports, len(gates), len(registers), sum(len(q) for _, q in labels), len(outside)
+    return ports, len(gates), len(registers), sum(len(q) for _, q in labels), [label for label, _ in kept]
 
 
 sides = {}
+kept = {}
 for side in ("frozen", "mutant"):
-    ports, gates, registers, bits, outside = prepare(side)
+    ports, gates, registers, bits, kept[side] = prepare(side)
     sides[side] = ports
-    print(f"staging proof: {side} has {gates} clock gates, {registers} registers of {bits} bits, "
-          f"{bits - outside} of them in the staging register's fan-out")
+    outside = len(ports["probe_outside"]["bits"])
+    print(f"{title}: {side} has {gates} clock gates, {registers} registers of {bits} bits, "
+          f"{bits - outside} of them in {options.root_name}")
+if kept["frozen"] != kept["mutant"]:
+    fail(f"{title}: the registers outside the fan-out differ between the two designs")
 if {n: (p["direction"], len(p["bits"])) for n, p in sides["frozen"].items()} != \
         {n: (p["direction"], len(p["bits"])) for n, p in sides["mutant"].items()}:
-    fail("staging proof: the two designs differ in ports, registers or probes")
+    fail(f"{title}: the two designs differ in ports, registers or probes")
 
 
 def declare(size):
@@ -229,7 +254,7 @@ outputs = [n for n, p in ports.items() if p["direction"] == "output"]
 compared = [n for n in outputs if not n.startswith("probe_")]
 probed = [n for n in outputs if n.startswith("probe_") and n != "probe_outside"]
 
-# first the registers outside the staging register's fan-out, alone: an equivalence of two copies of
+# first the registers outside the fan-out, alone: an equivalence of two copies of
 # one logic, which signal correspondence settles
 miter("outside_miter", ["probe_outside"], ["  assign differs = f_probe_outside != m_probe_outside;"])
 (out / "outside.ys").write_text("\n".join([
@@ -239,29 +264,35 @@ miter("outside_miter", ["probe_outside"], ["  assign differs = f_probe_outside !
 start = time.time()
 if subprocess.run(["yosys", "-q", "-l", "outside.log", "outside.ys"], cwd=out, stdout=subprocess.DEVNULL,
                   stderr=subprocess.DEVNULL).returncode:
-    fail("staging proof: writing the outside miter failed, see outside.log")
+    fail(f"{title}: writing the outside miter failed, see outside.log")
 try:
     run = subprocess.run(["yosys-abc", "-c", "read_aiger outside.aig; strash; dprove -v"], cwd=out,
                          capture_output=True, text=True, timeout=options.timeout)
 except subprocess.TimeoutExpired:
-    fail("staging proof: the outside registers timed out")
+    fail(f"{title}: the outside registers timed out")
 (out / "outside_abc.log").write_text(run.stdout + run.stderr)
 if run.returncode or "Networks are equivalent" not in run.stdout:
-    print("staging proof: the registers outside the fan-out are NOT proved equal, see outside_abc.log")
+    print(f"{title}: the registers outside the fan-out are NOT proved equal, see outside_abc.log")
     sys.exit(1 if "UNDECIDED" in run.stdout or "NOT EQUIVALENT" in run.stdout else 2)
-print(f"staging proof: registers outside the fan-out equal in both designs ({time.time() - start:.0f} s)")
+print(f"{title}: registers outside the fan-out equal in both designs ({time.time() - start:.0f} s)")
 
 # then the invariants and the compared outputs, with the outside registers equal as proved
 connections = ["    .clk(clk)"] + [f"    .{prefix}_{n[6:]}({prefix}_{n})" for n in probed for prefix in ("f", "m")]
-body = ["  staging_invariants u_invariants (", ",\n".join(connections), "  );", "  assign differs = 1'b0;",
-        "`ifdef FORMAL", "  always @* begin", "    outside_equal: assume (f_probe_outside == m_probe_outside);"]
-body += [f"    {n}_equal: assert (f_{n} == m_{n});" for n in compared]
+body = ["  wire compare;"] if options.gated else []
+connections += ["    .compare(compare)"] if options.gated else []
+body += ["  staging_invariants u_invariants (", ",\n".join(connections), "  );", "  assign differs = 1'b0;",
+         "`ifdef FORMAL", "  always @* begin", "    outside_equal: assume (f_probe_outside == m_probe_outside);"]
+if options.gated:
+    body += ["    if (compare) begin"] + [f"      {n}_equal: assert (f_{n} == m_{n});" for n in compared] + ["    end"]
+else:
+    body += [f"    {n}_equal: assert (f_{n} == m_{n});" for n in compared]
 miter("staging_miter", outputs, body + ["  end", "`endif"])
 header = ["module staging_invariants (", ",\n".join(["  input clk"] + [
-    f"  input {declare(len(ports[n]['bits']))}{prefix}_{n[6:]}" for n in probed for prefix in ("f", "m")])]
+    f"  input {declare(len(ports[n]['bits']))}{prefix}_{n[6:]}" for n in probed for prefix in ("f", "m")]
+    + (["  output compare"] if options.gated else []))]
 header += [");", '`include "staging_invariants.svh"', "endmodule"]
 (out / "staging_invariants.sv").write_text("\n".join(header) + "\n")
-shutil.copy(root / "tests/proof/staging_invariants.svh", out / "staging_invariants.svh")
+shutil.copy(root / options.invariants, out / "staging_invariants.svh")
 
 # unknown values of the RTL take 0 in both designs, and the start flag and monitors start at 0
 (out / "staging.sby").write_text(f"""[options]
@@ -299,7 +330,7 @@ except subprocess.TimeoutExpired:
 summary = [line for line in (out / "sby.log").read_text().splitlines() if "summary:" in line or "DONE" in line]
 print("\n".join(summary[-6:]))
 verdict = next((line.split("DONE (")[1].split(",")[0] for line in summary if "DONE (" in line), None)
-print(f"staging proof: {verdict or 'no verdict'} after {time.time() - start:.0f} s ({status}), {len(compared)} "
+print(f"{title}: {verdict or 'no verdict'} after {time.time() - start:.0f} s ({status}), {len(compared)} "
       f"outputs compared, induction depth {options.depth}")
 if verdict == "PASS" and status == 0:
     sys.exit(0)
