@@ -1135,12 +1135,13 @@ GRADE_CHECKS_BAD = check-abstract-grades-bad
 endif
 
 checks: check-floorplan check-floorplan-routed check-spares check-latency check-slvt check-fanout check-lane-stages m7-coupling \
-  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof macro-drop $(GRADE_CHECKS)
+  m7-clock-split check-scan-enable scan-sim reset-x-sim check-view-timing check-abstract staging-proof survivor-proofs \
+  macro-drop $(GRADE_CHECKS)
 
 # each check of the routed design on its bad input, which must fail
 checks-bad: check-floorplan-bad check-spares-bad check-latency-bad check-slvt-bad check-fanout-bad check-lane-stages-bad m7-coupling-bad \
   m7-clock-split-bad scan-sim-bad reset-x-sim-bad clock-tree-bad check-scan-enable-bad check-view-timing-bad check-abstract-bad \
-  staging-proof-bad macro-drop-bad $(GRADE_CHECKS_BAD)
+  staging-proof-bad survivor-proofs-bad macro-drop-bad $(GRADE_CHECKS_BAD)
 CHECKS = checks checks-bad
 
 # the static drop at each SRAM macro, from the node voltages of sign-off's IR analysis, which the sign-off run
@@ -1215,6 +1216,49 @@ staging-proof-bad:
 staging-equivalence:
 	@mkdir -p $(BUILD)
 	$(call staging_equivalence,$(shell cd $(BUILD) && pwd -P)/staging_equivalence)
+
+# the three survivors of sign-off's mutant check that release 1.6 brought, each proved in the same way
+# on its mutant (tests/cases/survivor_NAME.patch) with invariants of its own, the outputs compared from
+# the first reset on: the hold product registers loading on every cycle, bit 2 of lane 3's hold product
+# inverted (with every valid plane staged assumed to have bits 3:0 of its offset and slopes at zero, as
+# the proof asserts of every plane written), and slope_x copy 0's reset term inverted
+SURVIVOR_PROOF = $(BUILD)/survivor_proof
+SURVIVORS = hold_load product_bit copy_reset
+SURVIVOR_ARGS_hold_load = --invariants tests/proof/hold_load_invariants.svh \
+  --root '=g_lane\[[0-9]+\]\.u_lane\.g_product\.g_multiply\.r4_product' \
+  --root-name "the hold product registers' fan-out" --title "hold product proof"
+SURVIVOR_ARGS_product_bit = --probes tests/proof/product_bit_probes.txt --invariants tests/proof/product_bit_invariants.svh \
+  --root 'g_lane[3].u_lane.g_product.product' --root-name "lane 3's product's fan-out" --title "product bit proof"
+SURVIVOR_ARGS_copy_reset = --invariants tests/proof/copy_reset_invariants.svh --root 'u_bcast.g_copy[0].bc_sx_copy' \
+  --root-name "slope_x copy 0's fan-out" --title "copy reset proof"
+survivor_proof = python3 scripts/staging_proof.py tests/cases/survivor_$(1).patch $(SURVIVOR_PROOF)/$(1) --gated \
+  $(SURVIVOR_ARGS_$(2))
+.PHONY: survivor-proofs survivor-proofs-bad
+survivor-proofs: $(addprefix survivor-proof-,$(SURVIVORS))
+survivor-proofs-bad: $(addprefix survivor-proof-bad-,$(SURVIVORS))
+
+survivor-proof-%:
+	@mkdir -p $(SURVIVOR_PROOF)
+	$(call survivor_proof,$*,$*)
+
+# each bad input (tests/cases/survivor_NAME_bad.patch) must fail the testbench on a patched copy of the
+# RTL, which shows that it changes an output, and the proof must end without a pass, as FAIL or UNKNOWN
+survivor-proof-bad-%:
+	@mkdir -p $(SURVIVOR_PROOF)
+	@copy=$(SURVIVOR_PROOF)/$*_bad_rtl ; log=$(SURVIVOR_PROOF)/$*_bad_bench.log ; \
+	$(call rtl_copy,$$copy,survivor_$*_bad) || { echo "survivor-proof-bad-$*: the patch does not apply" >&2; exit 1; } ; \
+	$(call simulate,$(wildcard tb/models/*.v) $(addprefix $$copy/,$(RTL_FILES)) $(BENCH_FILES),$(BENCH_TOP),+test=random +seed=2,$$log) ; \
+	grep -m 1 '^ERROR cycle' $$log ; \
+	if [ "$$(tail -1 $$log)" != "BENCH FAIL" ]; then \
+	  tail -3 $$log ; echo "survivor-proof-bad-$*: the testbench did not fail the bad input" >&2; exit 1; \
+	fi
+	@$(call survivor_proof,$*_bad,$*) > $(SURVIVOR_PROOF)/$*_bad.log 2>&1 ; status=$$? ; \
+	grep ' proof: \|failed assertion\|Assert failed' $(SURVIVOR_PROOF)/$*_bad.log ; \
+	if [ $$status = 1 ] && grep -q ' proof: \(FAIL\|UNKNOWN\) after' $(SURVIVOR_PROOF)/$*_bad.log; then \
+	  echo "survivor-proof-bad-$*: the testbench failed the bad input and the proof did not pass it, as they must"; \
+	else \
+	  echo "survivor-proof-bad-$*: the proof did not end in FAIL or UNKNOWN on the bad input (exit $$status)" >&2; exit 1; \
+	fi
 
 # every tool that the flow, the checks and the sign-off call must be installed
 OPEN_TOOLS = signoff verilator yosys yosys-abc sby yices-smt2 klayout openroad python3 patch
