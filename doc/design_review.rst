@@ -32,14 +32,15 @@ pixel delays removed, gated products), and row B1 from the review of its
 change that idles the macros and holds the broadcast for candidates whose
 plane is not valid and for packer reads that a record does not use. Each of
 those reviews traced the RTL cycle by cycle, ran simulations of its own,
-and was made before the first layout that carried the change. Rows W1 to
-W7 come from the review of the wide-memory derivative's plan (two 256x256
-depth macros), by reading the requirements, the plan, the kit's macro
-views and the grades' RTL. It worked the cases of a fill beat against a
-read of the same macro, a fill and a read of one slot, the fitter's anchor
-reads, reset in mid-tile, the macro edge against its channel, the drop at
-6 mW a macro and the spares' reach, and it came before the derivative's
-RTL was written.
+and was made before the first layout that carried the change. Row A5 comes
+from a review of release 1.6 after its sign-off. Rows W1 to W7 come from
+the review of the wide-memory derivative's plan (two 256x256 depth
+macros), by reading the requirements, the plan, the kit's macro views and
+the grades' RTL. It worked the cases of a fill beat against a read of the
+same macro, a fill and a read of one slot, the fitter's anchor reads, reset
+in mid-tile, the macro edge against its channel, the drop at 6 mW a macro
+and the spares' reach, and it came before the derivative's RTL was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +562,26 @@ RTL was written.
        missing ``BENCH PASS``. Sign-off takes no checker bound into the
        design (its ``design`` check refuses a bench that reaches inside), so
        the checkers run in CI only.
-     - ``make bench-extra-bad``; the three equivalent mutant survivors
-       stand listed (README, section Status).
+     - ``make bench-extra-bad``; the three mutant survivors in row A5.
+   * - A5
+     - Three mutants of release 1.6's change survive sign-off's mutant check
+       (runs 40 and 41): the hold product registers loading on every cycle
+       (12), bit 2 of lane 3's hold product inverted (23), and slope_x copy
+       0's reset term inverted (92). Each was argued to change no output,
+       and none was proved.
+     - minor
+     - None in the design. Each mutant is proved equal to the RTL at every
+       port and macro pin from the first reset on, by induction with
+       invariants of its own (``tests/proof``). The proof of mutant 23
+       assumes that every valid plane staged from the candidate macro has
+       bits 3:0 of its offset and slopes at zero, and proves it of every
+       plane written; that a plane read is one written stays argued.
+     - ``make survivor-proofs``: 12 by ``survivor-proof-hold_load``, 23 by
+       ``survivor-proof-product_bit`` (under the assumption), 92 by
+       ``survivor-proof-copy_reset``. ``make survivor-proofs-bad``: the
+       hold registers loading with the entry registers, bit 6 of lane 3's
+       hold product inverted, and copy 0's reset term taken with AND; the
+       testbench fails each, and each proof ends UNKNOWN.
    * - B1
      - Undoing every part of the change that idles the macros and holds the
        broadcast for unused work passed every check, since the RTL's
