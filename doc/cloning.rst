@@ -15,7 +15,10 @@ arithmetic stages on the routed database of each speed grade of release
 *Akagi-ZRC plan*, section Cloning and stage balance, derives the sizes.
 Both grades have the same RTL, and so the same registers and copies; their
 loads differ because synthesis builds the arithmetic behind them
-differently at each period. At 1,200 MHz the layout keeps the logic cells
+differently at each period. The wide-memory derivative of release 1.7
+(run 42), the 1,000 MHz grade with its depth store in two 256x256 macros,
+has the same registers and copies too, and its tables follow each
+grade's. At 1,200 MHz the layout keeps the logic cells
 behind the broadcast registers as synthesis left them, so that no repair
 copies or rebuilds them and adds loads (*Akagi-ZRC plan*, section Speed
 grades).
@@ -87,6 +90,28 @@ plan*, section Speed grades). With copies 1 and 2 merged into copy 3 (154
 loads moved), 24 registers drive more than 24 loads, the worst 41, and the
 check fails.
 
+The wide-memory derivative (run 42, ``make GRADE=wide check-fanout``):
+
+==================  ====  =====  ===========================================================================
+Register            Bits  Most   Loads by bit
+==================  ====  =====  ===========================================================================
+offset              32    5      2 2 2 2 2 4 3 3 4 4 5 3 4 3 4 3 4 3 4 3 3 4 3 3 4 3 3 4 4 4 4 3
+slope_y             26    18     11 8 9 11 9 14 14 14 16 17 17 16 15 14 14 18 11 14 14 12 16 12 17 18 12 10
+valid               1     3      3
+candidate_valid     1     3      3
+slope_x, copy 0     26    2      2 in every bit
+slope_x, copy 1     26    12     5 7 7 8 5 4 6 10 9 8 10 9 10 12 10 9 9 8 9 10 10 12 12 10 7 4
+slope_x, copy 2     26    11     5 4 5 4 4 4 8 6 9 8 9 10 11 11 9 10 10 11 9 9 10 8 9 9 8 8
+slope_x, copy 3     26    17     7 7 8 8 9 12 11 14 11 13 15 14 17 13 16 17 16 14 13 13 15 12 16 10 7 6
+==================  ====  =====  ===========================================================================
+
+No broadcast register drives more than 18 loads (slope_y bits 15 and 23).
+The derivative's netlist is synthesized from the same RTL at the same
+period, but the different depth port gives synthesis other choices in the
+adders behind the broadcast, and the repairs then work on another
+placement, so the loads differ from the 1,000 MHz grade's by a few in most
+bits.
+
 Stage balance
 -------------
 
@@ -127,3 +152,23 @@ The worst paths lie between 571.1 and 621.5 ps, a spread of 50.4 ps against
 the limit of 250 ps (81.9 ps in release 1.4). R3 is again the longest stage,
 a slope_x product. With the cells ahead of R6 slowed by 60%, the spread is
 307.5 ps and the check fails.
+
+The wide-memory derivative (run 42, ``make GRADE=wide check-lane-stages``):
+
+=====  =========  =================  ==========  ================================================================
+Stage  Endpoints  Worst path (ps)    Slack (ps)  Worst path
+=====  =========  =================  ==========  ================================================================
+R3     282        761.1              92.0        ``g_copy[2].bc_sx_copy[2]`` to ``g_lane[5]`` product ``r3_product[26]``
+R4     258        765.6              95.5        ``u_row_base.r3_offset[10]`` to ``u_row_base.g_pairs.r4_even[30]``
+R5     700        729.5              106.5       ``r4_even[3]`` to ``g_lane[5].u_lane.r5_equal``
+R6     334        642.0              139.0       ``g_lane[14]`` carry of R5 to ``g_lane[14].u_lane.r6_equal``
+R7     16         634.3              140.8       ``g_lane[7]`` carry of R6 to ``g_lane[7].u_lane.r7_match``
+=====  =========  =================  ==========  ================================================================
+
+The worst paths lie between 634.3 and 765.6 ps, a spread of 131.3 ps
+against the limit of 250 ps (106.1 ps in the 1,000 MHz grade of run 40).
+R4, the row base, is the longest stage. The lanes spread over both
+channels and the centre column between the wide macros: the median cell of
+each row-0 lane stands at x 60.7 to 102.2 um and that of each row-1 lane at
+65.3 to 85.6 um, so the product that a row-1 lane takes from the row-0 lane
+of its x in R5 runs up to about 30 um. R5 still ends 36 ps short of R4.

@@ -15,7 +15,53 @@ the same commit, and what a top changes when it swaps grades. Release 1.3.1's
 layouts move none of those figures by more than the amounts that section
 Release 1.3.1 gives, and section Release 1.4 gives the figures of release 1.4,
 which is built again from the RTL. Section Release 1.6 gives what release 1.6,
-built again from the RTL with lower power, changes for a top.
+built again from the RTL with lower power, changes for a top, and section
+Release 1.7 what a top sees of the wide-memory derivative, a third build of
+the same RTL with five macros in the 1,000 MHz grade's outline and pins.
+
+Release 1.7
+-----------
+
+Release 1.7 adds the wide-memory derivative ``akagi_zrc_wide`` (``make
+GRADE=wide``), the 1,000 MHz grade with its depth store in two 256x256
+macros (*Akagi-ZRC plan*, section Wide-memory derivative), and keeps
+release 1.6's two grades as they were. What a top sees of the derivative,
+against the 1,000 MHz grade of release 1.6 (run 40):
+
+- Function, ports and rate: the same. The locked testbench passes on the
+  derivative's RTL, and the workload takes 72 cycles a tile.
+- Pins, outline and abstract: the same. The derivative's abstract has the
+  size and every pin of the 1,000 MHz grade's abstract
+  (``check-abstract-grades``), and the same 848 reserved M7 tracks are
+  open, so a top can take either block without moving a wire.
+- Macros: five instead of six. Two ``fakeram7_256x256``
+  (``u_depth_port.g_wide.u_depth_ram_even.u_macro`` and
+  ``u_depth_ram_odd``) stand where the outer macros of the grade's pairs
+  stand, and the candidate and mask macros are where they were.
+- Power on the workload at TT: 37.86 mW against 43.71 mW. The macros'
+  Liberty part is 29.55 mW against 35.26 mW, since two clock pins fewer are
+  charged on every cycle and two macros' leakage of 0.129 mW each is gone.
+  The standard cells take 8.31 mW against 8.44 mW. Leakage in all is
+  0.531 mW against 0.788 mW.
+- Timing: setup +86.6 ps at SS, hold +34.1 ps at SS and +9.9 ps at FF; with
+  the top's M7 wires +61.22 and +9.62 ps, and with the clock tree split
+  +36.69 and +7.39 ps (run 40: +58.53 and +8.83, +30.55 and +7.53 ps).
+- Drop: 1.57% on VDD and 1.02% on VSS (estimates, with 6 mW drawn from
+  each 256x256 macro and 3 mW from the others). The worst spot of each rail
+  is still at the mask macro.
+- Scan: the same 16 chains of 568 or 569 flip-flops on the same ports.
+- Spares: 30 clusters of the same kinds, all free: the grade's 27 under the
+  same names, eight of them moved clear of the wide macros, and three more
+  for the fetch unit's control registers below the even macro.
+- Views: the same set (GDS, LEF abstract, netlist, SPEF, SDC of both modes,
+  Liberty at SS, TT and FF), built from the derivative's database.
+
+In the two grades, only the names of the four 256x128 depth macros change,
+which now stand in a generate block
+(``u_depth_port.g_pairs.u_depth_ram0.u_macro`` to ``u_depth_ram3``), and
+with them the names of their clock buffers and nets
+(``clkbuf_macro_u_depth_port_g_pairs_u_depth_ram0_u_macro``). Every other
+instance, net, shape and figure is release 1.6's.
 
 Release 1.6
 -----------

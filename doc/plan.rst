@@ -1213,9 +1213,13 @@ product slope_x * x of the row-0 lane of the same x (26 to 29 bits) in its
 R5 stage, so the two lanes of one x are drawn together. Either the pixels
 of one row cross the centre column on their way from R1 to the lane (24
 bits a lane, a whole cycle of transport), or, where the two lanes of an x
-stand in different channels, the products cross inside R4 to R5. The first
-placement shows which, and the routed stage report bounds the lane stages
-within 250 ps as in the grades. The read
+stand in different channels, the products cross inside R4 to R5. In the
+derivative's layout (run 42) the lanes spread over both channels and the
+centre column, the row-0 lanes somewhat east of the row-1 lanes, and a
+product runs up to about 30 um to its row-1 lane. The lane stages stay
+within 131.3 ps of each other against the specification's 250 ps, and R5
+ends 36 ps short of the longest stage, the row base's R4 (*Akagi-ZRC
+cloning and stage balance*). The read
 bits use 192 of the 575 M4 tracks along the lower 27.6 um of the edge and
 the write bits 192 of 577 along the band above it, one track in three, and
 the channel's other side is the centre column, which has no pins.
@@ -1260,12 +1264,15 @@ reported with the run.
 Spare cells and flow
 ~~~~~~~~~~~~~~~~~~~~
 
-The derivative holds spare clusters of the same kinds, at the same reach of
-the control registers: every control register has a cluster within 30 um
-and three within 60 um. Six of the 1,000 MHz grade's 27 sites fall inside
-the wide macros or their halos, so the derivative has its own table,
-written from its own first placement, and the spare check holds it to the
-table's count, which is 27 if the regions and the reach give that many. It keeps the reserved M7 tracks, the power
+The derivative holds the 1,000 MHz grade's 27 spare clusters, of the same
+kinds, under the same names and at the same reach of the control
+registers: every control register has a cluster within 30 um and three
+within 60 um. Eight of the 27 sites of the grade's table fall inside a wide
+macro or its halo (with the cluster's own half width), and each moves to
+the nearest free point, clear of the macro. The fetch unit's control
+registers below the even macro then lie out of reach, so the placement
+adds three clusters for them, 30 in all, and the spare check holds the
+derivative to that count. It keeps the reserved M7 tracks, the power
 recovery stage and the split ECO of release 1.6 with the 1,000 MHz grade's
 settings. Ideas are judged at placement and global route, and detailed
 routing starts only with no overflow and setup nearly met.
