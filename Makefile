@@ -912,7 +912,7 @@ scan-sim-bad: $(VERIFY)/models/models.f $(VERIFY_NETLIST) $(VERIFY_CHAINS)
 
 # four-state reset from X: no control output unknown after reset, and a command taken at once
 reset-x-sim: $(VERIFY)/models/models.f $(VERIFY_NETLIST) $(RTL_FILES)
-	python3 scripts/reset_x.py rtl $(VERIFY)/reset_x/rtl \
+	python3 scripts/reset_x.py rtl $(VERIFY)/reset_x/rtl --design-file $(DESIGN_FILE) \
 	  --models $(VERIFY)/models/project_models.f --simulator '$(verify_simulator)'
 	python3 scripts/reset_x.py $(VERIFY_NETLIST) $(VERIFY)/reset_x/netlist \
 	  --models $(VERIFY)/models/models.f --simulator '$(verify_simulator)'

@@ -34,7 +34,8 @@ def cut_reset(netlist_path, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation of the RTL or a netlist")
-    parser.add_argument("design", help="a netlist, or 'rtl' for the sources in design.json")
+    parser.add_argument("design", help="a netlist, or 'rtl' for the sources of the design file")
+    parser.add_argument("--design-file", default="design.json", help="the build's design file, for 'rtl'")
     parser.add_argument("work_dir", type=Path)
     parser.add_argument("--models", required=True, help="file list of the models that the design needs")
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {log}")
@@ -44,7 +45,7 @@ def main():
     options.work_dir.mkdir(parents=True, exist_ok=True)
     try:
         if options.design == "rtl":
-            design = json.loads((ROOT / "design.json").read_text())
+            design = json.loads((ROOT / options.design_file).read_text())
             sources = [str(ROOT / name) for name in design["files"]]
         else:
             netlist_path = Path(options.design)
