@@ -62,8 +62,15 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 6} {
-  miss "found [llength $macros] macros, expected 6"
+# the depth macros of the settings' north row, and the candidate and mask macros
+set expected_macros 2
+foreach {name orientation} $depth_row {
+  if {$name ni {channel centre}} {
+    incr expected_macros
+  }
+}
+if {[llength $macros] != $expected_macros} {
+  miss "found [llength $macros] macros, expected $expected_macros"
 }
 foreach inst $macros {
   set box [$inst getBBox]
