@@ -4,7 +4,9 @@ Akagi-ZRC interface
 Akagi-ZRC takes tile descriptors on its command port, reads each 8x8 depth
 tile from the L2 slice over AXI4, tries to describe the tile with up to four
 planes, and sends one record per tile to the compression-metadata cache.
-Every port is sampled and driven on the rising edge of ``clk``.
+Every port is sampled and driven on the rising edge of ``clk``. The two
+speed grades and the wide-memory derivative have this interface alike,
+cycle for cycle.
 
 Ports
 -----

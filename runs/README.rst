@@ -5,7 +5,8 @@ Each run that decided something has a record in this folder. Slacks are the
 worst at SS in mode ``func`` for setup and the worst over the corners for
 hold. Overflow is the global router's, DRC counts the markers that sign-off
 judges, and area is the standard-cell area of the routed design (the six
-macros add 7,724.6 um2 of LEF outline). A dash marks a figure that the run
+macros add 7,724.6 um2 of LEF outline, and the wide-memory derivative's
+five of runs 42 and 45 add 7,692.7 um2). A dash marks a figure that the run
 did not keep.
 
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
@@ -52,6 +53,10 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 39     4f64c29  route (1200)     +83.7     0         +9.8       --        --     6,203.8      trials
 40     d13d6ad  make signoff     +86.9     0         +9.9       0         0      5,418.6      PASS, release
 41     d13d6ad  make signoff     +83.7     0         +9.8       0         0      6,203.8      PASS, release
+42     718bfff  make signoff     +86.6     0         +9.9       0         0      5,429.6      FAIL, record, reset-x
+43     d6abb28  make signoff     +86.9     0         +9.9       0         0      5,418.6      PASS, release
+44     d6abb28  make signoff     +83.7     0         +9.8       0         0      6,203.8      PASS, release
+45     d6abb28  make signoff     +86.6     0         +9.9       0         0      5,429.6      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Runs 12 to 14, 16, 18, 20, 22, 24, 26, 29 and 32 are of the 1,200 MHz grade (``GRADE=1200``, period
@@ -128,3 +133,4 @@ Records:
 - Run 34: trial layouts of release 1.6's power recovery
 - Runs 35 to 38: release 1.6
 - Runs 39 to 41: the 1,200 MHz grade's leakage, and release 1.6 signed off
+- Runs 42 to 45: the wide-memory derivative, and release 1.7
