@@ -654,9 +654,13 @@ written.
        wide macros or their halos (c12, c15, c18, c21, c25, c26), so the
        count of 27 was asserted, not derived.
      - minor
-     - The derivative writes its own site table from its own first
-       placement, with the same kinds and reach.
-     - The derivative's spare check.
+     - The derivative places the grade's 27 sites, each site inside a
+       macro or its halo moved to the nearest free point (eight of them),
+       and the placement adds a site for each control register then out of
+       reach (three): 30 clusters of the same kinds and reach, which its
+       settings give the spare check.
+     - The derivative's spare check (runs 42 and 45: 30 clusters placed,
+       tied, unloaded and within reach).
    * - W7
      - Text: the macro has 523 signal pins on its edge, not 525; it is
        0.19 um short of twice the 256x128 macro's width; a read cannot
