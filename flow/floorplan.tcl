@@ -40,12 +40,7 @@ proc find_macro {wrapper} {
   }
   error "no macro inside $wrapper"
 }
-set depth_macros {}
-foreach {name orientation} $depth_row {
-  if {$name ni {channel centre}} {
-    lappend depth_macros [find_macro $name]
-  }
-}
+set depth_macros [lmap name $depth_wrappers { find_macro $name }]
 set candidate_macro [find_macro u_cand_ram]
 set mask_macro [find_macro u_mask_ram]
 set depth_master [[lindex $depth_macros 0] getMaster]

@@ -63,12 +63,7 @@ foreach inst [$block getInsts] {
   }
 }
 # the depth macros of the settings' north row, and the candidate and mask macros
-set expected_macros 2
-foreach {name orientation} $depth_row {
-  if {$name ni {channel centre}} {
-    incr expected_macros
-  }
-}
+set expected_macros [expr {[llength $depth_wrappers] + 2}]
 if {[llength $macros] != $expected_macros} {
   miss "found [llength $macros] macros, expected $expected_macros"
 }

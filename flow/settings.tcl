@@ -211,3 +211,11 @@ set large_picture_width 1800
 if {$grade != 1000} {
   source flow/settings_$grade.tcl
 }
+
+# the depth macros' wrappers, in the north row's order
+set depth_wrappers {}
+foreach {name orientation} $depth_row {
+  if {$name ni {channel centre}} {
+    lappend depth_wrappers $name
+  }
+}

@@ -88,26 +88,22 @@ item aspect_ratio [expr {$aspect <= $max_aspect_ratio}] \
 # macros: the depth macros by the grade's north row, the candidate and mask macros by the plan
 set expected_orient {}
 foreach {name orientation} $depth_row {
-  if {$name ni {channel centre}} {
+  if {$name in $depth_wrappers} {
     dict set expected_orient $name $orientation
   }
 }
 dict set expected_orient u_cand_ram R0
 dict set expected_orient u_mask_ram MY
 set macros {}
+set macro_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    incr macro_count
     foreach wrapper [dict keys $expected_orient] {
       if {[regexp "(^|\\.)$wrapper\\." [$inst getName]]} {
         dict set macros $wrapper $inst
       }
     }
-  }
-}
-set macro_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    incr macro_count
   }
 }
 if {[dict size $macros] != [dict size $expected_orient] || $macro_count != [dict size $expected_orient]} {
@@ -130,21 +126,16 @@ foreach {name orientation} $depth_row {
   }
 }
 set x [expr {[$core xMax] - $row_width}]
-set names {}
-foreach {name orientation} $depth_row {
-  lappend names $name
-}
 set channels {}
-foreach {name orientation} $depth_row {
+for {set index 0} {$index < [llength $depth_row]} {incr index 2} {
+  set name [lindex $depth_row $index]
   switch $name {
     channel - centre {
       set width [expr {round(($name eq "channel" ? $channel_width : $centre_width) * $dbu)}]
       if {$name eq "channel"} {
         # a channel between two macros holds a facing pair's pins on both sides
-        set index [lsearch -exact $names channel]
-        set names [lreplace $names $index $index used]
-        set neighbours [list [lindex $names [expr {$index - 1}]] [lindex $names [expr {$index + 1}]]]
-        set kind [expr {[llength [lsearch -all -inline -not -regexp $neighbours {^(channel|centre|used)$}]] == 2 ? "pair" : "side"}]
+        set neighbours [list [lindex $depth_row $index-2] [lindex $depth_row $index+2]]
+        set kind [expr {[lindex $neighbours 0] in $depth_wrappers && [lindex $neighbours 1] in $depth_wrappers ? "pair" : "side"}]
         lappend channels [list $x [expr {$x + $width}] $kind]
       }
       set x [expr {$x + $width}]

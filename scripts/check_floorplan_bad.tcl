@@ -15,12 +15,6 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # the second depth macro of the north row turned away from its channel
-set depth_wrappers {}
-foreach {name orientation} $depth_row {
-  if {$name ni {channel centre}} {
-    lappend depth_wrappers $name
-  }
-}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match "*[lindex $depth_wrappers 1].*" [$inst getName]]} {
     $inst setPlacementStatus PLACED
