@@ -91,9 +91,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 # pins toward their channel, with the fitter and broadcast logic in the centre column
 set depth_bottom [expr {$core_top - $macro_height}]
 set x [expr {$core_left + $west_strip}]
+set channel_spans {}
 foreach {name orientation} $depth_row {
   switch $name {
     channel {
+      lappend channel_spans [list $x [expr {$x + $channel_width}]]
       set x [expr {$x + $channel_width}]
     }
     centre {

@@ -42,17 +42,19 @@ proc port_names {pattern {first 0} {last 1000000}} {
   return $names
 }
 
-# read data over the channels whose lanes take it
-set channel_a_left [expr {$depth0_left + $macro_width}]
-set channel_b_left [expr {$depth2_left + $macro_width}]
-set_io_pin_constraint -pin_names [port_names axi_rdata* 0 127] \
-  -region top:[expr {$channel_a_left + $macro_halo_x}]-[expr {$channel_a_left + $channel_width - $macro_halo_x}]
-set_io_pin_constraint -pin_names [port_names axi_rdata* 128 255] \
-  -region top:[expr {$channel_b_left + $macro_halo_x}]-[expr {$channel_b_left + $channel_width - $macro_halo_x}]
+# read data over the channels whose lanes take it, west channel first, from the floorplan's north row
+if {[llength $channel_spans] != 2} {
+  error "pins: the north row has [llength $channel_spans] channels, not two"
+}
+foreach {first last} {0 127 128 255} span $channel_spans {
+  lassign $span left right
+  set_io_pin_constraint -pin_names [port_names axi_rdata* $first $last] \
+    -region top:[expr {$left + $macro_halo_x}]-[expr {$right - $macro_halo_x}]
+}
 
 # read address and the rest of the read channel over the north-west logic
 set axi_others [concat [port_names axi_ar*] [port_names axi_rvalid] [port_names axi_rready] [port_names axi_rresp*] [port_names axi_rlast]]
-set_io_pin_constraint -pin_names $axi_others -region top:$core_left-$channel_a_left
+set_io_pin_constraint -pin_names $axi_others -region top:$core_left-[lindex $channel_spans 0 0]
 
 # command port north of the clock and reset, metadata south of them
 set west_middle [expr {($core_bottom + $core_top) / 2}]
