@@ -724,7 +724,7 @@ sim:
 # the bench runs that sign-off's twelve leave out (the plan, section Verification), at the period of
 # each grade. The simulator exits 0 on BENCH FAIL, so a run passes only when its last line is BENCH PASS,
 # and only when the simulator exits 0, which it does not after a failed assertion
-BENCH_EXTRA_RUNS = test=config,seed=10
+BENCH_EXTRA_RUNS = test=config,seed=10 test=one_depth,seed=13
 BENCH_PERIODS := $(shell python3 -c 'import json; print(" ".join(str(json.load(open(name))["clocks"][0]["period_ns"]) \
   for name in ("design.json", "design_1200.json")))')
 bench_passed = [ $(2) = 0 ] && [ "$$(tail -1 $(1))" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|^ERROR' $(1)

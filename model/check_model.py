@@ -38,6 +38,14 @@ def plane_fields(record, place):
             model.to_signed(field(record, base + 58, 26), 26))
 
 
+def one_depth_record(tag, value):
+    return tag | 1 << 18 | 64 * value << 160
+
+
+def one_flat_plane(record, status):
+    return status == model.STATUS_COMPRESSED and field(record, 18, 3) == 1 and plane_fields(record, 0)[1:] == (0, 0)
+
+
 # geometry from the specification's examples
 
 geometry = model.candidate_geometry(5)
@@ -54,16 +62,23 @@ for candidate in range(16):
     expected_span = 1 if kind == 3 else 1 << kind
     check(f"candidate {candidate} span size", abs(span_x) == expected_span and abs(span_y) == expected_span)
 
-# constant tile: sixteen tied candidates, candidate 0 taken, sent as one beat
+# constant tile: sixteen tied candidates, candidate 0 taken, sent as one plane with both slopes zero in four beats
 
 tile = tile_from(lambda x, y: 0x123456)
 record, status = record_of(tile, tag=0xBEEF)
-expected = 0xBEEF | 3 << 16 | 1 << 18 | 0x123456 << 32
+expected = 0xBEEF | 1 << 18 | 0x123456 * 64 << 160
 check("constant tile record", record == expected, hex(record))
-check("constant tile status", status == model.STATUS_CONSTANT)
+check("constant tile status", status == model.STATUS_COMPRESSED)
 beats = model.record_beats(record, status)
-check("constant tile one beat", beats == [expected], [hex(beat) for beat in beats])
-check("constant tile reserved zero", field(record, 21, 11) == 0 and record >> 56 == 0, hex(record))
+check("constant tile four beats", beats == [0xBEEF | 1 << 18, 0x048D1580 << 32, 0, 0], [hex(beat) for beat in beats])
+check("constant tile reserved zero", field(record, 21, 11) == 0 and field(record, 32, 128) == 0 and record >> 192 == 0,
+      hex(record))
+
+tile = tile_from(lambda x, y: 0x07AEC4)
+record, status = record_of(tile, tag=0xC001, plane_limit=1)
+beats = model.record_beats(record, status)
+check("constant tile at 0x07aec4 beats", beats == [0xC001 | 1 << 18, 0x01EBB100 << 32, 0, 0],
+      [hex(beat) for beat in beats])
 
 # garbage in bits 31 to 24 is ignored
 
@@ -84,13 +99,14 @@ check("integer plane unused slots zero", field(record, 244, 268) == 0)
 values = [0, model.DEPTH_MASK] + [1 << bit for bit in range(24)] + [model.DEPTH_MASK ^ 1 << bit for bit in range(24)]
 for value in values:
     record, status = record_of(tile_from(lambda x, y: value), tag=0x0F0F)
-    check(f"constant depth {value:#x}", status == 3 and record == 0x0F0F | 0x7 << 16 | value << 32, hex(record))
+    check(f"constant depth {value:#x}", status == 0 and record == one_depth_record(0x0F0F, value), hex(record))
+    check(f"constant depth {value:#x} four beats", len(model.record_beats(record, status)) == 4)
 
 # a plane limit of 1 to 4 never changes a constant tile
 
 for limit in range(1, 5):
     record, status = record_of(tile_from(lambda x, y: 0xABCDEF), tag=limit, plane_limit=limit)
-    check(f"constant tile at limit {limit}", status == 3 and record == limit | 0x7 << 16 | 0xABCDEF << 32)
+    check(f"constant tile at limit {limit}", status == 0 and record == one_depth_record(limit, 0xABCDEF), hex(record))
 
 # a plane limit of 0 sends every tile without a read error uncompressed, with the off bit
 
@@ -128,13 +144,13 @@ for name, function, fields in [
     check(f"single slope {name}", status == 0 and field(record, 18, 3) == 1 and plane_fields(record, 0) == fields,
           (status, plane_fields(record, 0)))
 
-# one pixel a unit off a constant tile is never constant
+# one pixel a unit off a constant tile never gives one plane with both slopes zero
 
 for (x, y), delta in [((0, 0), 1), ((7, 7), -1), ((3, 3), 1), ((4, 4), -1), ((2, 0), 1), ((0, 4), -1),
                       ((1, 1), 1), ((6, 5), -1)]:
     tile = tile_from(lambda px, py: 0x400000 + (delta if (px, py) == (x, y) else 0))
     record, status = record_of(tile)
-    check(f"pixel ({x}, {y}) {delta:+d} not constant", status != 3, status)
+    check(f"pixel ({x}, {y}) {delta:+d} not one flat plane", not one_flat_plane(record, status), (status, hex(record)))
     record, status = record_of(tile, plane_limit=1)
     check(f"pixel ({x}, {y}) {delta:+d} at limit 1 uncompressed", status == 1, status)
 record, status = record_of(tile_from(lambda x, y: 500 + ((x, y) == (7, 0))))
@@ -309,14 +325,14 @@ events = [("command", model.config_command(1, 0x321)), ("command", model.descrip
 events += tile_beats(flat) + tile_beats(tile, lasts=[0] * 8)
 block.run(events)
 check("stream requests", [r["qos"] for r in block.requests] == [3, 3] and block.requests[1]["address"] == 0x500)
-check("stream records", [status for _, status in block.records] == [3, 2])
+check("stream records", [status for _, status in block.records] == [0, 2])
 check("stream first record", block.records[0][0] == record_of(flat, tag=1)[0])
 
 block = Block()
 events = [("command", model.descriptor_command(1, tag)) for tag in range(3)] + [("read",)] * 3
 events += tile_beats(flat, lasts=[0] * 8) + tile_beats(flat, lasts=[1] + [0] * 7) + tile_beats(flat)
 block.run(events)
-check("late rlast marks both tiles", [status for _, status in block.records] == [2, 2, 3])
+check("late rlast marks both tiles", [status for _, status in block.records] == [2, 2, 0])
 
 block = Block()
 events = [("command", model.descriptor_command(1, tag)) for tag in range(3)] + [("read",)] * 3
@@ -329,7 +345,7 @@ block = Block()
 events = [("beat", 0, 0, 1), ("command", model.descriptor_command(1, 9)), ("read",)] + tile_beats(flat)
 events += [("beat", 0, 2, 0)]
 block.run(events)
-check("beats with no read dropped", [status for _, status in block.records] == [3])
+check("beats with no read dropped", [status for _, status in block.records] == [0])
 
 block = Block()
 events = [("command", model.config_command(0, 1)), ("command", model.config_command(1, 0xFFF)),
@@ -343,7 +359,8 @@ block = Block()
 events = [("command", model.config_command(0, 0)), ("command", model.descriptor_command(1, 1)), ("read",)]
 events += tile_beats(flat)[:3] + [("reset",), ("command", model.descriptor_command(2, 2)), ("read",)] + tile_beats(flat)
 block.run(events)
-check("reset restores plane limit from 0", block.descriptors[0].plane_limit == 4 and block.records[0][1] == 3)
+check("reset restores plane limit from 0", block.descriptors[0].plane_limit == 4
+      and block.records[0] == (one_depth_record(2, 77), 0))
 
 # limit 0 written between descriptors, then 1 to 4, each for the tiles accepted after it
 
@@ -398,7 +415,7 @@ for trial in range(3000):
 for name, count in misses.items():
     check(f"random tiles {name}", count == 0, count)
 
-# constant exactly when every depth is equal
+# one plane with both slopes zero exactly when every depth is equal
 
 generator = random.Random(2)
 misses = 0
@@ -410,9 +427,9 @@ for trial in range(2000):
         tile[pixel] = (value + generator.choice([1, -1, generator.randrange(1, 1 << 24)])) & model.DEPTH_MASK
     record, status = record_of(tile, tag=trial, plane_limit=1 + trial % 4)
     flat = len({pixel & model.DEPTH_MASK for pixel in tile}) == 1
-    if (status == 3) != flat or (flat and record != (trial | 0x7 << 16 | value << 32)):
+    if one_flat_plane(record, status) != flat or (flat and record != one_depth_record(trial, value)):
         misses += 1
-check("random tiles constant exactly when flat", misses == 0, misses)
+check("random tiles one flat plane exactly when flat", misses == 0, misses)
 
 # committed vectors are the generator's
 

@@ -299,11 +299,15 @@ def main():
     statuses = [status for _, status in block.records]
     planes = [record >> 18 & 7 for record, status in block.records if status == model.STATUS_COMPRESSED]
     off = sum(record >> model.OFF_BIT & 1 for record, _ in block.records)
+    one_depth = [status for read, (_, status) in zip(block.reads, block.records)
+                 if len({pixel & model.DEPTH_MASK for pixel in read.pixels}) == 1]
     print(f"{len(block.descriptors)} tiles: {statuses.count(model.STATUS_COMPRESSED)} compressed "
           f"({', '.join(str(planes.count(count)) for count in range(1, 5))} with 1 to 4 planes), "
-          f"{statuses.count(model.STATUS_CONSTANT)} constant, "
           f"{statuses.count(model.STATUS_UNCOMPRESSED)} uncompressed ({off} off), "
-          f"{statuses.count(model.STATUS_READ_ERROR)} read errors")
+          f"{statuses.count(model.STATUS_READ_ERROR)} read errors; {len(one_depth)} tiles of one depth, "
+          f"{one_depth.count(model.STATUS_COMPRESSED)} of them compressed, "
+          f"{one_depth.count(model.STATUS_UNCOMPRESSED)} uncompressed and "
+          f"{one_depth.count(model.STATUS_READ_ERROR)} read errors")
 
 
 if __name__ == "__main__":

@@ -16,7 +16,6 @@ REGISTER_AR_ATTR = 0x01
 STATUS_COMPRESSED = 0
 STATUS_UNCOMPRESSED = 1
 STATUS_READ_ERROR = 2
-STATUS_CONSTANT = 3
 
 OFF_BIT = 21
 
@@ -175,15 +174,6 @@ def pack_record(tag, status, count=0, pixels=0, planes=(), off=False):
     return record
 
 
-def pack_constant(tag, depth_value):
-    assert 0 <= depth_value <= DEPTH_MASK
-    return (tag & 0xFFFF) | STATUS_CONSTANT << 16 | 1 << 18 | depth_value << 32
-
-
-def is_constant(chosen_planes):
-    return len(chosen_planes) == 1 and chosen_planes[0].slope_x == 0 and chosen_planes[0].slope_y == 0
-
-
 def record_beats(record, status):
     count = 4 if status == STATUS_COMPRESSED else 1
     return [record >> (128 * beat) & ((1 << 128) - 1) for beat in range(count)]
@@ -200,8 +190,6 @@ def tile_record(tile, tag, plane_limit, read_error):
     if covered != FULL_MASK:
         return pack_record(tag, STATUS_UNCOMPRESSED), STATUS_UNCOMPRESSED
     chosen_planes = [planes[index] for index in chosen]
-    if is_constant(chosen_planes):
-        return pack_constant(tag, exact_divide(chosen_planes[0].offset, 64)), STATUS_CONSTANT
     record = pack_record(tag, STATUS_COMPRESSED, len(chosen), pixel_map(chosen, masks), chosen_planes)
     return record, STATUS_COMPRESSED
 
