@@ -847,6 +847,43 @@ eval-first-read-sim-bad:
 	  fi ; \
 	done ; test $$status = 0
 
+# the design's assertions in mode shift after traffic, on the build's RTL (GRADE=wide for the derivative's)
+RTL_SHIFT = build/rtl_shift/$(CONFIG)
+RTL_SHIFT_TB = tb/akagi_zrc_tb_pkg.sv tb/rtl_shift_tb.sv
+RTL_SHIFT_RUNS = quiet toggle
+rtl_shift_passed = [ $(2) = 0 ] && [ "$$(tail -1 $(1))" = "SHIFT PASS" ]
+.PHONY: rtl-shift-sim rtl-shift-sim-bad
+rtl-shift-sim:
+	@mkdir -p $(RTL_SHIFT)
+	@status=0 ; for run in $(RTL_SHIFT_RUNS); do \
+	  log=$(RTL_SHIFT)/$$run.log ; \
+	  $(call simulate,$(wildcard tb/models/*.v) $(RTL_FILES) $(RTL_SHIFT_TB),rtl_shift_tb,+shift=$$run,$$log) ; \
+	  result=$$? ; grep '^traffic\|^shift' $$log ; \
+	  if $(call rtl_shift_passed,$$log,$$result); then \
+	    echo "PASS rtl_shift_tb $$run on $(CONFIG)" ; \
+	  else \
+	    grep -m 3 -A 1 '^ERROR' $$log ; \
+	    echo "FAIL rtl_shift_tb $$run on $(CONFIG) (exit $$result, last line $$(tail -1 $$log)), see $$log" ; status=1 ; \
+	  fi ; \
+	done ; test $$status = 0
+
+# the copy whose broadcast assertion stays on in shift must fail on it
+rtl-shift-sim-bad:
+	@mkdir -p $(RTL_SHIFT)
+	@copy=$(RTL_SHIFT)/shift_assertion_enabled ; log=$$copy.log ; \
+	$(call rtl_copy,$$copy,shift_assertion_enabled) || { echo "rtl-shift-sim-bad: the patch does not apply" >&2; exit 1; } ; \
+	line=$$(awk '/rst_n && !coefficient_load \|=>/ {print NR - 1; exit}' $$copy/rtl/zrc_bcast.sv) ; \
+	$(call simulate,$(wildcard tb/models/*.v) $(addprefix $$copy/,$(RTL_FILES)) $(RTL_SHIFT_TB),rtl_shift_tb,+shift=quiet,$$log) ; \
+	result=$$? ; grep '^traffic\|^shift' $$log ; \
+	if $(call rtl_shift_passed,$$log,$$result); then \
+	  echo "rtl-shift-sim-bad: the copy passed (exit $$result)" >&2; exit 1; \
+	elif [ -n "$$line" ] && grep -q "rtl/zrc_bcast.sv:$$line:" $$log; then \
+	  grep -m 1 -A 1 "rtl/zrc_bcast.sv:$$line:" $$log ; \
+	  echo "rtl-shift-sim-bad: the broadcast's first assertion failed the copy in shift (exit $$result), as it must"; \
+	else \
+	  tail -5 $$log; echo "rtl-shift-sim-bad: the copy failed, but not on the broadcast's first assertion (exit $$result)" >&2; exit 1; \
+	fi
+
 # sign-off; the early run needs only the placed design
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
@@ -1362,7 +1399,7 @@ endif
 # builds' flows, the sign-off of the RTL and the two staging proofs overlap; steps in different lanes share
 # no build product
 CI_FUNCTION = model check-design-grades check-design-grades-bad signoff-ci bench-extra bench-extra-bad eval-checks eval-checks-bad \
-  eval-first-read-sim eval-first-read-sim-bad
+  eval-first-read-sim eval-first-read-sim-bad rtl-shift-sim rtl-shift-sim-bad grade-wide-rtl-shift-sim grade-wide-rtl-shift-sim-bad
 CI_FLOW = place place-checks place-checks-bad check-floorplan check-spares-placed check-spares-bad check-floorplan-bad \
   clock-tree-bad equivalence equivalence-bad signoff-early-ci scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad \
   check-latency-placed check-latency-bad check-slvt-placed check-slvt-placed-bad

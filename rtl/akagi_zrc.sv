@@ -430,13 +430,13 @@ module akagi_zrc #(
   // end of g + 1 and reaches e1 in g + 3, and its candidate's mask write must be sampled by the
   // mask macro 12 cycles after that read
   property read_behind_tag;
-    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n || scan_en)
     e1_valid |-> $past(eval_grant, 3) && $past(u_depth_port.port_ce, 2) && $past(u_depth_port.port_we, 2) == 1'b0;
   endproperty
 
   // a reset inside the 10 cycles drops the write, so the reset copy must stay high over them
   property last_read_to_mask_write;
-    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n || scan_en)
     $past(e1_valid && e1_last && reset_copy_n, 10) &&
       $past(reset_copy_n, 9) && $past(reset_copy_n, 8) && $past(reset_copy_n, 7) && $past(reset_copy_n, 6) &&
       $past(reset_copy_n, 5) && $past(reset_copy_n, 4) && $past(reset_copy_n, 3) && $past(reset_copy_n, 2) &&
@@ -446,13 +446,13 @@ module akagi_zrc #(
   endproperty
 
   property mask_write_from_last_read;
-    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n || scan_en)
     u_mask_acc.u_mask_ram.ce && u_mask_acc.u_mask_ram.we |-> $past(e1_valid && e1_last, 10);
   endproperty
 
   // the mask takes a read's matches exactly when its depth read was not skipped
   property plane_bit_from_read;
-    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n || scan_en)
     e2_valid |-> bc_valid == !$past(read_skip, 3);
   endproperty
 
@@ -463,7 +463,7 @@ module akagi_zrc #(
 
   // read address payload holds while it waits
   property ar_payload_stable;
-    @(posedge clk) disable iff (!rst_n || !reset_copy_n)
+    @(posedge clk) disable iff (!rst_n || !reset_copy_n || scan_en)
     axi_arvalid && !axi_arready |=>
       axi_arvalid && $stable({axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot, axi_arqos});
   endproperty

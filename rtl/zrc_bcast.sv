@@ -109,12 +109,12 @@ module zrc_bcast #(
 
   // coefficients change only behind a first read in q1 of a valid plane, the
   // valid bit only behind a first read in e1, or either at an edge in reset
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (scan_en)
     rst_n && !coefficient_load |=> ({bc_offset, bc_sy, bc_sx} === $past({bc_offset, bc_sy, bc_sx})));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (scan_en)
     rst_n && coefficient_load |=>
       ({bc_offset, bc_sy, bc_sx} === $past({staging[31:0], staging[83:58], {COPIES{staging[57:32]}}})));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (scan_en)
     rst_n && !(e1_valid & e1_first) |=> (bc_valid === $past(bc_valid)));
 
 endmodule

@@ -180,6 +180,6 @@ module zrc_depth_port #(
   end
 
   // only an evaluation read in the request register is ever skipped
-  assert property (@(posedge clk) disable iff (!rst_n) read_skip |-> port_ce && !port_we);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) read_skip |-> port_ce && !port_we);
 
 endmodule

@@ -276,9 +276,9 @@ module zrc_eval_seq #(
   );
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) eval_grant |-> eval_req);
-  assert property (@(posedge clk) disable iff (!rst_n) eval_grant && read_index == '0 |-> plane_own && !plane_pending);
-  assert property (@(posedge clk) disable iff (!rst_n) tile_fitted |-> fitted_count < 5'd16);
-  assert property (@(posedge clk) disable iff (!rst_n) pr_skip |-> ram_ce && !ram_we);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) eval_grant |-> eval_req);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) eval_grant && read_index == '0 |-> plane_own && !plane_pending);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) tile_fitted |-> fitted_count < 5'd16);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) pr_skip |-> ram_ce && !ram_we);
 
 endmodule

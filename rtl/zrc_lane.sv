@@ -125,9 +125,9 @@ module zrc_lane #(
       end
 
       // every valid read finds the products that ungated registers would hold
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         valid_r3 |-> r3_product === $past(odd_product));
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         valid_r4 |-> r4_product === $past(odd_product, 2));
 
       if (SHIFT == 0) begin : g_odd

@@ -200,6 +200,6 @@ module zrc_mask_acc #(
   );
 
   // the port never takes a read and a write in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(r10_valid & sr_grant));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(r10_valid & sr_grant));
 
 endmodule

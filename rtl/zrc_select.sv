@@ -292,7 +292,7 @@ module zrc_select (
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) stage_merge |-> $onehot(pick_best));
-  assert property (@(posedge clk) disable iff (!rst_n) tile_masked |-> masked_count < 5'd16);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) stage_merge |-> $onehot(pick_best));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) tile_masked |-> masked_count < 5'd16);
 
 endmodule
