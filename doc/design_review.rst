@@ -8,20 +8,19 @@ on coupling from the top's wires. Rows N3 and N4 were found later by the
 project's checks of the routed design and its views, rows N5 and N6 by
 sign-off's mutant check, and rows N7 to N9 by the project's checks of the
 1,200 MHz grade's first layouts (runs 12 and 13). Rows E1 to E6 are the
-hazards of the constant record (status 3), which release 1.3 added as ECO 1
-(*Akagi-ZRC plan*, section ECO flow), and row E7 was found by sign-off's
-mutant check of that ECO. Each row gives the failing case, its severity,
-the fix now in the specification, and the test, assertion or run that
-covers it. Bench runs are named by their plus-arguments, and the sequences
-of ``test=constant`` (seed 7) by their task names in the testbench. The
-model's checks are those of ``make model``, and the vectors those of
-``tests/cases``, which ``test=vectors`` runs. The tests of rows E1 to E6
-are part of the sources, and sign-off's bench check ran them in runs 23
-and 24 on the patched copy of release 1.3.1, whose files the sources now
-equal. Rows S6 and S7 come from a review of release 1.3.1, and rows P1 to
-P10 from a review, by reading only, of the plan's sections on spare cells,
-the rail-end straps and the split ECO, which release 1.4 added. Rows S8 and
-S9 come from a review of release 1.4. Rows F1 to F6 come from a review of
+hazards of ECO 1 of release 1.3 (*Akagi-ZRC plan*, section ECO 1), which
+sent a tile of a single depth as a one-beat record of status 3, and row E7
+was found by sign-off's mutant check of that ECO. Such a tile now leaves as
+the compressed record of one plane, and those rows give each case for that
+record. Each row gives the failing case, its severity, the fix now in the
+specification, and the test, assertion or run that covers it. Bench runs
+are named by their plus-arguments, and the sequences of ``test=constant``
+(seed 7) by their task names in the testbench. The model's checks are
+those of ``make model``, and the vectors those of ``tests/cases``, which
+``test=vectors`` runs. Rows S6 and S7 come from a review of release 1.3.1,
+and rows P1 to P10 from a review, by reading only, of the plan's sections on
+spare cells, the rail-end straps and the split ECO, which release 1.4 added.
+Rows S8 and S9 come from a review of release 1.4. Rows F1 to F6 come from a review of
 ECO 2 (PLANE_LIMIT 0, patches in ``eco/eco2``) that traced the patched RTL
 cycle by cycle and ran a testbench of its own on the simulator; it was made
 after the stage's first trial layouts, not before them. Rows M1 and M2 were
@@ -243,92 +242,97 @@ written.
        there passes one, and its views meet the tolerance.
      - ``make GRADE=1200 check-view-timing`` at SS, TT and FF.
    * - E1
-     - A constant tile whose read has an error response, an early or late
-       ``axi_rlast`` or a missing one on any beat. Its data still fits one
-       flat plane, and a test that checks the slopes before the error bit
-       sends status 3 with a depth read in error.
+     - A tile of a single depth whose read has an error response, an early
+       or late ``axi_rlast`` or a missing one on any beat. Its data still
+       fits one flat plane, and a packer that tests the cover before the
+       error bit sends a compressed record of a read in error.
      - serious
-     - Status 2 overrides every other outcome, constant data included
+     - Status 2 overrides every other outcome, a full cover included
        (*Akagi-ZRC interface*, section Outcomes). The packer tests the error
        bit first.
      - Bench run ``test=constant``, sequence ``constant_read_errors``: codes
        1 to 3 on each of the eight beats, every beat in error, ``axi_rlast``
        early on beats 0 to 6, missing, and one beat late (which marks the
-       next tile). The model's checks of a read error on constant data at two
-       depths.
+       next tile). The model's checks of a read error on data of a single
+       depth at two depths.
    * - E2
-     - A one-beat constant record follows a four-beat record, or the reverse,
-       while ``meta_ready`` is low. The beat counter, ``meta_last`` and the
-       end of the record must change length from one record to the next
-       without a lost, repeated or extra beat.
+     - A one-beat record follows a four-beat record, or the reverse, while
+       ``meta_ready`` is low. The beat counter, ``meta_last`` and the end of
+       the record must change length from one record to the next without a
+       lost, repeated or extra beat.
      - serious
-     - A constant record ends on its first beat and the beat counter is back
-       at 0 for the next record; ``meta_data`` and ``meta_last`` hold while
-       ``meta_ready`` is low.
+     - A one-beat record ends on its first beat and the beat counter is back
+       at 0 for the next record. ``meta_valid``, ``meta_data`` and
+       ``meta_last`` hold while a beat waits.
      - Bench run ``test=constant``, sequence ``constant_record_order``: four
        rounds of a mixed order behind a low ``meta_ready``, with waits of 1,
        2 and 5 cycles on each beat and a random ``meta_ready`` in the last
-       round. Constant tiles also mix with others in ``test=workload``,
-       which fails without one, and in ``test=random``.
+       round, tiles of a single depth expected as four beats. Bench runs
+       ``test=limit_zero`` (records of both settings held by
+       ``meta_ready``) and ``test=random``.
    * - E3
-     - A near-constant tile, one pixel one depth unit off, or a tile whose
-       single plane has one slope zero and the other not, is taken for
-       constant.
+     - A tile one depth unit off a single depth at one pixel, or one whose
+       single plane has one slope zero and the other not, is sent as a tile
+       of a single depth.
      - serious
-     - Status 3 needs both slopes zero and a count of 1 with full cover.
+     - The record is now the compressed one, so no term tests the slopes,
+       and each such tile gets the record of its own cover.
      - Bench run ``test=constant``, sequences ``near_constant_tiles`` (plus
        and minus one at 12 pixels, limits 1 and 4, wraps at depths 0 and
-       0xFFFFFF) and ``single_slope_planes``. The model's checks of one
-       pixel off at eight places, of four single-slope planes, and of 2,000
-       random tiles, constant exactly when flat. Six near-constant and two
-       single-slope tiles under each plane limit in the vectors.
+       0xFFFFFF) and ``single_slope_planes``, every record checked exactly.
+       The model's checks of one pixel off at eight places, of four
+       single-slope planes, and of 2,000 random tiles, one flat plane
+       exactly when flat. Six such tiles and two single-slope tiles under
+       each plane limit in the vectors.
    * - E4
-     - The depth field is cut from the wrong bits of the offset, or a depth of
-       0 or 0xFFFFFF is handled as a special case.
+     - A tile of a single depth at 0 or 0xFFFFFF, or with one depth bit set
+       or cleared alone, gets a wrong plane or is handled as a special case.
      - moderate
-     - The depth is bits 29:6 of plane 0's offset, which is exactly 64 times
-       the depth.
-     - Bench run ``test=constant``, sequence ``constant_depths``: 0,
-       0xFFFFFF, 0 with the stencil byte set, and each depth bit set and
-       cleared alone. The model's checks of depths 0 and 0xFFFFFF and of
-       each depth bit set and cleared alone. Constant tiles at 0, 0xFFFFFF
-       and a random depth in the vectors.
+     - The record is now the compressed one, whose plane 0 offset is 64
+       times the depth, and no field is cut from it.
+     - Bench run ``test=one_depth`` (seed 13, in ``make bench-extra`` and
+       as the last sequence of ``test=constant``): tiles of a single depth
+       at 0, 0xFFFFFF and depths between under each PLANE_LIMIT of 1 to 4,
+       each checked for four beats and the exact record. Bench run
+       ``test=constant``, sequence ``constant_depths``: 0, 0xFFFFFF, 0 with
+       the stencil byte set, and each depth bit set and cleared alone. The
+       model's checks of the same depths and bits, and tiles of a single
+       depth at 0, 0xFFFFFF and a random depth in the vectors.
    * - E5
-     - A reset arrives in the cycle in which a constant beat is valid, or the
-       first tile after a reset is constant. A beat counter or status left
-       from before the reset sends a stale or four-beat record.
+     - A reset arrives in the cycle in which a beat of a single-depth tile's
+       record is valid, or the first tile after a reset has a single depth.
+       A beat counter or status left from before the reset sends a stale
+       record or one of the wrong length.
      - serious
      - The packer's sequence registers reset with every other control
        register, so the first record after a reset starts at beat 0.
-     - Bench run ``test=constant``, sequence ``constant_resets``: a constant
-       tile first after power-up, then four resets of 1 and 3 edges while a
-       constant beat is valid, voided or waiting, each followed by a
-       constant tile whose command is taken in the first cycle.
+     - Bench run ``test=constant``, sequence ``constant_resets``: a tile of
+       a single depth first after power-up, then four resets of 1 and 3
+       edges while its beat is valid, voided or waiting, each followed by a
+       tile of a single depth whose command is taken in the first cycle,
+       every record expected as four beats.
    * - E6
-     - A constant tile under a plane limit of 1 to 4, where a limit test
-       placed before the constant test could turn it uncompressed.
+     - A tile of a single depth under a plane limit of 1 to 4, which a
+       misplaced limit test could turn uncompressed.
      - moderate
-     - One plane always suffices and PLANE_LIMIT is 1 to 4, so the limit
-       never changes the outcome.
-     - Bench run ``test=constant``, sequence ``constant_plane_limits``:
-       limits 1 to 4, with junk upper bits, then an ignored write, with
-       constant tiles at 0, a middle depth and 0xFFFFFF. The model's checks
-       of a constant tile at limits 1 to 4. The vectors' constant tiles
-       under each plane limit.
+     - The record is now the compressed one. One plane always suffices, so
+       every limit of 1 to 4 leaves the tile compressed.
+     - Bench run ``test=one_depth`` (seed 13) under limits 1 to 4. Bench run
+       ``test=constant``, sequence ``constant_plane_limits``: limits 1 to 4,
+       with junk upper bits, then an ignored write. The workload run's check
+       that tiles of a single depth occur and are compressed. The model's
+       checks of a tile of a single depth at limits 1 to 4, and such tiles
+       under each plane limit in the vectors.
    * - E7
-     - The status 3 term repeats the limit comparison, ``res_count <= limit``,
-       which the count of 1 already meets for every limit that the register
-       can hold (1 to 4). Sign-off's mutant ``limit[2]`` stuck at 1 there
-       survives: it differs only at a limit of 0, which no input reaches. This
-       rests on reading the RTL, not on a proof.
+     - ECO 1's status 3 term repeated the limit comparison,
+       ``res_count <= limit``, which a count of 1 meets at every limit of 1
+       to 4, so sign-off's mutant ``limit[2]`` stuck at 1 there survived
+       (survivor 4 of runs 23 to 29).
      - minor
-     - None: the term is redundant, and the design is not changed to remove
-       a mutant. The survivor is listed.
-     - Sign-off's mutant check of the ECO configurations of release 1.3.1
-       (runs 23 and 24: survivor 4, with 28 of 30 caught). On the merged
-       sources the term is judged by the mutant check of each grade's own
-       configuration (``make ci`` runs it for the 1,000 MHz grade). Runs 25
-       to 29 list it as survivor 4 of each grade.
+     - The status 3 term is gone, and the compressed term's comparison
+       decides a limit of 0 (row F3).
+     - Bench run ``test=limit_zero``, in which fully covered tiles under a
+       limit of 0 must be uncompressed.
 
    * - S6
      - The 1,200 MHz grade's slew guard was set in five stages after the
@@ -380,16 +384,15 @@ written.
        selector always runs its four rounds and reads no limit.
      - Traced by the review.
    * - F3
-     - The packer's constant test under 0: a constant tile must become
-       status 1 with count 0, and no compressed, constant or read-error
-       record may carry ``off``.
+     - A tile of a single depth under a limit of 0 must become status 1 with
+       count 0, and no compressed or read-error record may carry ``off``.
      - none found
-     - A count of 1 fails ``res_count <= limit`` at 0, and a full tile has a
-       count of at least 1. The comparison that row E7 found redundant now
-       decides this case, so the ``limit[2]`` mutant can change an output.
-     - Simulated by the review (54 constant tiles under 0); the ECO's bench
-       test and vectors; sign-off's mutant check of the patched copy
-       catches ``limit[2]`` stuck at 1 (``test=config``, seed 3).
+     - A full tile has a count of at least 1, which fails
+       ``res_count <= limit`` at 0, so the ``limit[2]`` mutant can change an
+       output.
+     - Simulated by the review (54 tiles of a single depth under 0); bench
+       run ``test=limit_zero``; sign-off's mutant check of ECO 2's patched
+       copy caught ``limit[2]`` stuck at 1 (``test=config``, seed 3).
    * - F4
      - ``meta_data`` and ``meta_last`` under ``meta_ready`` low across
        records of both settings.

@@ -201,8 +201,8 @@ section below says what a top sees change.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is the block as *Akagi-ZRC interface* defines it, the
-constant record included (section Metadata records). Its layouts are
+Release 1.3.1 sends a tile of a single depth as a one-beat constant record
+of status 3, with a count of 1 and the depth at bits 55:32. Its layouts are
 release 1.2's of each grade with the packer's new logic added in the base
 layers (runs 23 and 24; *Akagi-ZRC plan*, section ECO flow). Release 1.3
 has the same behaviour at the ports and was made the same way, with smaller
@@ -416,15 +416,11 @@ Metadata records
 
 The block sends one record a tile on the metadata port, in descriptor
 order (*Akagi-ZRC interface*, sections Outcomes and Metadata records). A
-compressed tile leaves as four beats. A constant tile, one that a single
-plane with both slopes zero covers in full, leaves as one beat of status 3
-with a count of 1 and the tile's 24-bit depth at bits 55:32. Uncompressed
-and read-error tiles leave as one beat, and a read error gives status 2
-whatever the data. The compression-metadata cache must accept status 3 as a
-record of one beat, with ``meta_last`` high on it, and the depth backend
-then treats the tile as cleared to that depth. Releases 1.0 to 1.2 send no
-status 3, so a cache built for them must accept it before it takes a later
-release.
+compressed tile leaves as four beats, with ``meta_last`` high on the fourth.
+A tile of a single depth is compressed like any other fully covered tile,
+with one plane whose offset is 64 times the depth and whose slopes are zero.
+Uncompressed and read-error tiles leave as one beat, and a read error gives
+status 2 whatever the data. Status 3 is never sent.
 
 Reset
 -----
@@ -457,10 +453,13 @@ shift cycles at 100 MHz (``clk`` at 10 ns). The scan flip-flops have only an
 inverted output, so each stage of a chain inverts the data once, and
 ``scan_chains.txt`` gives the order. In mode
 ``shift`` every clock gate is open and every macro's chip enable is held low,
-so the SRAMs keep their contents. Every port has a 3,000 ps budget in that
-mode. ``scan_en`` changes only between shift and capture. Sign-off holds it
-constant in both modes, and the project's own check times it in mode
-``shift``: 6,130.0 ps of setup slack at SS and 78.1 ps of hold slack at FF. ``make scan-sim`` shifts a pattern through every chain of the routed
+so the SRAMs keep their contents. The registers then hold what was shifted
+in, so a reset must follow shift before functional use. The RTL's
+assertions are disabled while ``scan_en`` is high, so a chip simulation
+can shift through the block's RTL without them firing. Every port has a
+3,000 ps budget in mode ``shift``. ``scan_en`` changes only between shift
+and capture. Sign-off holds it constant in both modes, and the project's
+own check times it in mode ``shift``: 6,130.0 ps of setup slack at SS and 78.1 ps of hold slack at FF. ``make scan-sim`` shifts a pattern through every chain of the routed
 netlist.
 
 Port budgets

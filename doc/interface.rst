@@ -52,8 +52,10 @@ Commands
 
 A command is transferred at every rising edge at which ``cmd_valid`` and
 ``cmd_ready`` are both high. Commands enter one in-order queue of four
-entries. ``cmd_ready`` is low while the queue is full. Bits 63 to 60 of
-``cmd_data`` hold the opcode.
+entries. Outside reset, ``cmd_ready`` is low while the queue is full and
+high while it has room. ``cmd_valid`` may fall and ``cmd_data`` may change
+before a transfer, and only their values at the transfer edge count. Bits 63
+to 60 of ``cmd_data`` hold the opcode.
 
 =======  ======================  ==================================================
 Opcode   Command                 Fields
@@ -68,7 +70,9 @@ other    none                    accepted and dropped
 A configuration write takes effect when it leaves the queue. Each descriptor
 leaves the queue with a copy of the settings then in force, so a write
 changes only the tiles whose descriptors were accepted after it. A write to an
-index that is not listed below is accepted and dropped.
+index that is not listed below is accepted and dropped. Every accepted command
+holds a queue entry until it leaves the queue, and one that is dropped is
+dropped as it leaves.
 
 Configuration registers
 -----------------------
@@ -81,7 +85,9 @@ Index  Register     Reset    Fields
                              value of 5 to 7 leaves the register unchanged.
                              Bits 31:3 are ignored.
 0x01   AR_ATTR      0        bits 3:0 ARCACHE, bits 6:4 ARPROT, bits 11:8 ARQOS.
-                             Bits 7 and 31:12 are ignored.
+                             Bits 7 and 31:12 are ignored. ARCACHE must be an
+                             encoding that AXI4 allows, and every field is sent
+                             as written.
 =====  ===========  =======  ======================================================
 
 AXI4 reads
@@ -169,50 +175,47 @@ holds:
 Status  Outcome       Condition                                          Beats
 ======  ============  =================================================  =====
 2       read error    the tile's read is marked as a read error          1
-                      (section AXI4 reads), however well the data fits
-3       constant      the chosen planes are a single plane with          1
-                      slope_x and slope_y both zero, covering all 64
-                      pixels
+                      (section AXI4 reads), however well the data fits.
+                      The tile stays uncompressed, as in status 1.
 0       compressed    the chosen planes cover all 64 pixels              4
 1       uncompressed  any other tile                                     1
 ======  ============  =================================================  =====
 
-Under a PLANE_LIMIT of 1 to 4, a tile without a read error is constant
-exactly when its 64 depths are equal, and its depth is then exactly the
-plane's offset divided by 64, because one plane always suffices. Under a
-PLANE_LIMIT of 0, every tile without a read error is uncompressed, a tile of
-a single depth included, and a read error is still status 2. In a
-compressed tile each pixel is assigned the first chosen plane, in the order
-of choice, that covers it.
+Status 3 is reserved and never sent. Under a PLANE_LIMIT of 1 to 4, a tile
+of a single depth without a read error is compressed like any other fully
+covered tile. Every candidate then has both slopes zero and covers all 64
+pixels, so the first round takes candidate 0, and the record has a count of
+1, every pixel map entry 0 and plane 0 with an offset of 64 times the depth
+and both slopes zero. Under a PLANE_LIMIT of 0, every tile without a read
+error is uncompressed, a tile of a single depth included, and a read error
+is still status 2. In a compressed tile each pixel is assigned the first
+chosen plane, in the order of choice, that covers it.
 
 Metadata records
 ----------------
 
 Each descriptor gives exactly one record, and records leave in descriptor
 order. A beat is transferred at every rising edge at which ``meta_valid`` and
-``meta_ready`` are both high. While ``meta_valid`` is high and ``meta_ready``
-low, ``meta_data`` and ``meta_last`` hold. A record has the number of beats
-that section Outcomes gives for its status, and ``meta_last`` is high on its
-last beat. The length may change from one record to the next, and no beat is
-lost, repeated or added where it does.
+``meta_ready`` are both high. While a beat waits (``meta_valid`` high and
+``meta_ready`` low), ``meta_valid``, ``meta_data`` and ``meta_last`` hold
+until the beat is transferred. A record has the number of beats that section
+Outcomes gives for its status, and ``meta_last`` is high on its last beat.
+The length may change from one record to the next, and no beat is lost,
+repeated or added where it does.
 
-The record is a 512-bit word R, sent as beat b = R[128b+127:128b]. A one-beat
-record is R[127:0]. A status 1 or 2 record holds only the tag, the status and,
-in status 1, the off field, and a constant record holds the depth in place of
-the pixel map.
+The record is a 512-bit word R, sent as beat b = R[128b+127:128b]. A status 1
+or 2 record is the one beat R[127:0] and holds only the tag, the status and,
+in status 1, the off field.
 
 ==========  ==========  ============================================================
 Bits of R   Field       Contents
 ==========  ==========  ============================================================
 15:0        tag         the descriptor's tag
-17:16       status      0 compressed, 1 uncompressed, 2 read error, 3 constant
-20:18       count       planes chosen (1 to 4) in a compressed record, 1 in a constant
-                        record, else 0
+17:16       status      the outcome's status (section Outcomes)
+20:18       count       planes chosen (1 to 4) in a compressed record, else 0
 21          off         1 in a status 1 record whose descriptor left the queue under a
                         PLANE_LIMIT of 0, else 0
 31:22       reserved    0
-55:32       depth       the tile's 24-bit depth in a constant record
-127:56      reserved    0 in a constant record
 159:32      pixel map   2 bits a pixel, pixel (x, y) at bits 2(8y+x)+33:2(8y+x)+32,
                         holding the choice index (0 to 3) of its plane; compressed
                         records only
@@ -224,7 +227,18 @@ Bits of R   Field       Contents
 ==========  ==========  ============================================================
 
 Planes are listed in the order of choice. A plane slot beyond the count is
-zero.
+zero. For example, under a PLANE_LIMIT of 1 to 4 a tile with tag 0xC001 and
+every pixel 0x0007AEC4 leaves as these four beats, with ``meta_last`` high
+on beat 3:
+
+====  ==========================================
+Beat  ``meta_data``
+====  ==========================================
+0     0x0000_0000_0000_0000_0000_0000_0004_C001
+1     0x0000_0000_0000_0000_01EB_B100_0000_0000
+2     0
+3     0
+====  ==========================================
 
 Requests on one resource
 ------------------------

@@ -4,11 +4,10 @@ Akagi-ZRC plan
 Akagi-ZRC is the depth-tile plane recompressor of one raster partition. It
 reads decompressed 8x8 tiles of 24-bit depth from the L2 slice, fits up to
 four planes to each tile, and writes one record a tile to the
-compression-metadata cache: compressed, constant, uncompressed or read
-error. It is one flat block in ASAP7, closed at
-1.0 GHz at the SS corner (0.63 V, 100 C) with hold also checked at FF. The
-ports, commands, arithmetic and records are defined in *Akagi-ZRC
-interface*.
+compression-metadata cache: compressed, uncompressed or read error. It is one
+flat block in ASAP7, closed at 1.0 GHz at the SS corner (0.63 V, 100 C) with
+hold also checked at FF. The ports, commands, arithmetic and records are
+defined in *Akagi-ZRC interface*.
 
 Function and throughput
 -----------------------
@@ -42,7 +41,8 @@ takes 4 reads and a tile takes 4 fill writes, 4 fitter reads and 64
 evaluation reads, 72 cycles. At 8 lanes each read feeds one row to the lanes,
 and a tile takes 4 + 4 + 128 = 136 cycles. The port never idles while a
 fitted tile waits, because the next tile is fitted while the current one is
-evaluated.
+evaluated. The block therefore sustains one tile every 72 cycles (136 at 8
+lanes) while the slice and the metadata cache keep pace with that rate.
 
 Sizing parameter
 ----------------
@@ -313,13 +313,11 @@ unused places) from the candidate macro into its four plane registers, and
 frees the search slot. The read of entry 0 also loads the tag, the plane
 limit and the error bit. The status is then decided in the order of
 *Akagi-ZRC interface*, section Outcomes: read error if the error bit is set,
-else constant if the cover is full, the count is 1 and bits 83:32 of plane
-entry 0 (its two slopes) are zero, else compressed if the cover is full and
-the count is at most the plane limit, else uncompressed. The constant term
-in the RTL also repeats the limit comparison. A full cover has a count of at
-least 1, so under a plane limit of 0 neither term holds and the tile is
-uncompressed, a tile of a single depth included. A constant record carries
-bits 29:6 of plane entry 0's offset, which is the tile's depth. An
+else compressed if the cover is full and the count is at most the plane
+limit, else uncompressed. A tile of a single depth takes no term of its own.
+Candidate 0 covers it in full with both slopes zero, so it is compressed
+with one plane. A full cover has a count of at least 1, so under a plane
+limit of 0 the tile is uncompressed, a tile of a single depth included. An
 uncompressed record carries the off bit (bit 21), which is set when the
 plane limit is 0 and the error bit is clear, so a read-error record never
 has it.
@@ -606,16 +604,16 @@ of a few tens of gates can be made in metal alone. Such a change keeps every
 base layer, the fill included, so the spares are placed with the design and
 never moved.
 
-Each cluster holds the functions that the constant record's cones used when
-it was first built as a change on the routed layouts of release 1.2 (runs 23
-and 24), and a general set. Those cones held 416 and 414 cells: 144 and 142
-inverters, 97 and 96 OA331, 73 OA22, 51 and 34 OA332, 17 OA222 (1,200 MHz
-only), 9 and 10 AND4, 7 AND5, 4 to 6 each of AND3, OR2 and OR3, 4 AO221, 3
-each of AO21, AO32 and OAI22, 2 OA33, and single AND2, NAND2, NOR2, OR4,
-AO331, OA211 and OAI21 cells. A change of a tenth of that cone, about 42
-gates of the same mix, needs about 14 inverters, 10 OA331, 7 OA22, 5 OA332
-(or 3 OA332 and 2 OA222) and one or two gates of each of five or six other
-functions. The plan provides it from three clusters, so a cluster holds:
+Each cluster holds the functions that ECO 1's cones used on the routed
+layouts of release 1.2 (runs 23 and 24, section ECO 1), and a general set.
+Those cones held 416 and 414 cells: 144 and 142 inverters, 97 and 96 OA331,
+73 OA22, 51 and 34 OA332, 17 OA222 (1,200 MHz only), 9 and 10 AND4, 7 AND5,
+4 to 6 each of AND3, OR2 and OR3, 4 AO221, 3 each of AO21, AO32 and OAI22,
+2 OA33, and single AND2, NAND2, NOR2, OR4, AO331, OA211 and OAI21 cells. A
+change of a tenth of that cone, about 42 gates of the same mix, needs about
+14 inverters, 10 OA331, 7 OA22, 5 OA332 (or 3 OA332 and 2 OA222) and one or
+two gates of each of five or six other functions. The plan provides it from
+three clusters, so a cluster holds:
 
 ==============================================  =======  ======================
 Cells                                           Count    Reason
@@ -890,26 +888,28 @@ The reference model (``model/zrc_model.py``) computes each tile's record
 from the commands and read data as *Akagi-ZRC interface* defines them.
 ``make model`` runs its own checks (``model/check_model.py``):
 
-- worked tiles with known records, among them constant tiles at depths 0
-  and 2^24 - 1 and with each depth bit set and cleared alone, under each
-  plane limit and with a read error
-- constant, fully covered and uncoverable tiles under a plane limit of 0,
+- worked tiles with known records, among them tiles of a single depth at
+  depths 0 and 2^24 - 1 and with each depth bit set and cleared alone, under
+  each plane limit and with a read error, each of which must be the
+  compressed record of one plane with both slopes zero, in four beats
+- tiles of a single depth, fully covered and uncoverable tiles under a plane
+  limit of 0,
   which must give the status 1 record with the off bit, and read errors
   under it, which must not
 - writes of 0 to 7 to PLANE_LIMIT, a stream in which 0 and 1 to 4
   alternate between descriptors, and a reset under a limit of 0
-- tiles one pixel a unit off a constant depth, and single planes with one
-  slope zero, none of which may be constant
-- 2,000 random tiles, half of them flat, each of which must be constant
-  exactly when its 64 depths are equal
+- tiles one pixel a unit off a single depth, and single planes with one
+  slope zero, none of which may give one plane with both slopes zero
+- 2,000 random tiles, half of them flat, each of which must give one plane
+  with both slopes zero exactly when its 64 depths are equal
 - the committed vectors against the generator
 
 ``model/gen_vectors.py`` writes the vectors in ``tests/cases`` from the
 model: 320 random tiles (seed 2024), whose configuration writes draw plane
 limits of 0 to 4, then, under each plane limit from 0 to 4, eleven tiles
-around the constant record (constant at a random depth, at 0 and at
-2^24 - 1, six tiles one pixel a unit off it and two single-slope tiles).
-Under the limit of 0 two constant tiles with a read error follow, each after
+around a tile of a single depth (a single depth at random, 0 and 2^24 - 1,
+six tiles one pixel a unit off it and two single-slope tiles). Under the
+limit of 0 two tiles of a single depth with a read error follow, each after
 an ignored write of 5 to 7, 377 tiles in all.
 
 The testbench (``tb/akagi_zrc_tb.sv``) checks every request and every
@@ -923,8 +923,9 @@ grade's design file adds ``+period_ns=0.833`` to each:
 =======================  ======  ==============================================================
 Run                      Seeds   Stimulus
 =======================  ======  ==============================================================
-``test=workload``        --      sustained traffic of mixed tiles; fails above 72 cycles a tile
-                                 between two marker tiles, or with no constant tile
+``test=workload``        --      sustained traffic of mixed tiles, which fails above 72 cycles
+                                 a tile between two marker tiles, or unless tiles of a single
+                                 depth occur and are compressed
 ``test=random``          2       300 tiles of random kinds with configuration writes, read
                                  errors and random handshakes
 ``test=config``          3       configuration writes between descriptors while
@@ -936,13 +937,14 @@ Run                      Seeds   Stimulus
 ``test=backpressure``    6, 11   a ``meta_ready`` stall that fills every slot, then stalls of
                                  every port
 ``test=vectors``         --      the vectors of ``tests/cases``
-``test=constant``        7       seven directed sequences of constant tiles (*Akagi-ZRC design
-                                 review*, rows E1 to E6)
+``test=constant``        7       eight directed sequences around tiles of a single depth
+                                 (*Akagi-ZRC design review*, rows E1 to E6), the last of
+                                 which is ``test=one_depth`` below
 ``test=limit_zero``      12      a plane limit of 0 written between descriptors in mid-stream
-                                 and behind a waiting read, then 1 to 4 again, with constant,
-                                 fully covered and read-error tiles and writes of 5 to 7 under
-                                 it, records of both settings held by ``meta_ready``, resets
-                                 while it stands, and random traffic
+                                 and behind a waiting read, then 1 to 4 again, with tiles of a
+                                 single depth, fully covered and read-error tiles and writes of
+                                 5 to 7 under it, records of both settings held by
+                                 ``meta_ready``, resets while it stands, and random traffic
 =======================  ======  ==============================================================
 
 Every run except ``workload``, ``errors`` and ``vectors`` draws random
@@ -950,9 +952,15 @@ configuration writes. Of their plane limit writes, those that are taken
 write 0 in one case in ten and 1 to 4 otherwise, and the ignored ones write
 5 to 7.
 
-Sign-off takes at most twelve runs. A thirteenth, ``test=config`` with seed
-10, runs in ``make ci`` instead (``make bench-extra``, at the period of each
-grade), and must end with ``BENCH PASS`` as the twelve do. The twelve were
+Sign-off takes at most twelve runs. Two more run in ``make ci`` instead
+(``make bench-extra``, at the period of each grade), and must end with
+``BENCH PASS`` as the twelve do: ``test=config`` with seed 10, and
+``test=one_depth`` with seed 13. The latter takes a PLANE_LIMIT write of 1
+in the first cycle after a reset and a tile of depth 0x07AEC4 in the next,
+then tiles of a single depth at 0, 2^24 - 1, 0x07AEC4 and a random depth
+under each plane limit from 1 to 4, and checks that each leaves in exactly
+four beats, ``meta_last`` on the fourth alone, as the record that the
+testbench builds from the tag and the depth. The twelve were
 chosen by the line, branch and toggle points that each run reaches in every
 instance of the RTL. Seed 10 of ``test=config`` reaches no point that the
 other runs miss. The backpressure run is the only one that backs tiles up in
@@ -960,6 +968,14 @@ front of the selector's file (``masked_count`` above 1 in ``zrc_select``), so
 it keeps two seeds. ``test=reset`` with seed 8 and each seed of
 ``test=errors`` reach points that no other run reaches, in ``zrc_pack`` and
 ``zrc_fetch``.
+
+Every concurrent assertion of the RTL is disabled while ``scan_en`` is high.
+Scan shift opens every clock gate and holds every macro's chip enable low,
+so the registers load what the chains shift in, and the rules that the
+assertions state do not hold. ``make rtl-shift-sim`` simulates the RTL in
+mode ``shift`` with the assertions on, and ``make rtl-shift-sim-bad`` runs
+it on a copy in which one assertion's disable leaves out ``scan_en``, which
+must fail. Both run in ``make ci``.
 
 RTL freeze
 ----------
@@ -977,10 +993,7 @@ core            158.382 x 159.840 um
 
 The sign-off limits hold the outline as a goal of at most 26,710 um2 of die
 area. The outline does not follow later syntheses. A later RTL change needs a
-reason from a report, a review or a failing test. The only RTL change since
-the freeze is the constant record in ``zrc_pack`` (commit aaae909), which
-releases 1.3 and 1.3.1 made as ECO 1 on the routed layouts of release 1.2
-(section ECO flow).
+reason from a report, a review or a failing test.
 
 Speed grades
 ------------
@@ -1002,8 +1015,12 @@ limits. Both grades share:
   and the 1,200 MHz netlist drew 473 of the 569 elsewhere (run 12). Both
   grades therefore place every signal pin from the pin table
   ``flow/pin_table.txt``, written by ``scripts/write_pin_table.py`` from the
-  1,000 MHz grade's floorplan, whose DEF is the same byte for byte. The
-  project's grade check compares the abstracts' size and pins
+  1,000 MHz grade's floorplan, whose DEF is the same byte for byte. With
+  ``pin_table`` set empty, the pin script places the pins again from the
+  floorplan by the groups of section Floorplan, taking the spans of the two
+  lane channels from the north row, and ``scripts/write_pin_table.py``
+  writes a new table from that floorplan's DEF. The project's grade check
+  compares the abstracts' size and pins
   (``make GRADE=1200 check-abstract-grades``).
 
 The 1,200 MHz grade's flow settings (``flow/settings_1200.tcl``) came from
@@ -1457,17 +1474,17 @@ nets_rerouted                       the cone's inputs, twice its cells (their ne
 ECO 1
 ~~~~~
 
-Releases 1.3 and 1.3.1 made the constant record as ECO 1 on release 1.2's
-routed layout of each grade (runs 19 and 20, then 23 and 24). Step 3 found
-133 register pins of ``zrc_pack`` in three rounds in both grades: the 128
-bits of ``meta_data``, ``meta_last``, ``res_ready``, ``sending`` and the two
-bits of ``beat``. The cones held 416 cells at 1,000 MHz and 414 at
-1,200 MHz, and 395 and 454 cells of the routed netlists then drove nothing,
-with 926 and 995 nets whose pins change. The 1,200 MHz grade lost more
-cells than it gained because its old cones carried buffers for its 90 ps
-slew limit. The targets were therefore 416 to 458 and 414 to 456 cells
-added, 376 to 415 and 432 to 476 removed, at most 1,852 and 1,990 nets
-rerouted, and no cell moved.
+Releases 1.3 and 1.3.1 made ECO 1 on release 1.2's routed layout of each grade
+(runs 19 and 20, then 23 and 24). ECO 1 sent a tile of a single depth as a
+one-beat constant record of status 3. Step 3 found 133 register pins of
+``zrc_pack`` in three rounds in both grades: the 128 bits of ``meta_data``,
+``meta_last``, ``res_ready``, ``sending`` and the two bits of ``beat``. The
+cones held 416 cells at 1,000 MHz and 414 at 1,200 MHz, and 395 and 454 cells
+of the routed netlists then drove nothing, with 926 and 995 nets whose pins
+change. The 1,200 MHz grade lost more cells than it gained because its old
+cones carried buffers for its 90 ps slew limit. The targets were therefore 416
+to 458 and 414 to 456 cells added, 376 to 415 and 432 to 476 removed, at most
+1,852 and 1,990 nets rerouted, and no cell moved.
 
 In release 1.3 the 1,200 MHz grade's ECO added 459 cells (run 20), because
 the repair put 44 buffers on the new nets, 30 of them on the five select
@@ -1478,8 +1495,7 @@ then took 20 buffers from BUFx6f to BUFx16f with 16 to 45 loads each, and
 the grade's ECO added 451 cells, the cones' 414, 36 buffers and one hold
 cell (run 24). The 1,000 MHz grade's ECO added 423 cells in place of run
 19's 424 (run 23). Both removed the cells listed above, rerouted 1,354 and 1,510 nets
-and moved none (runs 23 and 24), within goals that did not change. The
-sources now hold the patched copy of those runs, file for file.
+and moved none (runs 23 and 24), within goals that did not change.
 
 ECO 2
 ~~~~~
