@@ -39,7 +39,16 @@ the grades' RTL. It worked the cases of a fill beat against a read of the
 same macro, a fill and a read of one slot, the fitter's anchor reads, reset
 in mid-tile, the macro edge against its channel, the drop at 6 mW a macro
 and the spares' reach, and it came before the derivative's RTL was
-written.
+written. Rows D1 to D7 come from a review of the change that
+sends a tile of a single depth as the compressed record and disables the
+assertions in shift, by reading the requirements, the plan and the
+interface. It worked tiles of a single depth under each plane limit, with
+and without a read error, the record's layout, the selector's ties, the
+rate at four beats a tile, and reset in mid-record, and it came after the
+change's first layouts and before its release runs. The review also found
+the cycle at which ``cmd_ready`` rises after a command leaves the queue
+unstated, and left ARCACHE encodings that AXI4 reserves unstated beyond the
+rule that they must not be written. The interface states neither further.
 
 .. list-table::
    :header-rows: 1
@@ -672,3 +681,64 @@ written.
      - minor
      - The plan is corrected.
      - None needed.
+   * - D1
+     - The plan's model check of tiles of a single depth asked for the
+       four-beat compressed record under every plane limit and with a read
+       error. Depth 0 under a limit of 4 with an error response on beat 3 is
+       status 2 in one beat (section Outcomes), so a correct model would
+       fail that check.
+     - moderate
+     - The plan asks for the compressed record under a limit of 1 to 4
+       without a read error, and for the one-beat status 2 record with a
+       count of 0 and no off bit under any limit with a read error.
+     - ``make model`` (checks of a read error on data of a single depth).
+   * - D2
+     - The plan let a plane register take the unknown output of a skipped
+       read. A tile of a single depth has a count of 1, so slots 1 to 3 are
+       skipped, and plane 1's offset would reach bits 275:244 of the record
+       where the interface asks for zero.
+     - moderate
+     - A plane register loads zero for a slot at or beyond the count, as the
+       RTL does; the plan says so.
+     - Bench run ``test=one_depth`` (seed 13), which checks beats 1 to 3
+       exactly, and every compressed record of the other runs.
+   * - D3
+     - A fully covered tile leaves as one beat in two cases: when its cover
+       needs more planes than PLANE_LIMIT allows (three planes under a limit
+       of 2), and when its read has an error.
+     - minor
+     - None. The selector takes at most PLANE_LIMIT planes, so a cover with
+       more is not a cover under that limit, and a tile read in error is not
+       known to be covered. At the reset value of 4 every fully covered tile
+       without a read error leaves in four beats.
+     - Bench runs ``test=limit_zero`` and ``test=errors``.
+   * - D4
+     - The rules that a waiting beat holds and that an accepted command holds
+       a queue entry read as if they held through a reset, which drops both.
+     - minor
+     - Both rules are stated outside reset.
+     - Bench run ``test=reset``.
+   * - D5
+     - The status 1 and 2 beat did not say that the count and pixel map bits
+       are 0; a tile of a single depth under a limit of 0 has a count of 1 at
+       the selector.
+     - minor
+     - The interface says that every other bit of the beat is 0.
+     - Bench run ``test=limit_zero``, which checks each beat exactly.
+   * - D6
+     - The plan did not say that the plane registers hold while a stalled
+       record waits with the next tile already selected.
+     - minor
+     - The packer takes the next result only after the record's last beat
+       has entered the output register; the plan says so.
+     - Bench runs ``test=backpressure`` (seeds 6 and 11).
+   * - D7
+     - The assertions' disable in shift left open their behaviour in reset,
+       in a capture cycle and after shift. In capture and after shift the
+       registers hold shifted values, and an assertion can fail.
+     - minor
+     - The plan states that reset also disables them and that they can fail
+       in capture and after shift until the reset that must follow shift.
+       No assertion is changed for capture, and a chip's scan simulation
+       runs on the netlist.
+     - ``make rtl-shift-sim`` covers shift alone.

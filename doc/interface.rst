@@ -70,9 +70,9 @@ other    none                    accepted and dropped
 A configuration write takes effect when it leaves the queue. Each descriptor
 leaves the queue with a copy of the settings then in force, so a write
 changes only the tiles whose descriptors were accepted after it. A write to an
-index that is not listed below is accepted and dropped. Every accepted command
-holds a queue entry until it leaves the queue, and one that is dropped is
-dropped as it leaves.
+index that is not listed below is accepted and dropped. Outside reset, every
+accepted command holds a queue entry until it leaves the queue, and one that
+is dropped is dropped as it leaves.
 
 Configuration registers
 -----------------------
@@ -196,16 +196,17 @@ Metadata records
 
 Each descriptor gives exactly one record, and records leave in descriptor
 order. A beat is transferred at every rising edge at which ``meta_valid`` and
-``meta_ready`` are both high. While a beat waits (``meta_valid`` high and
-``meta_ready`` low), ``meta_valid``, ``meta_data`` and ``meta_last`` hold
-until the beat is transferred. A record has the number of beats that section
+``meta_ready`` are both high. Outside reset, while a beat waits
+(``meta_valid`` high and ``meta_ready`` low), ``meta_valid``, ``meta_data``
+and ``meta_last`` hold until the beat is transferred. A record has the number of beats that section
 Outcomes gives for its status, and ``meta_last`` is high on its last beat.
 The length may change from one record to the next, and no beat is lost,
 repeated or added where it does.
 
 The record is a 512-bit word R, sent as beat b = R[128b+127:128b]. A status 1
 or 2 record is the one beat R[127:0] and holds only the tag, the status and,
-in status 1, the off field.
+in status 1, the off field. Its other bits, the count and the pixel map
+among them, are 0.
 
 ==========  ==========  ============================================================
 Bits of R   Field       Contents

@@ -326,16 +326,19 @@ Every record waits for the four entry reads, so the packer's sequence and
 its cycles up to the first beat are the same for every status. A read whose
 entry the record cannot hold keeps its request and grant, but the candidate
 macro's chip enable is low in the cycle its request register holds it. That
-is a read of slot 1 to 3 at or beyond the count, or of a tile whose cover is
-not full, both known from the selector's held result. The third and fourth
+is a read of slot 1 to 3 that is at or beyond the count or belongs to a tile
+whose cover is not full, both known from the selector's held result. The
+read of slot 0 always reaches the macro. The third and fourth
 reads are also skipped under a read error or a count above the plane limit,
 because entry 0's side fields are loaded two cycles after its grant and so
 before either of them reaches the request register. The second read of such
 a tile still reaches the macro. A skipped read leaves the macro's output
-unknown and the plane register takes it, which only a compressed record
-would send, and a compressed record skips no slot below its count. A
-compressed record then sends four beats and every other record one, and the
-beat counter is back at 0 for the next record. Records are sent from an
+unknown, but a plane register loads zero for a slot at or beyond the count,
+and a compressed record skips no slot below its count. A compressed record
+then sends four beats and every other record one, and the beat counter is
+back at 0 for the next record. The packer takes the selector's next result
+only after the record's last beat has entered the output register, so the
+plane registers hold while ``meta_ready`` stalls a record. Records are sent from an
 output register at the west pins.
 
 Reset
@@ -889,9 +892,11 @@ from the commands and read data as *Akagi-ZRC interface* defines them.
 ``make model`` runs its own checks (``model/check_model.py``):
 
 - worked tiles with known records, among them tiles of a single depth at
-  depths 0 and 2^24 - 1 and with each depth bit set and cleared alone, under
-  each plane limit and with a read error, each of which must be the
-  compressed record of one plane with both slopes zero, in four beats
+  depths 0 and 2^24 - 1 and with each depth bit set and cleared alone, each
+  of which must be the compressed record of one plane with both slopes zero,
+  in four beats, under a plane limit of 1 to 4 without a read error, and the
+  one-beat status 2 record with a count of 0 and no off bit under any limit
+  with a read error
 - tiles of a single depth, fully covered and uncoverable tiles under a plane
   limit of 0,
   which must give the status 1 record with the off bit, and read errors
@@ -899,9 +904,11 @@ from the commands and read data as *Akagi-ZRC interface* defines them.
 - writes of 0 to 7 to PLANE_LIMIT, a stream in which 0 and 1 to 4
   alternate between descriptors, and a reset under a limit of 0
 - tiles one pixel a unit off a single depth, and single planes with one
-  slope zero, none of which may give one plane with both slopes zero
-- 2,000 random tiles, half of them flat, each of which must give one plane
-  with both slopes zero exactly when its 64 depths are equal
+  slope zero, none of which may give a compressed record with a count of 1
+  and both slopes zero
+- 2,000 random tiles under a plane limit of 4 without a read error, half of
+  them flat, each of which must give a compressed record with a count of 1
+  and both slopes zero exactly when its 64 depths are equal
 - the committed vectors against the generator
 
 ``model/gen_vectors.py`` writes the vectors in ``tests/cases`` from the
@@ -969,10 +976,13 @@ it keeps two seeds. ``test=reset`` with seed 8 and each seed of
 ``test=errors`` reach points that no other run reaches, in ``zrc_pack`` and
 ``zrc_fetch``.
 
-Every concurrent assertion of the RTL is disabled while ``scan_en`` is high.
-Scan shift opens every clock gate and holds every macro's chip enable low,
-so the registers load what the chains shift in, and the rules that the
-assertions state do not hold. ``make rtl-shift-sim`` simulates the RTL in
+Every concurrent assertion of the RTL is disabled while ``scan_en`` is high,
+as well as in reset. Scan shift opens every clock gate and holds every
+macro's chip enable low, so the registers load what the chains shift in, and
+the rules that the assertions state do not hold. The assertions are on in a
+capture cycle and after shift, and may fail there on the shifted state until
+the reset that must follow shift (*Akagi-ZRC integration notes*, section
+Scan). ``make rtl-shift-sim`` simulates the RTL in
 mode ``shift`` with the assertions on, and ``make rtl-shift-sim-bad`` runs
 it on a copy in which one assertion's disable leaves out ``scan_en``, which
 must fail. Both run in ``make ci``.
