@@ -118,8 +118,9 @@ set spare_cluster {
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
-# clusters that the placement derives for this grade's netlist, which the spare check holds it to
-set spare_clusters 27
+# clusters that the placement derives for this grade's netlist, which the spare check holds it to: the
+# table's 27 and one for a selector file register at the south edge east of the candidate macro
+set spare_clusters 28
 # clusters stand about this far apart over each unit's region, in um; every register of a control unit
 # has a cluster within the reach (Manhattan, um) and three within twice the reach
 set spare_pitch 30.0

@@ -29,6 +29,7 @@ lappend dont_use_cells FAx1_ASAP7_75t_*
 # this grade places release 1.5's spare clusters of its own placement from a table, as the 1,000 MHz
 # grade does, and keeps its clock tree aim, which was measured on the 1,000 MHz grade alone
 set spare_site_table flow/spare_sites_1200.txt
+set spare_clusters 27
 set clock_leaf_slew ""
 
 # setup with the top's wires: on release 1.6's netlist those wires took up to 81 ps from the fetch unit's

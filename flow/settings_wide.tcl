@@ -17,9 +17,9 @@ set depth_row {
   u_depth_ram_odd R0
 }
 
-# the 1,000 MHz grade's spare sites: the six that fall inside a wide macro or its halo move to the
+# the 1,000 MHz grade's spare sites: the eight that fall inside a wide macro or its halo move to the
 # nearest free point, and registers out of reach still get sites of their own
 set spare_site_table flow/spare_sites.txt
-# the 27 sites of the table and three more that the wide macros' footprint needs for the reach: the
-# fetch unit's control registers below the even macro lost the site that stood where the macro stands
-set spare_clusters 30
+# the 27 sites of the table and two more for the reach: a command queue register in the west strip, and
+# the fetch unit's ar_accepted register below the even macro, which lost the site that stood where the macro stands
+set spare_clusters 29

@@ -222,6 +222,8 @@ proc spare_fill_near {name x y} {
     lappend sites [lrange $best 1 2]
     upvar #0 added_sites added_sites
     incr added_sites
+    puts [format "spares: site added at %.2f %.2f um for %s" \
+      [expr {double([lindex $best 1]) / $::dbu}] [expr {double([lindex $best 2]) / $::dbu}] $name]
   }
 }
 set control_registers {}
