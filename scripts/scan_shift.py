@@ -53,7 +53,7 @@ def trace_back(netlist, net, chain):
             return inverted, cell
         if master.startswith("BUF") or master.startswith("HB"):
             net = netlist.pins[cell]["A"]
-        elif master.startswith("INV"):
+        elif master.startswith("INV") or master.startswith("CKINV"):
             inverted += 1
             net = netlist.pins[cell]["A"]
         else:
