@@ -1,4 +1,4 @@
-# the cells ahead of the lanes' r6 registers 60% slower on late paths, as if that stage had been
+# the cells ahead of the lanes' r6 registers twice as slow on late paths, as if that stage had been
 # mapped to much weaker cells; the spread of the stages' worst paths then exceeds its limit
 set r6_data_pins {}
 foreach register [get_cells -hierarchical *u_lane.*r6_*] {
@@ -8,4 +8,4 @@ foreach register [get_cells -hierarchical *u_lane.*r6_*] {
     }
   }
 }
-set_timing_derate -late 1.6 -cell_delay [get_fanin -to $r6_data_pins -only_cells -flat]
+set_timing_derate -late 2.0 -cell_delay [get_fanin -to $r6_data_pins -only_cells -flat]
