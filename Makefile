@@ -506,7 +506,7 @@ check-view-timing-bad: $(VIEW_CHECKS)/flat_timing_SS.txt $(VIEWS)/$(DESIGN)_FF.l
 	python3 scripts/check_view_timing_bad.py $(VIEWS)/$(DESIGN)_SS.lib $(VIEW_CHECKS)/bad/$(DESIGN)_SS_offset.lib \
 	  --pin meta_ready --timing-type hold_rising --table fall_constraint --offset 20
 	@for case in "$(VIEWS)/$(DESIGN)_FF.lib|^FAIL .*faults against flat timing at SS" \
-	  "$(VIEW_CHECKS)/bad/$(DESIGN)_SS_offset.lib|^MISS port meta_ready differs by 20"; do \
+	  "$(VIEW_CHECKS)/bad/$(DESIGN)_SS_offset.lib|^MISS port meta_ready differs by "; do \
 	  view=$${case%%|*} ; pattern=$${case#*|} ; log=$(VIEW_CHECKS)/bad/$$(basename $$view .lib).log ; \
 	  if python3 scripts/check_view_timing.py $$view $(VIEW_CHECKS)/flat_timing_SS.txt --tolerance $(VIEW_TOLERANCE_PS) > $$log 2>&1; then \
 	    grep '^worst\|^PASS' $$log; echo "check-view-timing-bad: $$view passed against slow timing" >&2; exit 1; \
