@@ -669,10 +669,11 @@ rule that they must not be written. The interface states neither further.
      - The derivative places the grade's 27 sites, each site inside a
        macro or its halo moved to the nearest free point (eight of them),
        and the placement adds a site for each control register then out of
-       reach (three): 30 clusters of the same kinds and reach, which its
-       settings give the spare check.
-     - The derivative's spare check (runs 42 and 45: 30 clusters placed,
-       tied, unloaded and within reach).
+       reach (three in release 1.7, two in release 1.8): 30 and then 29
+       clusters of the same kinds and reach, which its settings give the
+       spare check.
+     - The derivative's spare check (runs 42 and 45: 30 clusters, run 54:
+       29, placed, tied, unloaded and within reach).
    * - W7
      - Text: the macro has 523 signal pins on its edge, not 525; it is
        0.19 um short of twice the 256x128 macro's width; a read cannot

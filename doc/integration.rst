@@ -18,6 +18,52 @@ which is built again from the RTL. Section Release 1.6 gives what release 1.6,
 built again from the RTL with lower power, changes for a top, and section
 Release 1.7 what a top sees of the wide-memory derivative, a third build of
 the same RTL with five macros in the 1,000 MHz grade's outline and pins.
+Section Release 1.8 gives what changes for a top in release 1.8, which
+builds all three again from the RTL.
+
+Release 1.8
+-----------
+
+Release 1.8 (runs 52, 53 and 54) builds the 1,000 MHz grade, the
+1,200 MHz grade and the wide-memory derivative again from the RTL. What a
+top sees change, against release 1.7 (runs 43, 44 and 45):
+
+- Function: a tile of a single depth leaves as the four-beat compressed
+  record of one plane, ``meta_last`` on the fourth beat, where release 1.7
+  sent one beat of status 3 with the depth at bits 55:32 (*Akagi-ZRC
+  interface*, sections Outcomes and Metadata records). Status 3 is never
+  sent. Every other record and port transfer is as before, and the
+  workload still takes 72 cycles a tile.
+- RTL simulation: every assertion of the RTL is disabled while
+  ``scan_en`` is high, so a chip simulation can shift through the block's
+  RTL.
+- Pins, outline and abstract: the same pin table and outline, and the same
+  848 open reserved M7 tracks. The 1,200 MHz grade's and the derivative's
+  abstracts have the size and every pin of the 1,000 MHz grade's
+  (``check-abstract-grades``).
+- Scan: the same 16 chains of 568 or 569 flip-flops on the same ports,
+  stitched again from the new placements.
+- Spares: 28 clusters at 1,000 MHz, 27 at 1,200 MHz and 29 in the
+  derivative, each the 27 sites of the grade's table and one for each
+  control register out of their reach (*Akagi-ZRC plan*, section Spare
+  cells). The names of the table's clusters are kept, and every spare is
+  free.
+- Timing and views: every view is delivered again. Setup at SS is
+  +90.5, +78.5 and +84.4 ps, and hold +29.3, +24.4 and +29.0 ps at SS and
+  +10.0, +9.9 and +9.6 ps at FF. With the top's M7 wires setup is +42.38,
+  +63.27 and +44.90 ps and hold +9.37, +9.62 and +8.99 ps, and with the
+  clock tree split setup is +13.95, +34.68 and +19.16 ps and hold +6.83,
+  +7.26 and +7.52 ps. The figures with the top's wires and with the split
+  are lower than release 1.7's in setup (+58.53, +76.19 and +61.22 ps with
+  the wires, +30.55, +52.50 and +36.69 ps with the split). The split ECO
+  aims at 10 ps of setup (60 ps at 1,200 MHz) and 7.5 ps of hold: the
+  1,000 MHz grade and the derivative reach the setup aim and the
+  derivative alone the hold aim. The check after the final stage holds
+  each bound to 0, and every build passes it.
+- Power on the workload at TT: 43.70, 53.12 and 37.81 mW, against 43.71,
+  52.93 and 37.86 mW; leakage 0.789, 0.794 and 0.535 mW.
+- Drop (estimates): 1.56%, 1.86% and 1.57% on VDD and 1.01%, 1.21% and
+  1.02% on VSS, the worst spot of each rail at the mask macro.
 
 Release 1.7
 -----------
@@ -448,7 +494,7 @@ Port               Use
 ``scan_out[i]``    output of chain *i*, ignored in mode ``func``
 =================  =========================================================
 
-The 16 chains hold 614 or 615 flip-flops each, so a load takes 615
+The 16 chains hold 568 or 569 flip-flops each, so a load takes 569
 shift cycles at 100 MHz (``clk`` at 10 ns). The scan flip-flops have only an
 inverted output, so each stage of a chain inverts the data once, and
 ``scan_chains.txt`` gives the order. In mode
@@ -459,8 +505,9 @@ assertions are disabled while ``scan_en`` is high, so a chip simulation
 can shift through the block's RTL without them firing. Every port has a
 3,000 ps budget in mode ``shift``. ``scan_en`` changes only between shift
 and capture. Sign-off holds it constant in both modes, and the project's
-own check times it in mode ``shift``: 6,130.0 ps of setup slack at SS and 78.1 ps of hold slack at FF. ``make scan-sim`` shifts a pattern through every chain of the routed
-netlist.
+own check times it in mode ``shift``: 6,191.1 ps of setup slack at SS and
+64.5 ps of hold slack at FF (run 52). ``make scan-sim`` shifts a pattern
+through every chain of the routed netlist.
 
 Port budgets
 ------------

@@ -682,11 +682,15 @@ clusters within reach of one packer register can stand 84 um apart. Such a
 net is driven as above and its timing is checked by the change's own
 sign-off.
 
-Both grades derive 27 clusters, 999 cells and 119.7 um2 (runs 28 and 29),
-19 and 23 of them from the regions' grids. The spares are 3.2% of the
-1,000 MHz grade's 30,761 standard cells after routing and 2.4% of the
-1,200 MHz grade's 41,266 (taps, fill, decaps and macros left out, spares
-counted in), and 2.1% and 1.8% of the standard-cell area (``check-spares``).
+The table's 27 sites were derived from the regions' grids and the reach
+(19 and 23 from the grids in runs 28 and 29). On the netlists of release
+1.8 the 1,000 MHz grade adds one site for a register of the selector's file
+at the south edge east of the candidate macro, 28 clusters, 1,036 cells and
+124.1 um2, and the 1,200 MHz grade adds none, 27 clusters, 999 cells and
+119.7 um2 (runs 52 and 53). The spares are 3.4% of the 1,000 MHz grade's
+30,523 standard cells after routing and 2.5% of the 1,200 MHz grade's
+40,490 (taps, fill, decaps and macros left out, spares counted in), and
+2.3% and 1.9% of the standard-cell area (``check-spares``).
 The clusters join after the timing-driven global placement and its repair
 and before legalization, so the starting utilization stays the synthesized
 netlist's. Gates, ties and tie nets carry ``dont_touch``, and the cells are
@@ -1291,15 +1295,16 @@ reported with the run.
 Spare cells and flow
 ~~~~~~~~~~~~~~~~~~~~
 
-The derivative holds the 1,000 MHz grade's 27 spare clusters, of the same
-kinds, under the same names and at the same reach of the control
-registers: every control register has a cluster within 30 um and three
-within 60 um. Eight of the 27 sites of the grade's table fall inside a wide
+The derivative holds the 27 spare clusters of the 1,000 MHz grade's
+table, of the same kinds, under the same names and at the same reach of
+the control registers: every control register has a cluster within 30 um
+and three within 60 um. Eight of the 27 sites of the grade's table fall inside a wide
 macro or its halo (with the cluster's own half width), and each moves to
 the nearest free point, clear of the macro. The fetch unit's control
-registers below the even macro then lie out of reach, so the placement
-adds three clusters for them, 30 in all, and the spare check holds the
-derivative to that count. It keeps the reserved M7 tracks, the power
+register ``ar_accepted`` below the even macro and a command queue register
+in the west strip then lie out of reach, so the placement adds two
+clusters for them, 29 in all, and the spare check holds the derivative to
+that count. It keeps the reserved M7 tracks, the power
 recovery stage and the split ECO of release 1.6 with the 1,000 MHz grade's
 settings. Ideas are judged at placement and global route, and detailed
 routing starts only with no overflow and setup nearly met.

@@ -57,6 +57,15 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 43     d6abb28  make signoff     +86.9     0         +9.9       0         0      5,418.6      PASS, release
 44     d6abb28  make signoff     +83.7     0         +9.8       0         0      6,203.8      PASS, release
 45     d6abb28  make signoff     +86.6     0         +9.9       0         0      5,429.6      PASS, release
+46     6a19413  make signoff     +90.5     0         +10.0      0         0      5,452.6      FAIL, record, spares
+47     6a19413  make signoff     +78.5     0         +9.9       0         0      6,302.1      PASS, stopped
+48     6a19413  make signoff     +84.4     0         +9.6       0         0      5,376.7      FAIL, record, spares
+49     9308876  make signoff     +90.5     0         +10.0      0         0      5,452.6      PASS, 1 bad input
+50     9308876  make signoff     +78.5     0         +9.9       0         0      6,302.1      PASS, 1 check
+51     9308876  make signoff     +84.4     0         +9.6       0         0      5,376.7      PASS, 1 bad input
+52     1f7d69f  make signoff     +90.5     0         +10.0      0         0      5,452.6      PASS, release
+53     1f7d69f  make signoff     +78.5     0         +9.9       0         0      6,302.1      PASS, release
+54     1f7d69f  make signoff     +84.4     0         +9.6       0         0      5,376.7      PASS, release
 =====  =======  ===============  ========  ========  =========  ========  =====  ===========  ===============
 
 Runs 12 to 14, 16, 18, 20, 22, 24, 26, 29 and 32 are of the 1,200 MHz grade (``GRADE=1200``, period
@@ -134,3 +143,4 @@ Records:
 - Runs 35 to 38: release 1.6
 - Runs 39 to 41: the 1,200 MHz grade's leakage, and release 1.6 signed off
 - Runs 42 to 45: the wide-memory derivative, and release 1.7
+- Runs 46 to 54: the compressed record of a tile of one depth, and release 1.8
