@@ -116,15 +116,10 @@ module rtl_shift_tb;
   // A tile of one depth is drawn again, so that the test does not depend on
   // how a constant tile is recorded.
   task automatic make_tiles();
-    bit one_depth;
     for (int tile = 0; tile < TILES; tile++) begin
       do begin
         tiles[tile] = tile_math::make_tile(source, kinds[tile]);
-        one_depth = 1;
-        for (int pixel = 1; pixel < 64; pixel++) begin
-          if (tiles[tile][32 * pixel +: 24] != tiles[tile][23:0]) one_depth = 0;
-        end
-      end while (one_depth);
+      end while (tile_math::one_depth(tiles[tile]));
       expected[tile] = tile_math::expected_record(tiles[tile], 16'(16'h0A00 + tile), PLANE_LIMIT, 1'b0,
                                                   expected_beats[tile]);
     end
