@@ -84,7 +84,7 @@ set scan_chain_count 16
 set scan_chain_file $results_dir/scan_chains.txt
 
 # spare cells, placed in clusters after global placement (the plan, section Spare cells). A cluster holds
-# the functions of the constant record's cones and a general set, all RVT, with x2 copies of the main
+# the functions of ECO 1's cones and a general set, all RVT, with x2 copies of the main
 # functions and BUFx8 for nets past 30 um; each input goes to whichever of the two ties has fewer so far
 set spare_prefix spare_
 set spare_cluster {
