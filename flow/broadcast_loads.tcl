@@ -12,7 +12,7 @@ if {$keep_broadcast_loads} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp "^([join $::repeater_prefixes |])" [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             broadcast_sinks [$output getNet]

@@ -59,6 +59,11 @@ set depth_row {
 # cells left out, as in synthesis; scan flip-flops come in by swap only
 set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQNx1_ASAP7_75t_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# buffers and inverters by the prefix of their master, which a walk from a driver to its loads passes
+# through, and those of them that invert
+set repeater_prefixes {BUF INV CKINV HB}
+set inverter_prefixes {INV CKINV}
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7

@@ -16,7 +16,7 @@ proc sink_count {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    if {[regexp "^([join $::repeater_prefixes |])" $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           incr count [sink_count [$output getNet]]

@@ -234,10 +234,10 @@ proc loads_through_buffers {net {inverted 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master -> kind]} {
+    if {[regexp "^([join $::repeater_prefixes |])" $master -> kind]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
-        set found [concat $found [loads_through_buffers [$output getNet] [expr {$inverted ^ ($kind in {INV CKINV})}]]]
+        set found [concat $found [loads_through_buffers [$output getNet] [expr {$inverted ^ ($kind in $::inverter_prefixes)}]]]
       }
     } elseif {!$inverted} {
       lappend found $iterm
